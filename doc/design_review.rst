@@ -1,0 +1,185 @@
+================================
+Windflower-TAU design review
+================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Every finding in the following table is a
+fault shown by a failing case, and the plan, now the specification, holds the
+fix. Findings R1 to R16 come from the first review and R17 to R22 from the
+review of the revised plan.
+
+Tests named ``+test=...`` are runs of the top-level testbench, and the others
+are runs of the flow. Findings marked with a model test are also covered by
+the reference model's own tests. None of the testbench or flow runs listed
+here has been made yet. Each is planned for the first full pass, and this
+table does not claim that any of them passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - A lane with no current entry, an out-of-order last entry, or N = 0 on
+       every slice: the end of the stream rode on an entry, so the merge and
+       the distribute phase never ended.
+     - serious
+     - Every lane frame ends with an end beat that carries no entry; a slice
+       has finished sending when its read count reaches its stored count,
+       which may be 0.
+     - +test=edges, model test
+   * - R2
+     - BIST between frames left all-zero words under a stored count of 2,000,
+       and the next frame sent 16,000 copies of key 0 to slice 0; BIST during
+       a merge overwrote the run.
+     - serious
+     - MBIST_CMD only while frame control is idle, a start refused during
+       BIST, stored counts cleared at the end of every session.
+     - +test=bist
+   * - R3
+     - A reset asserted 200 ps after an edge with valid and ready high: the
+       registered ready stayed high and the source counted a beat that the
+       reset then lost.
+     - serious
+     - Port readies and AXI valids gated by the asynchronously asserted
+       reset; an accepted transaction completes with SLVERR.
+     - +test=resets
+   * - R4
+     - Denser M5 and M6 straps were planned for two of eight copies of one
+       hardened slice.
+     - serious
+     - The slice grid is sized for its worst tile, (0,2) under BIST;
+       reinforcement only in the top's M7 to M9 straps.
+     - static IR at 1.25 x both peaks
+   * - R5
+     - All wiring to column 3, about 400 to 500 wires, passed one channel
+       with about 330 usable tracks.
+     - serious
+     - 12 um channels around every tile and along the notch; lane pins on M4
+       and M6.
+     - global route of the top, channel width check
+   * - R6
+     - An output-queued crossbar needs an 8-way select on every storage bit,
+       about 34,000 cells against 22,000.
+     - minor
+     - One queue of one or two entries per source at every destination.
+     - trial synthesis of the top, cells by unit
+   * - R7
+     - A tile sized for 63% at first synthesis ends at 64% to 68% after the
+       clock tree, repair and scan.
+     - minor
+     - Tile sized for 63% on the routed slice.
+     - utilization check on the routed slice
+   * - R8
+     - A checkerboard of bumps meets each net's M9 strap only every 100 um.
+     - minor
+     - VDD and VSS by column; M8 and M9 straps as groups of wires of at
+       most 2 um.
+     - static IR at 1.25 x both peaks
+   * - R9
+     - The IR split gave the slice 1.0%, while the slice drops about 0.2% and
+       the top's grid binds.
+     - minor
+     - 2.5% for the top, 0.5% for the slice.
+     - static IR at 1.25 x both peaks
+   * - R10
+     - An unmatched entry at age 15 with limit 15 wrapped to age 0 and was
+       never dropped.
+     - minor
+     - Age incremented in 5 bits, dropped when the new age reaches
+       L = min(AGE_LIMIT, 16).
+     - +test=aging, model test
+   * - R11
+     - Two stored voxels moved to one were aged and dropped before or after
+       combining, with different hit counts.
+     - minor
+     - Equal keys in the sorted run combined before the merge compare, with
+       the lower age.
+     - +test=combine, model test
+   * - R12
+     - A register write or a start during a frame had no defined outcome.
+     - minor
+     - Configuration copied at the start; a start while busy refused and
+       flagged.
+     - +test=config
+   * - R13
+     - With 1% imbalance the sort adds about 140 cycles, leaving 8 cycles of
+       margin against an overhead ceiling of 250.
+     - minor
+     - N and M in the bound are the largest per-slice counts; overhead
+       planned at 190.
+     - +test=workload, +test=unbalanced
+   * - R14
+     - A literal reading of the transform moved voxel 600 to 1201 under the
+       identity.
+     - minor
+     - x' = floor(sum r_ij (x_j + 0.5) + t_i), t_i in voxels, with an exact
+       integer form.
+     - +test=identity, model test
+   * - R15
+     - On receive overflow the kept entries depended on crossbar timing, and
+       the map lane and stored map could differ.
+     - minor
+     - Kept entries on receive overflow are free and flagged; on merge
+       overflow the highest keys are dropped from both.
+     - +test=overflow, model test
+   * - R16
+     - A core reset during BIST left the TAP's view of the session
+       undefined.
+     - minor
+     - A core reset clears done; a new MBIST_CMD is needed.
+     - +test=bist
+   * - R17
+     - Two slices crossing 500 entries each way: read in key order, one
+       destination is offered two entries a cycle for 500 cycles, and the
+       phase overruns its margin.
+     - serious
+     - Strided read of the stored map, which spreads range crossings over
+       the phase.
+     - +test=workload
+   * - R18
+     - A slice whose read count reached N while entries were still in its
+       transform pipeline or send register let sort pass 1 start before they
+       arrived.
+     - serious
+     - Finished sending also needs an empty read path, transform pipeline
+       and send register and all credits back; the barrier waits 4 idle
+       cycles.
+     - +test=workload, +test=edges
+   * - R19
+     - A core reset dropped BVALID or RVALID before the master took the
+       response, which breaks the AXI handshake.
+     - serious
+     - BVALID and RVALID gated by the bus reset only, and held until
+       accepted.
+     - +test=resets
+   * - R20
+     - After a core reset mid-frame, the lane source resumed its frame, and
+       its tail was taken as the start of the next frame.
+     - serious
+     - A core reset aborts the frame at both ends; the source restarts at a
+       first beat and the sink discards its partial frame.
+     - +test=resets
+   * - R21
+     - Every functional register was reset straight from the synchronizer
+       output, so the release was a high-fanout path from one flop that
+       could not close at 714 ps.
+     - minor
+     - Two plain flops after each synchronizer and two more in each slice,
+       so the reset tree has a full cycle per stage; lengths derived from
+       them.
+     - +test=resets
+   * - R22
+     - A start and an MBIST_CMD in the same core cycle were granted by two
+       arbiters, and BIST overwrote the run of a running frame.
+     - serious
+     - One arbiter in frame control; the start wins, MBIST_CMD is refused and
+       flagged.
+     - +test=arbiter

@@ -1,0 +1,763 @@
+==============================
+Windflower-TAU specification
+==============================
+
+1 Design
+========
+
+Windflower-TAU is the temporal alignment unit of an automotive lidar
+perception SoC. It keeps a voxel map sorted by a 30-bit Morton key, moves the
+map into the current vehicle frame once per lidar frame, and merges it with
+the current frame, which arrives already sorted. The block is built in ASAP7
+for a 1.4 GHz core clock.
+
+The map is split by key range over ``SLICES`` slices. Each slice holds one key
+range in two run buffers of 2,048 entries, and contains a transform, a radix
+sort and a merge engine. A frame runs in three phases on every slice at once.
+In the distribute phase each slice reads its stored map, applies the ego-motion
+transform and sends every entry through the crossbar to the slice that owns its
+new key. Each slice then sorts what it received in five radix passes, and
+merges the sorted run with its current-frame lane. The merged run is the new
+stored map and is also sent out on the slice's map lane.
+
+The design has two hardened levels. ``tau_slice`` is one partition,
+instantiated ``SLICES`` times. ``tau_top`` holds the slices, the crossbar hub,
+the lane pipelines, the register file and its AXI4-Lite slave, frame control,
+the memory BIST controller and the test access port.
+
+``SLICES`` is the only parameter of ``tau_top``. It is 8 by plan, and any value
+from 5 to 8 is legal. Port widths, the number of boundaries and the crossbar
+follow it, and the throughput of a slice does not depend on it. The rest of
+this document assumes 8 unless it says otherwise.
+
+The units and their planned sizes are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 56 10
+
+   * - Unit
+     - Level
+     - Function
+     - Cells
+   * - tau_transform
+     - slice
+     - Morton decode, 9 multipliers, translation, floor, range check, re-encode
+     - 9,000
+   * - tau_radix
+     - slice
+     - 64 digit counters, 4-wide prefix sum, 64 scatter offsets
+     - 7,000
+   * - tau_merge
+     - slice
+     - combining of equal keys, compare and advance, aging
+     - 4,500
+   * - tau_run_buffers
+     - slice
+     - 16 SRAM wrappers, bank select, read registers, BIST multiplexers
+     - 4,000
+   * - tau_mbist_engine
+     - slice
+     - March C- sequencer and comparators
+     - 2,500
+   * - tau_xb_port, tau_lane_in, tau_lane_out
+     - slice
+     - credit ports, lane checks and skid buffers
+     - 3,500
+   * - tau_slice_ctrl, tau_slice_cfg
+     - slice
+     - phase sequencer, configuration copy, status counters
+     - 3,500
+   * - tau_xbar
+     - top
+     - ingress buffers, range splitters, destination buffers, egress
+     - 22,000
+   * - tau_lane_pipe
+     - top
+     - pipelines of the current and map lanes
+     - 3,500
+   * - tau_regs, tau_axil_slave, tau_frame_ctrl
+     - top
+     - register file, AXI4-Lite slave, frame sequencing and barrier
+     - 3,500
+   * - tau_mbist_ctrl, tau_tap
+     - top
+     - BIST schedule and results, IEEE 1149.1 TAP
+     - 2,000
+   * - tau_reset_sync, tau_clock_mux, wrappers
+     - top
+     - reset synchronizers, clock multiplexers
+     - 500
+
+A slice is estimated at about 34,000 cells and the top's own logic at about
+32,000, so the planned total for eight slices is about 305,000 cells.
+
+2 Entry format
+==============
+
+An entry is 64 bits wide. The key is placed in the most significant bits, so an
+unsigned compare of two whole entries orders them by key. The fields are listed
+in the following table.
+
+========  ==========  ========================================
+Bits      Field       Meaning
+========  ==========  ========================================
+63:34     key         30-bit Morton key of the voxel
+33:26     height      8-bit height
+25:18     intensity   8-bit intensity
+17:10     hits        8-bit hit count
+9:6       age         frames since the voxel was last observed
+5:0       flags       6 flag bits, passed through and ORed
+========  ==========  ========================================
+
+Key bit 3i holds x[i], bit 3i+1 holds y[i] and bit 3i+2 holds z[i], for
+i = 0 to 9. The voxel indices x, y and z are unsigned 10-bit numbers.
+
+3 Transform
+===========
+
+For each axis i, the new voxel index is the floor of the rotated and
+translated voxel center::
+
+    x'_i = floor( sum_j r_ij * (x_j + 0.5) + t_i )
+
+The nine rotation coefficients r_ij are signed Q2.14 numbers (16 bits) and the
+three translations t_i are signed Q12.8 numbers (20 bits) in voxels. The
+hardware evaluates the exact integer form below, at a scale of 2^15, with
+r_ij and t_i taken as their raw signed register values::
+
+    acc_i = sum_j r_ij * (2 * x_j + 1) + 128 * t_i
+    x'_i  = acc_i >>> 15
+
+The shift is arithmetic, so it rounds toward minus infinity. The magnitude of
+acc_i is below 2^28, so a 29-bit signed accumulator is exact. If any x'_i is
+below 0 or above 1023, the entry is dropped and counted as a volume drop.
+Otherwise the key is replaced by the Morton code of x', y' and z', and every
+other field passes unchanged.
+
+The identity transform (r_ii = 16384, other coefficients 0, every t_i = 0)
+leaves every key in place.
+
+4 Destination
+=============
+
+The key space is split by the boundaries b_0 to b_(SLICES-2), which are
+unsigned 30-bit values. The destination of a key is the number of boundaries
+that are at most the key::
+
+    dest(key) = count of k in 0 .. SLICES-2 with b_k <= key
+
+This gives a slice number from 0 to SLICES-1 for any boundary values, ascending
+or not. A key is inside range k when dest(key) equals k. The same rule is used
+by the crossbar's range splitters and by each slice's check of its current
+lane.
+
+5 Frame operation
+=================
+
+5.1 Phases
+----------
+
+A frame is started by writing CONTROL.start. Frame control copies the
+configuration registers into working registers, writes the working
+configuration to every slice over the configuration bus (22 words, one a
+cycle), and then starts every slice at once. A register write made during a
+frame therefore applies to the next frame. A start is refused and flagged
+while a frame or a BIST session runs.
+
+Each slice holds two run buffers, P and Q. At the start of a frame P holds
+the stored map of N entries, and the roles of P and Q swap at the end of the
+frame. The phases are listed in the following table, with their lengths for a
+slice that reads N entries, receives R entries and merges with M current
+entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 34 34
+
+   * - Phase
+     - Cycles
+     - Reads
+     - Writes
+   * - Distribute
+     - max(N, R)
+     - stored map, buffer P, strided order
+     - received entries, buffer Q, counting digit 0
+   * - Sort pass 1 to 5
+     - 5 R
+     - Q, P, Q, P, Q
+     - P, Q, P, Q, P, counting the next digit
+   * - Merge
+     - R + M
+     - sorted run, buffer P
+     - new map, buffer Q, and the map lane
+
+5.2 Distribute
+--------------
+
+The stored map is read in strided order. With S = ceil(N / 8), the slice
+reads for j = 0 to S-1 and, inside that, for i = 0 to 7 the address
+i * S + j, and skips any address of N or more. Consecutive reads therefore
+come from the eight eighths of the stored map in turn. Because the stored
+map is sorted, the entries that move to a neighbouring range are spread over
+the whole phase instead of arriving in one burst (section 6.3).
+
+Every entry read goes through the transform. Dropped entries are counted.
+The others are sent over the slice's crossbar link, and the hub's range
+splitter sends each one to slice dest(key).
+
+A slice writes the entries it receives into buffer Q in arrival order, at the
+address given by its received count, and counts digit 0 (key[5:0]) of every
+entry written. When the buffer is full, further entries are dropped and
+counted, and the frame is flagged with receive_overflow. The crossbar keeps
+draining. Which entries are kept on a receive overflow is not specified.
+
+A slice reports that it has finished sending when all of the following hold:
+its read count equals N (N may be 0), its read path, transform pipeline and
+send register are empty, and every send credit has returned. The first sort
+pass is released by frame control, for all slices together, only when every
+slice has finished sending, the crossbar holds no entry in any buffer or
+pipeline register, and every slice has reported its receive register and write
+path empty for 4 consecutive cycles.
+
+5.3 Sort
+--------
+
+The sort is a stable least-significant-digit radix sort in five passes. Pass p
+(p = 1 to 5) sorts on digit p-1, which is key[6p-1 : 6p-6]. It starts with a
+prefix sum of the 64 digit counts, four counts a cycle over 16 cycles. It then
+reads the source buffer in address order and writes each entry to the
+destination buffer at the next offset of its digit, while counting digit p for
+the following pass (not in pass 5). The passes alternate Q to P, P to Q, Q to
+P, P to Q and Q to P, so the sorted run ends in buffer P. Each slice runs its
+passes on its own after the release.
+
+The scatter offset update is a single-cycle loop. Every offset has its own
+incrementer, enabled by the decoded digit, so the loop holds one increment and
+the 64-way select lies outside it.
+
+5.4 Merge
+---------
+
+The merge reads the sorted run from buffer P and takes the current lane. Equal
+keys in the sorted run are combined first, because the transform can move two
+stored voxels into one. The combined entry has the larger height, the larger
+intensity, the sum of the hit counts saturated at 255, the lower age and the
+ORed flags. The merge then compares the heads of the run and the lane, with
+the following outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - Output
+   * - Equal keys
+     - Larger height, larger intensity, hit counts added and saturated at 255,
+       age 0, flags ORed. Both heads advance.
+   * - Run key smaller
+     - The age is incremented in 5 bits. The entry is dropped and counted as
+       an aged drop if the new age is at least L = min(AGE_LIMIT, 16).
+       Otherwise it is output with the new age.
+   * - Lane key smaller
+     - The current entry is output with its age set to 0.
+
+An unmatched stored entry at age 15 is dropped when L is 16, so a stored age
+never wraps. With L at 0 or 1, every unmatched stored entry is dropped.
+
+The current lane of slice k must carry strictly ascending keys inside range k.
+An entry whose key is not greater than the last accepted current key of the
+frame, or whose dest(key) differs from k, is dropped, counted as an order drop
+and flagged with order_error. The lane frame ends at its end beat in every
+case.
+
+Every output entry is written to buffer Q, at the address given by the output
+count, and sent on the map lane, while the output count is below 2,048.
+Further outputs are dropped from both and counted, and the frame is flagged
+with merge_overflow. Because the output ascends, the dropped entries are the
+highest keys, and the map lane and the new stored map always agree. After the
+last output the map lane carries one end beat. The new stored count is the
+smaller of the number of outputs and 2,048.
+
+The merge keeps the head and the next entry of both inputs in registers and
+compares the useful pairs in parallel, so that advancing is one multiplexer
+level after a 30-bit compare. A match consumes one run entry and one current
+entry in a cycle, and combining consumes two run entries for one.
+
+5.5 End of frame
+----------------
+
+A slice is done when its merge has finished and its map end beat has been
+accepted by the top's lane pipeline. The frame is done when every slice is
+done. Frame control then sets FLAGS.frame_done and records the frame's length
+in FRAME_CYCLES, counted in clk_core cycles from the accepted start.
+
+5.6 Cycle budget
+----------------
+
+A frame finishes within 7N + M + 400 cycles, where N is the largest number of
+entries that any slice reads or sorts in the frame and M is the largest
+number of current entries (end beat excluded) that any lane carries. The
+bound holds for balanced ranges, which means that every slice holds and
+receives the same count within 1%, the motion between frames is small
+(rotation up to 2 degrees, translation up to 8 voxels), and the lane source
+and sink never stall.
+
+Every phase moves one entry a cycle, which gives N for distribute, 5N for
+the sort and N + M for the merge. The fixed overhead is planned at 190 cycles,
+made up as in the following table, and the design must keep it below a
+ceiling of 250.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 48 16
+
+   * - Step
+     - Contributions
+     - Cycles
+   * - Start
+     - configuration broadcast of 22 words, start pulse
+     - 24
+   * - Distribute fill and drain
+     - read and read register 2, transform 5, crossbar 6, write 1,
+       credit return, 4 idle cycles and release
+     - 30
+   * - Sort, 5 passes
+     - prefix sum 16 and scatter pipeline drain 8, each pass
+     - 120
+   * - Merge start and finish
+     - run read and lookahead fill, output register, lane pipeline,
+       end beat, done and flag
+     - 16
+   * - Total
+     -
+     - 190
+
+The 150 cycles between the ceiling and 400 absorb crossbar contention at the
+range crossings during distribute. Taking N as the largest count of any slice,
+not the mean, matters here: with 1% imbalance at N = 2,048 the largest slice
+needs about 7 x 20 = 140 cycles more than the mean, which would otherwise be
+taken out of that margin.
+
+5.7 Status counts
+-----------------
+
+Every slice keeps the counts listed in the following table. Each count is 16
+bits wide and saturates. Counts 1 to 9 are cleared at the start of a frame,
+and every count is cleared by a core reset, which also leaves the stored map
+empty.
+
+=====  ==============  =====================================================
+Index  Name            Counts
+=====  ==============  =====================================================
+0      map_count       entries in the stored map (live, and after the frame)
+1      read_count      entries read from the stored map (N of the slice)
+2      volume_drops    transform results outside 0 to 1023
+3      received        entries written to the run buffer in distribute
+4      receive_drops   entries dropped on receive overflow
+5      current_count   current entries accepted by the merge
+6      order_drops     current entries dropped for order or range
+7      aged_drops      stored entries dropped by age, after combining
+8      merge_drops     outputs dropped on merge overflow
+9      output_count    entries sent on the map lane, end beat excluded
+=====  ==============  =====================================================
+
+After a receive overflow the content of the overflowing slice's run is not
+specified. Counts 1 to 6 of every slice and the receive_overflow flag are then
+still exact, while counts 0 and 7 to 9 of that slice, the merge_overflow flag
+and its map lane depend on which entries were kept. Because the next frame
+redistributes that slice's stored map over every slice, the results of later
+frames are exact only in counts 5 and 6 until a core reset or a BIST session
+empties the stored maps.
+
+6 Crossbar
+==========
+
+6.1 Structure
+-------------
+
+The crossbar sits in the hub tile. Each slice has one link to the hub and one
+from it, each carrying an entry with a valid bit one way and a credit pulse the
+other way, so no ready signal crosses a channel. The hub side of every link is
+registered. An ingress buffer per source holds XB_INGRESS_DEPTH entries. Its
+range splitter computes dest(key) and writes the entry into the destination
+buffer, which keeps one queue of one or two entries per source, so every
+storage bit has exactly one writer. Each destination takes its sources in
+round-robin order into an egress pipeline, and its egress credit counter starts
+at XB_RX_DEPTH, the depth of the slice's receive buffer. The order of entries
+from different sources is free because the receiver sorts them.
+
+An output-queued crossbar that accepts eight writes a cycle would need an
+8-way select on every storage bit, about 34,000 cells against the 22,000
+planned, which is why every source has its own small queue.
+
+6.2 Latency
+-----------
+
+Without contention an entry takes 6 cycles from slice to slice: the slice's
+send register, hub ingress, range splitter, destination buffer, egress, and
+the slice's receive register. Two more registers may be added to the egress
+pipelines for wire length, which reaches the limit of 8 cycles. Both link
+buffers (XB_INGRESS_DEPTH and XB_RX_DEPTH, 8 each) must be at least as deep as
+the round trip of their link, counted from a valid leaving a register to its
+credit arriving back, so a link with no contention never waits for credit.
+
+6.3 Queue sizing
+----------------
+
+The destination queues are sized for the strided read. Take two neighbouring
+slices, A and B, with 2,048 entries each, where a small motion moves the top
+500 keys of A into range B and the bottom 500 keys of B into range A. In A's
+stored map these entries fill the upper part of eighths 6 and 7, and in B's
+the lower part of eighths 0 and 1. In every group of 8 reads A sends at most 2
+entries to B and 6 to itself, and B sends at most 2 entries to A and 6 to
+itself. Each destination therefore receives 8 entries in 8 cycles on average.
+If A and B start together, B receives two entries a cycle in the two cycles in
+which A reads eighths 6 and 7, and none in the two cycles in which B reads
+eighths 0 and 1, so its backlog never exceeds 2 entries. Two entries per
+source queue and the ingress buffers absorb this, and the phase keeps one
+entry a cycle.
+
+Read in key order instead, B would send its 500 crossing entries in its first
+500 cycles, while A sends its own entries to A. Destination A would then be
+offered two entries a cycle for 500 cycles, and the symmetric case recurs at
+the end of the phase at destination B. Each source would stall for about half
+of those cycles, which stretches distribute by several hundred cycles, more
+than the 150-cycle margin of section 5.6.
+
+7 Memories
+==========
+
+Each slice holds its two run buffers in sixteen single-port ``fakeram_256x64``
+macros of the ASAP7 kit (16.72 x 42.0 um, pins on the left edge on M4).
+Macros 0 to 7 form run buffer 0 and macros 8 to 15 run buffer 1, and address
+bits 10:8 select the macro. Each buffer makes one access a cycle, so two macros
+a slice are accessed in every functional phase. Read data is available one
+cycle after the access.
+
+The kit gives the macro typical Liberty only (clock to output 218 ps, setup
+and hold 50 ps). Every figure that rests on it is an estimate, and the macro's
+timing is derated by 10% in the constraints. The kit's behavioural model ORs
+a write into the old word, so the project simulates its own model of the
+macro, in which a write replaces the word, the read data during a write is
+the old word, and the read data is unknown while the macro is not enabled. The
+design never uses the read data except in the cycle after a read.
+
+Hold into the macros is met by clocking them slightly early against their
+input registers, not by adding delay buffers on each of their 1,184 inputs.
+
+8 Clocks and modes
+==================
+
+The clocks are listed in the following table. The names are the constraint
+names.
+
+========  ========  =========================================================
+Clock     Period    Use
+========  ========  =========================================================
+clk_core  714 ps    all functional logic and memory BIST
+clk_bus   1,428 ps  AXI4-Lite slave
+test_clk  10 ns     TAP in every mode, every scan flop in shift mode
+========  ========  =========================================================
+
+clk_bus is divided by 2 from clk_core outside the block, with its rising edges
+aligned with every second rising edge of clk_core, and paths between the two
+are timed as synchronous. test_clk is asynchronous to both. The core logic and
+every slice's clock port take clk_core in functional use and test_clk in
+shift mode, selected by test_mode through a clock multiplexer. A second
+multiplexer does the same for the AXI4-Lite slave, so every scan flop shifts
+on test_clk.
+
+The modes are listed in the following table. Case analysis holds the listed
+values in each mode.
+
+======  =============================================  =========================
+Mode    Case analysis                                  Clocks timed
+======  =============================================  =========================
+func    test_mode = 0, test_se = 0                     clk_core, clk_bus, test_clk
+shift   test_mode = 1, test_se = 1                     test_clk
+mbist   test_mode = 0, test_se = 0, BIST select = 1    clk_core, clk_bus, test_clk
+======  =============================================  =========================
+
+BIST select is the output of the BIST controller's select register, which
+hands the run buffers to the BIST engines.
+
+9 Resets
+========
+
+9.1 Reset scheme
+----------------
+
+rst_core_n and rst_bus_n are each asserted asynchronously and released through
+a two-stage synchronizer in their own clock domain, followed by two further
+plain flops. Functional registers use this pipelined form synchronously,
+because no ASAP7 scan flop has an asynchronous reset. Each slice adds its own
+two-flop pipeline behind its rst_n port.
+
+The ports that accept transfers are gated with both the synchronizer's
+asynchronously asserted output and the pipelined form, so they stop accepting
+in the cycle in which the reset is asserted and stay stopped until the
+registers behind them have left reset. The outcome at each port is given in
+the interface specification, section 6.
+
+rst_core_n resets the slices, the crossbar, the lane pipelines, frame
+control, the register file and the BIST controller. rst_bus_n resets only the
+AXI4-Lite slave, and the configuration is kept. test_trst_n resets the TAP
+asynchronously. It also ends any BIST session, through a synchronizer into the
+core domain, and returns the macros to functional use.
+
+9.2 Minimum lengths
+-------------------
+
+Each reset must be held for at least the length given in the following table.
+The design must be correct with exactly these lengths, asserted alone or
+together, in any order and at any cycle.
+
+===========  ======================  =========================================
+Reset        Minimum length          Made up of
+===========  ======================  =========================================
+rst_core_n   16 clk_core cycles      2 + 2 + 2 + 8 + 2
+rst_bus_n    8 clk_bus cycles        2 + 2 + 4
+test_trst_n  2 test_clk cycles       asynchronous TAP reset, 28 core cycles
+===========  ======================  =========================================
+
+Each length is the sum of everything that the reset must outlast, taken one
+after another without counting on any overlap. For rst_core_n, the
+synchronizer (2 cycles) and the top's reset pipeline (2 cycles) bring the
+reset to the top's registers, and a slice's own pipeline (2 cycles) brings it
+to the slice's registers. A further link round trip (8 cycles) lets every entry
+and credit that was on a link when the reset reached one end land while both
+ends are still in reset. The last 2 cycles give the bus domain one clk_bus
+edge inside the reset, so an accepted register access sees the core reset and
+ends with SLVERR.
+
+For rst_bus_n, the synchronizer and pipeline take 4 clk_bus cycles to reach
+the slave's registers, and a register access that is on its way to the core
+register file is answered within 4 more.
+
+test_trst_n resets the TAP asynchronously, so any length clears it. Two
+test_clk cycles last 28 clk_core cycles, more than the 4 cycles that the core
+domain needs to see the request through its synchronizer and pipeline, abort
+the BIST session and clear the stored counts.
+
+A core reset aborts a frame at both ends of every lane. The lane source must
+restart each lane at the first beat of a frame, and the map sink must discard
+its partial frame. The block itself resets all of its lane state.
+
+10 Floorplan
+============
+
+10.1 Outline and tiles
+----------------------
+
+The outline is an L on a grid of 4 columns by 3 rows of tiles, each tile
+the size of one slice. Every tile is surrounded by 12 um channels, between
+tiles, along the die edges and along the edges of the notch. The notch takes
+the east three tiles of the north row, where the SoC's safety-monitor island
+sits. Tiles are named (column, row), with (0,0) at the south-west corner. The
+main dimensions are derived in the following table.
+
+=====================  ======================  ===============
+Item                   Derivation              Size
+=====================  ======================  ===============
+Tile                   one slice at 63%        170 x 150 um
+Bounding box width     4 x 170 + 5 x 12        740 um
+Bounding box height    3 x 150 + 4 x 12        498 um
+Notch                  3 x 170 + 3 x 12 by     546 x 162 um
+                       150 + 12
+Notch share            88,452 / 368,520        24%
+=====================  ======================  ===============
+
+The tile is sized from the slice's content. Two rows of eight macros take
+2 x 42 = 84 um of the height, and four facing pairs of macros take about
+4 x 38 = 152 um of the width. The standard-cell area left at 63% utilization,
+0.63 x (25,500 - 11,236) = 8,990 um^2, holds the slice's logic with its clock
+tree, repair buffers and scan at an average of 0.26 um^2 a cell. This is an
+estimate until the utilization check on the routed slice confirms it.
+
+The hub takes tile (1,1), next to the notch, and the slices take the other
+eight tiles. No slice is then more than three tiles from the hub. Each slice
+has its crossbar pins at one corner, and the copies are placed in orientations
+that turn that corner toward the hub. With the crossbar corner at north-east in
+orientation N, the placement is as in the following table. The assignment of
+slice numbers to tiles is made in the floorplan script.
+
+=====  ===========  ======================
+Tile   Orientation  Crossbar corner
+=====  ===========  ======================
+(0,0)  N            north-east
+(1,0)  N            north-east
+(2,0)  FN           north-west
+(3,0)  FN           north-west
+(0,1)  N            north-east
+(2,1)  FN           north-west
+(3,1)  S            south-west
+(0,2)  FS           south-east
+=====  ===========  ======================
+
+10.2 Pins and channels
+----------------------
+
+The current-frame lanes enter on the west edge and the map lanes leave on the
+south edge, both on M4 and M6, with their pipeline registers in the hub or in
+the channels. The ring along the west edge holds the lane pins. The AXI4-Lite
+and test pins sit on the north edge of tile (0,2), west of the notch.
+
+Over a slice the top has only M7, which is vertical, so the top routes
+horizontally only in channels, on M2, M4 and M6. A 12 um channel has 250 M4
+tracks (48 nm pitch) and 187 M6 tracks (64 nm pitch), of which about 330 are
+usable after the power straps. A slice needs about 132 link wires and 134
+lane wires. The channel along the notch's south edge takes the wiring to
+slice (3,1), so that no single channel carries all of the wiring to column 3.
+
+10.3 Slice interior and layers
+------------------------------
+
+Inside a slice, run buffer 0 lines the north edge and run buffer 1 the south
+edge, eight macros each, in pairs whose pin edges face each other across a
+short channel. The transform, sort and merge logic fills the band between
+them. Slices route on M1 to M6 and have their supply pins on M6. The top
+routes on M1 to M7, and M8 and M9 carry power only. The hub's spare area takes
+decap cells.
+
+11 Timing
+=========
+
+11.1 Targets
+------------
+
+Timing is closed at the slow corner (SS, 0.63 V, 100 C) and the fast corner
+(FF), with 5% on-chip variation, propagated clocks, and uncertainty of 21 ps
+for setup and 8 ps for hold. Placed timing at the slow corner must reach
+within 5% of the period before routing starts. SLVT cells may be at most 28%
+of the cells. The top's port budgets are listed in the following table. The
+lanes' source and sink are a partition away, so the same budget applies to the
+ready in the other direction.
+
+==============================  =========  ===========  ============
+Ports                           Clock      Input delay  Output delay
+==============================  =========  ===========  ============
+cur_*                           clk_core   320 ps       320 ps
+map_*                           clk_core   285 ps       285 ps
+s_axi_*, irq                    clk_bus    715 ps       715 ps
+test_*                          test_clk   5 ns         5 ns
+every port, shift mode          test_clk   5 ns         5 ns
+==============================  =========  ===========  ============
+
+The crossbar must take at most 8 cycles from slice to slice without
+contention, port registers included.
+
+11.2 Slice port budgets
+-----------------------
+
+The slice's port budgets are derived from the top floorplan. Every slice port
+is driven from, or captured by, a register in the hub or in a channel, and the
+wire between the two runs up to three tiles through the channels. An input
+budget is the hub register's clock to output plus the buffered wire delay over
+that length. An output budget is the same wire delay plus the hub register's
+setup time. Both are taken against the slice's clk port. The current values
+are listed in the following table, and they are kept only here.
+
+=================  ==========  ==========  ==========
+Ports              Input       Output      Period
+=================  ==========  ==========  ==========
+every slice port   0.350 ns    0.350 ns    0.714 ns
+=================  ==========  ==========  ==========
+
+The slice thus has 0.364 ns inside its own boundary for a path from a port to
+its first register or from its last register to a port. These values are
+preliminary and will be revised from the top's placed timing.
+
+12 Power
+========
+
+12.1 Bumps and grid
+-------------------
+
+Bumps sit on a 50 um grid over the outline, except the notch, whose bumps
+belong to the neighbouring block. VDD and VSS bumps alternate by column, so
+each M9 strap, which is vertical, runs under one net's bumps with a bump every
+50 um. M8 straps are horizontal, alternate nets, and join the M9 straps of
+their net at every crossing. M8 and M9 wires are at most 2 um wide, so a strap
+is a group of wires. M7 straps cross every slice's M6 supply pins, and M5 and
+M6 straps serve the top's own cells.
+
+All eight slices share one layout, so the slice's own M5 and M6 grid is sized
+for its worst position, tile (0,2) under BIST. Reinforcement by position is
+made only in the top's M7 to M9 straps, over the tiles with the fewest bumps
+around them. In order these are (0,2), which has the die edge on two sides and
+the notch on the third, then (3,1), (0,0), (3,0) and the hub. The extra M7
+straps there cost top signal tracks.
+
+12.2 Peak workloads
+-------------------
+
+The grid is sized for the larger of two workloads. Macro power is counted as
+3.0 mW for an accessed macro and 0.1 mW for an idle one. The logic power of
+each workload comes from the testbench's activity. The macro power of each
+workload is derived in the following table.
+
+============  ===================================  ================
+Workload      Macros                               Macro power
+============  ===================================  ================
+Distribute    every slice transforming, crossbar   8 x (2 x 3.0 +
+              at full rate, 2 accessed and 14      14 x 0.1) =
+              idle a slice                         59.2 mW
+Memory BIST   one run buffer of every slice at     64 x 3.0 +
+              once, 64 accessed and 64 idle        64 x 0.1 =
+                                                   198.4 mW
+============  ===================================  ================
+
+12.3 IR drop budget
+-------------------
+
+The static IR drop must stay within 3% of the supply per rail at 1.25 times
+each peak. The budget is shared between the levels, because their drops add:
+2.5% for the top's grid, from the bumps to the slice's supply pins, and 0.5%
+inside a slice. A slice fed at every M7 crossing drops about 0.2%, so the
+top's grid is where the limit binds.
+
+13 Test
+=======
+
+13.1 Scan
+---------
+
+Every functional register becomes a scan flop in the flow. Each slice has 2
+scan chains, and the top has 6 chains of its own (TOP_CHAINS), chosen so that
+no top chain is longer than a slice chain. Chains are stitched by location
+after placement. Bits 2s and 2s+1 of test_si and test_so are the chains of
+slice s, and bits from 2 x SLICES upward are the top's. The TAP and the reset
+synchronizers are not on chains.
+
+Clock gates are the kit's ICG cell behind a wrapper, with its test enable tied
+to test_se, so every gated register shifts in shift mode.
+
+13.2 Test access port
+---------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
+instructions are IDCODE (the default after reset), BYPASS, MBIST_CMD and
+MBIST_STATUS. The codes and data registers are given in the interface
+specification, section 7.
+
+13.3 Memory BIST
+----------------
+
+An MBIST_CMD request is synchronized into the core domain and accepted only
+while frame control is idle and no BIST session runs. Otherwise it is refused
+and flagged. The controller then runs two sessions. Session 0 tests run
+buffer 0 of every slice at once, and session 1 run buffer 1. Each slice's BIST
+engine runs March C- on all eight macros of the buffer in parallel:
+up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), where 0 and 1
+are the all-0 and all-1 words. A session takes 10 x 256 = 2,560 accesses a
+macro, so both sessions take a little over 5,120 clk_core cycles.
+
+At the end of every session, finished or aborted by test_trst_n or rst_core_n,
+every slice's stored count is cleared, so no frame reads the test patterns as
+a map. The results are done, pass and a fail bit for every macro. They are held
+stable once done is set, and a core reset clears done, after which a new
+MBIST_CMD is needed.
+
+The BIST power peak of section 12.2 comes from this schedule. Testing both
+buffers of every slice at once would double the accessed macros.

@@ -1,0 +1,185 @@
+// ----------------------------------------------------------------------------
+// tau_xb_ingress.sv  Crossbar link register, ingress buffer and range splitter
+// ----------------------------------------------------------------------------
+module tau_xb_ingress
+  import tau_pkg::*;
+#(
+  parameter int SLICES = 8
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              test_se,
+  input  logic [209:0]      boundary,
+
+  input  logic              link_valid_in,
+  input  logic [63:0]       link_entry_in,
+  output logic              credit,
+
+  output logic              split_valid,
+  output logic [63:0]       split_entry,
+  output logic [SLICES-1:0] split_target,
+  input  logic [SLICES-1:0] split_room,
+
+  output logic              busy
+);
+
+  localparam int DEPTH    = XB_INGRESS_DEPTH;
+  localparam int PTR_W    = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int LEVEL_W  = $clog2(DEPTH + 1);
+  localparam int BOUNDS   = SLICES - 1;
+
+  // --------------------------------------------------------------------------
+  // Link register
+  // --------------------------------------------------------------------------
+  logic        link_valid;
+  logic [63:0] link_entry;
+  logic        clk_link;
+
+  tau_clock_gate u_gate_link (
+    .clk       (clk),
+    .enable    (link_valid_in),
+    .test_en   (test_se),
+    .gated_clk (clk_link)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_valid <= 1'b0;
+    end else begin
+      link_valid <= link_valid_in;
+    end
+  end
+
+  always_ff @(posedge clk_link) begin
+    link_entry <= link_entry_in;
+  end
+
+  // --------------------------------------------------------------------------
+  // Boundary compares
+  // --------------------------------------------------------------------------
+  // The compares run on the link register, ahead of the buffer, and their
+  // results travel with the entry. Behind the buffer's read multiplexer they
+  // would not fit the cycle.
+  logic [BOUNDS-1:0] link_above;
+
+  always_comb begin
+    for (int bound = 0; bound < BOUNDS; bound++) begin
+      link_above[bound] = (link_entry[KEY_LSB +: KEY_W] >= boundary[KEY_W*bound +: KEY_W]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ingress buffer
+  // --------------------------------------------------------------------------
+  localparam int SLOT_W = 64 + BOUNDS;
+
+  logic [SLOT_W-1:0]      store [DEPTH];
+  logic [PTR_W-1:0]       write_pointer;
+  logic [PTR_W-1:0]       read_pointer;
+  logic [LEVEL_W-1:0]     count;
+  logic                   held;
+  logic                   push;
+  logic                   pop;
+  logic                   take;
+  logic                   advance;
+
+  // An entry that finds the buffer empty and the splitter free bypasses the
+  // buffer, so an idle link costs one cycle here and not two.
+  assign held    = (count != '0);
+  assign advance = split_valid && ((split_target & split_room) != '0);
+  assign take    = (!split_valid || advance) && (held || link_valid);
+  assign pop     = take && held;
+  assign push    = link_valid && (held || !take);
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+    logic              clk_slot;
+    logic [SLOT_W-1:0] entry;
+
+    tau_clock_gate u_gate_slot (
+      .clk       (clk),
+      .enable    (push && (write_pointer == PTR_W'(slot))),
+      .test_en   (test_se),
+      .gated_clk (clk_slot)
+    );
+
+    always_ff @(posedge clk_slot) begin
+      entry <= {link_above, link_entry};
+    end
+
+    assign store[slot] = entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= (write_pointer == PTR_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == PTR_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      count <= count + LEVEL_W'(push) - LEVEL_W'(pop);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Range splitter
+  // --------------------------------------------------------------------------
+  logic [SLOT_W-1:0] candidate;
+  logic [BOUNDS-1:0] candidate_above;
+  logic [2:0]        candidate_dest;
+  logic [SLICES-1:0] candidate_target;
+  logic              clk_split;
+
+  assign candidate       = held ? store[read_pointer] : {link_above, link_entry};
+  assign candidate_above = candidate[64 +: BOUNDS];
+
+  // The destination is counted and decoded ahead of the register, so the
+  // handshake with the destination queues starts from flops.
+  always_comb begin
+    candidate_dest = '0;
+    for (int bound = 0; bound < BOUNDS; bound++) begin
+      candidate_dest = candidate_dest + 3'(candidate_above[bound]);
+    end
+    for (int dest = 0; dest < SLICES; dest++) begin
+      candidate_target[dest] = (candidate_dest == 3'(dest));
+    end
+  end
+
+  tau_clock_gate u_gate_split (
+    .clk       (clk),
+    .enable    (take),
+    .test_en   (test_se),
+    .gated_clk (clk_split)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      split_valid <= 1'b0;
+      credit      <= 1'b0;
+    end else begin
+      split_valid <= take || (split_valid && !advance);
+      credit      <= take;
+    end
+  end
+
+  always_ff @(posedge clk_split) begin
+    split_entry  <= candidate[63:0];
+    split_target <= candidate_target;
+  end
+
+  assign busy = link_valid || held || split_valid;
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      ingress_overrun : assert (!(push && !pop && count == LEVEL_W'(DEPTH)));
+    end
+  end
+
+endmodule

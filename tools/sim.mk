@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------------
+# sim.mk  Testbench runs in Verilator and in Poppy
+# ----------------------------------------------------------------------------
+# Included by the top Makefile, run from the project's root:
+#   make bench                   every run in Verilator
+#   make bench-four-state             every run in Poppy, four-state
+#   make bench-run TEST=resets   one run in Verilator (SEED=N for another seed)
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+BENCH_DIR    ?= build/bench
+BENCH_DESIGN ?= designs/tau_top.json
+BENCH_JOBS   ?= 2
+SEED         ?= 1
+PERIOD_NS    ?= 0.714
+TEST         ?= workload
+FLOW_HOME    ?= /opt/orfs/flow
+KIT_CELLS    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# ----------------------------------------------------------------------------
+# Sources, taken from the design description
+# ----------------------------------------------------------------------------
+bench_json   = $(shell python3 -c "import json; d = json.load(open('$(BENCH_DESIGN)')); print(' '.join($(1)))")
+RTL_FILES   := $(call bench_json,d['files'])
+BENCH_FILES := $(call bench_json,d['bench']['files'])
+BENCH_INC   := $(call bench_json,d['bench']['inc'])
+BENCH_TESTS := $(call bench_json,[p.split()[0].split('=')[1] for p in d['bench']['plusargs']])
+SIM_MODELS  := sim/fakeram_256x64.sv sim/cells/ICGx1_ASAP7_75t_R.sv
+KIT_MODELS  := $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+BENCH_SOURCES := $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(wildcard tb/*.svh) $(BENCH_DESIGN)
+
+# Plusargs of one run, as the design description lists them
+bench_plusargs = $(shell python3 -c "import json; d = json.load(open('$(BENCH_DESIGN)')); print(' '.join([p for p in d['bench']['plusargs'] if p.split()[0] == '+test=$(1)'] or ['+test=$(1)']))")
+
+# ----------------------------------------------------------------------------
+# Verilator
+# ----------------------------------------------------------------------------
+VERILATOR_BIN := $(BENCH_DIR)/verilator/Vtau_top_tb
+
+$(VERILATOR_BIN): $(BENCH_SOURCES)
+	mkdir -p $(BENCH_DIR)/verilator
+	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-INITIALDLY \
+	  $(addprefix -I,$(BENCH_INC)) --top-module tau_top_tb -Mdir $(BENCH_DIR)/verilator \
+	  $(RTL_FILES) $(SIM_MODELS) $(addprefix -v ,$(KIT_MODELS)) $(BENCH_FILES) \
+	  > $(BENCH_DIR)/verilator/build.log 2>&1 || (tail -40 $(BENCH_DIR)/verilator/build.log; exit 1)
+
+# A run passes when its last line is BENCH PASS; any other ending is a miss
+define bench_verdict
+	if [ "$$(tail -n 1 $(2))" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(2); then \
+	  echo "pass  $(1)"; \
+	else \
+	  echo "MISS  $(1), see $(2)"; grep "BENCH ERROR" $(2) | head -5; exit 1; \
+	fi
+endef
+
+.PHONY: bench bench-run bench-four-state
+
+bench-run: $(VERILATOR_BIN)
+	mkdir -p $(BENCH_DIR)/logs
+	$(VERILATOR_BIN) $(call bench_plusargs,$(TEST)) +seed=$(SEED) +period_ns=$(PERIOD_NS) \
+	  2>&1 | grep -v "^- " > $(BENCH_DIR)/logs/$(TEST).log || true
+	@$(call bench_verdict,$(TEST),$(BENCH_DIR)/logs/$(TEST).log)
+
+bench: $(VERILATOR_BIN)
+	mkdir -p $(BENCH_DIR)/logs
+	@failed=0; start=$$(date +%s.%N); \
+	for test in $(BENCH_TESTS); do \
+	  $(MAKE) --no-print-directory -s bench-run TEST=$$test SEED=$(SEED) || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed of $(words $(BENCH_TESTS)) runs missed, $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Poppy, four-state
+# ----------------------------------------------------------------------------
+# Poppy stops at the first errors unless told otherwise; the bench counts its
+# own, so the limit is lifted to see every run to its end.
+POPPY_LIST := $(BENCH_DIR)/poppy/files.f
+
+$(POPPY_LIST): $(BENCH_SOURCES)
+	mkdir -p $(BENCH_DIR)/poppy
+	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(addprefix -v ,$(KIT_MODELS)) \
+	  $(addprefix -I ,$(BENCH_INC)) $(BENCH_FILES) > $@
+
+bench-four-state: $(POPPY_LIST)
+	mkdir -p $(BENCH_DIR)/poppy
+	@failed=0; \
+	for test in $(BENCH_TESTS); do \
+	  log=$(BENCH_DIR)/poppy/$$test.log; \
+	  plusargs="$$(python3 -c "import json; d = json.load(open('$(BENCH_DESIGN)')); print([p for p in d['bench']['plusargs'] if p.split()[0] == '+test=$$test'][0])")"; \
+	  poppy sim -f $(POPPY_LIST) --timescale 1ns/1ps --top tau_top_tb --seed $(SEED) \
+	    --threads $(BENCH_JOBS) --build-threads $(BENCH_JOBS) --cache $(BENCH_DIR)/poppy/cache \
+	    --stop-after-errors 100000 $$plusargs +seed=$(SEED) +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^poppy:' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "pass  $$test"; \
+	  else \
+	    echo "MISS  $$test (exit $$status), see $$log"; \
+	    grep "BENCH ERROR\|ERROR:" $$log | sort | uniq -c | sort -rn | head -5; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$failed of $(words $(BENCH_TESTS)) runs missed in Poppy"; \
+	test $$failed -eq 0

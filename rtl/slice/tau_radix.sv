@@ -255,7 +255,7 @@ module tau_radix (
 
   // Offsets must be complete before the first scatter entry selects one
   offsets_loaded_before_scatter: assert property (
-    @(posedge clk) disable iff (!rst_n) !(local_valid && stage_scatter)
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(local_valid && stage_scatter)
   );
 
 endmodule

@@ -56,8 +56,9 @@ module tau_frame_ctrl #(
   localparam logic [4:0]  ADDR_BOUNDARY = 5'd16;
   localparam logic [4:0]  ADDR_LAST_BOUNDARY = ADDR_BOUNDARY + 5'(BOUNDARIES - 1);
   localparam logic [4:0]  ADDR_COUNT    = 5'd23;
-  localparam int          HOLDOFF       = 4;
-  localparam int          BARRIER       = 4;
+  localparam int          HOLDOFF       = 6;
+  // 8 cycles exceed the 5 registers crossbar egress, slice receive, rx_idle, link, frame control
+  localparam int          BARRIER       = 8;
 
   typedef enum logic [2:0] {
     IDLE,

@@ -5,9 +5,8 @@ module tau_lane_pipe #(
   parameter int SLICES = 8
 ) (
   input  logic                 clk,
-  input  logic                 rst_n,
   input  logic                 test_se,
-  input  logic                 core_reset_active,
+  input  logic                 rst_core_async_n,
 
   input  logic [SLICES-1:0]    cur_valid,
   output logic [SLICES-1:0]    cur_ready,
@@ -40,16 +39,29 @@ module tau_lane_pipe #(
     logic             cur_mid_ready;
     logic [WIDTH-1:0] cur_mid_data;
     logic [WIDTH-1:0] cur_out_data;
+    logic             cur_rst_sync_n;
+    logic             cur_rst_n;
 
-    // Only the port handshake is gated. core_reset_active is asserted
-    // asynchronously, so it must not reach the stage's own enables, where it
-    // could split the valid flag from its clock-gated data. A beat taken
-    // inside before the pipelined reset arrives is cleared by that reset.
-    assign cur_ready[lane] = cur_port_ready && !core_reset_active;
+    // Each lane direction has its own reset synchronizer placed beside its
+    // port, so the gate is not driven from the hub. Both stages of the lane
+    // take their reset from the same synchronizer as the gate, because two
+    // synchronizers can release a cycle apart and a stage out of step with
+    // its gate would drop or repeat a beat. Only the port handshake sees the
+    // asynchronous form: at the stage's own enables it could split the valid
+    // flag from its clock-gated data. A beat taken inside before the
+    // pipelined reset arrives is cleared by that reset.
+    tau_reset_sync u_cur_reset (
+      .clk        (clk),
+      .rst_in_n   (rst_core_async_n),
+      .rst_sync_n (cur_rst_sync_n),
+      .rst_n      (cur_rst_n)
+    );
+
+    assign cur_ready[lane] = cur_port_ready && cur_rst_sync_n && cur_rst_n;
 
     tau_skid #(.WIDTH(WIDTH)) u_cur_port (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (cur_rst_n),
       .test_se   (test_se),
       .in_valid  (cur_valid[lane]),
       .in_ready  (cur_port_ready),
@@ -61,7 +73,7 @@ module tau_lane_pipe #(
 
     tau_skid #(.WIDTH(WIDTH)) u_cur_slice (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (cur_rst_n),
       .test_se   (test_se),
       .in_valid  (cur_mid_valid),
       .in_ready  (cur_mid_ready),
@@ -82,10 +94,12 @@ module tau_lane_pipe #(
     logic [WIDTH-1:0] map_mid_data;
     logic             map_port_valid;
     logic [WIDTH-1:0] map_out_data;
+    logic             map_rst_sync_n;
+    logic             map_rst_n;
 
     tau_skid #(.WIDTH(WIDTH)) u_map_slice (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (map_rst_n),
       .test_se   (test_se),
       .in_valid  (slice_map_valid[lane]),
       .in_ready  (slice_map_ready[lane]),
@@ -97,7 +111,7 @@ module tau_lane_pipe #(
 
     tau_skid #(.WIDTH(WIDTH)) u_map_port (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (map_rst_n),
       .test_se   (test_se),
       .in_valid  (map_mid_valid),
       .in_ready  (map_mid_ready),
@@ -107,7 +121,14 @@ module tau_lane_pipe #(
       .out_data  (map_out_data)
     );
 
-    assign map_valid[lane]          = map_port_valid && !core_reset_active;
+    tau_reset_sync u_map_reset (
+      .clk        (clk),
+      .rst_in_n   (rst_core_async_n),
+      .rst_sync_n (map_rst_sync_n),
+      .rst_n      (map_rst_n)
+    );
+
+    assign map_valid[lane]          = map_port_valid && map_rst_sync_n && map_rst_n;
     assign map_last[lane]           = map_out_data[64];
     assign map_data[64*lane +: 64]  = map_out_data[63:0];
 

@@ -30,7 +30,8 @@ module tau_mbist_ctrl #(
   output logic [16*SLICES-1:0] fail_map
 );
 
-  localparam int HOLDOFF = 4;
+  // The start pulse and the slice status each pass a link register
+  localparam int HOLDOFF = 6;
   localparam int SETTLE  = 4;
 
   typedef enum logic [2:0] {

@@ -11,11 +11,8 @@ module tau_regs #(
   // Requests from the bus slave
   input  logic                 bus_req,
   input  logic                 bus_write,
-  // Byte offsets and the two top data bits select nothing.
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [11:0]          bus_addr,
   input  logic [31:0]          bus_wdata,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic [3:0]           bus_wstrb,
   output logic                 bus_ack,
   output logic [31:0]          bus_rdata,
@@ -64,6 +61,14 @@ module tau_regs #(
   logic [9:0]  word;
   logic [29:0] write_mask;
   logic        access_start;
+  logic        request_clk;
+  logic        write_q;
+  // Byte offsets and the two top data bits select nothing.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [11:0] addr_q;
+  logic [31:0] wdata_q;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [3:0]  wstrb_q;
   logic        active_q;
   logic [1:0]  step_q;
   logic        ack_q;
@@ -72,7 +77,6 @@ module tau_regs #(
   logic        write_enable;
   logic        mapped;
   logic [31:0] read_value;
-  logic [3:0]  stat_sel_q;
   logic [2:0]  stat_slice;
   logic        stat_hit;
   logic        irq_enable_q;
@@ -80,20 +84,40 @@ module tau_regs #(
   logic [4:0]  age_limit_q;
   logic        start_q;
 
-  assign word = bus_addr[11:2];
+  // --------------------------------------------------------------------------
+  // Request register
+  // --------------------------------------------------------------------------
+  // The request is copied into the core domain before it is decoded, so the
+  // bus registers see no logic on their way across the hub.
+  tau_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (access_start),
+    .test_en   (test_se),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    write_q <= bus_write;
+    addr_q  <= bus_addr;
+    wdata_q <= bus_wdata;
+    wstrb_q <= bus_wstrb;
+  end
+
+  assign word = addr_q[11:2];
 
   for (genvar index = 0; index < 30; index++) begin : g_mask
-    assign write_mask[index] = bus_wstrb[index / 8];
+    assign write_mask[index] = wstrb_q[index / 8];
   end
 
   // --------------------------------------------------------------------------
   // Access sequence
   // --------------------------------------------------------------------------
-  // Every access takes four cycles, which covers the registered count select
-  // and the slice's registered count. Requests wait while frame control
-  // broadcasts the configuration, so a frame never sees half a write.
+  // Every access takes five cycles: the request register, then the count
+  // select and the slice's count, each through a link register and the
+  // slice's own. Requests wait while frame control broadcasts the
+  // configuration, so a frame never sees half a write.
   assign access_start = bus_req && !ack_q && !active_q && !config_lock;
-  assign write_enable = access_start && bus_write && mapped;
+  assign write_enable = active_q && step_q == 2'd0 && write_q && mapped;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -106,7 +130,7 @@ module tau_regs #(
         step_q   <= '0;
       end else if (active_q) begin
         step_q <= step_q + 2'd1;
-        if (step_q == 2'd2) begin
+        if (step_q == 2'd3) begin
           active_q <= 1'b0;
           ack_q    <= 1'b1;
         end
@@ -120,8 +144,8 @@ module tau_regs #(
     if (!rst_n) begin
       rdata_q <= '0;
       error_q <= 1'b0;
-    end else if (active_q && step_q == 2'd2) begin
-      rdata_q <= (mapped && !bus_write) ? read_value : 32'd0;
+    end else if (active_q && step_q == 2'd3) begin
+      rdata_q <= (mapped && !write_q) ? read_value : 32'd0;
       error_q <= !mapped;
     end
   end
@@ -163,12 +187,12 @@ module tau_regs #(
       age_limit_q  <= 5'd15;
       start_q      <= 1'b0;
     end else begin
-      start_q <= write_enable && word == WORD_CONTROL && bus_wstrb[0] && bus_wdata[0];
-      if (write_enable && word == WORD_CONTROL && bus_wstrb[1]) begin
-        irq_enable_q <= bus_wdata[8];
+      start_q <= write_enable && word == WORD_CONTROL && wstrb_q[0] && wdata_q[0];
+      if (write_enable && word == WORD_CONTROL && wstrb_q[1]) begin
+        irq_enable_q <= wdata_q[8];
       end
-      if (write_enable && word == WORD_AGE_LIMIT && bus_wstrb[0]) begin
-        age_limit_q <= bus_wdata[4:0];
+      if (write_enable && word == WORD_AGE_LIMIT && wstrb_q[0]) begin
+        age_limit_q <= wdata_q[4:0];
       end
     end
   end
@@ -177,8 +201,8 @@ module tau_regs #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flags_q <= '0;
-    end else if (write_enable && word == WORD_FLAGS && bus_wstrb[0]) begin
-      flags_q <= (flags_q & ~bus_wdata[5:0]) | flag_set;
+    end else if (write_enable && word == WORD_FLAGS && wstrb_q[0]) begin
+      flags_q <= (flags_q & ~wdata_q[5:0]) | flag_set;
     end else begin
       flags_q <= flags_q | flag_set;
     end
@@ -210,7 +234,7 @@ module tau_regs #(
         if (!rst_n) begin
           value_q <= 30'(index + 1) << 27;
         end else begin
-          value_q <= (value_q & ~write_mask[29:0]) | (bus_wdata[29:0] & write_mask[29:0]);
+          value_q <= (value_q & ~write_mask[29:0]) | (wdata_q[29:0] & write_mask[29:0]);
         end
       end
 
@@ -243,7 +267,7 @@ module tau_regs #(
       if (!rst_n) begin
         value_q <= RESET_VALUE;
       end else begin
-        value_q <= (value_q & ~write_mask[15:0]) | (bus_wdata[15:0] & write_mask[15:0]);
+        value_q <= (value_q & ~write_mask[15:0]) | (wdata_q[15:0] & write_mask[15:0]);
       end
     end
 
@@ -271,7 +295,7 @@ module tau_regs #(
       if (!rst_n) begin
         value_q <= '0;
       end else begin
-        value_q <= (value_q & ~write_mask[19:0]) | (bus_wdata[19:0] & write_mask[19:0]);
+        value_q <= (value_q & ~write_mask[19:0]) | (wdata_q[19:0] & write_mask[19:0]);
       end
     end
 
@@ -281,15 +305,7 @@ module tau_regs #(
   // --------------------------------------------------------------------------
   // Slice count select
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stat_sel_q <= '0;
-    end else if (access_start) begin
-      stat_sel_q <= word[3:0];
-    end
-  end
-
-  assign stat_sel = stat_sel_q;
+  assign stat_sel = word[3:0];
 
   // --------------------------------------------------------------------------
   // Read multiplexer

@@ -83,16 +83,15 @@ module tau_top
   // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
-  logic core_rst_sync_n;
+  logic core_rst_sync_unused_n;
   logic core_rst_n;
   logic bus_rst_sync_n;
   logic bus_rst_n;
-  logic core_reset_active;
 
   tau_reset_sync u_reset_core (
     .clk        (core_clk),
     .rst_in_n   (rst_core_n),
-    .rst_sync_n (core_rst_sync_n),
+    .rst_sync_n (core_rst_sync_unused_n),
     .rst_n      (core_rst_n)
   );
 
@@ -103,7 +102,17 @@ module tau_top
     .rst_n      (bus_rst_n)
   );
 
-  assign core_reset_active = !core_rst_sync_n || !core_rst_n;
+  // The AXI readies are gated by the core reset as seen on the bus clock, so
+  // that the gate releases on a bus edge and the port budget holds.
+  logic core_rst_bus_sync_n;
+  logic core_rst_bus_unused_n;
+
+  tau_reset_sync u_reset_core_bus (
+    .clk        (bus_clk),
+    .rst_in_n   (rst_core_n),
+    .rst_sync_n (core_rst_bus_sync_n),
+    .rst_n      (core_rst_bus_unused_n)
+  );
 
   // --------------------------------------------------------------------------
   // Configuration port and registers
@@ -138,7 +147,7 @@ module tau_top
     .clk             (bus_clk),
     .rst_n           (bus_rst_n),
     .rst_sync_n      (bus_rst_sync_n),
-    .core_rst_sync_n (core_rst_sync_n),
+    .core_rst_sync_n (core_rst_bus_sync_n),
     .core_rst_n      (core_rst_n),
     .test_se         (test_se),
     .s_axi_awvalid   (s_axi_awvalid),
@@ -322,9 +331,8 @@ module tau_top
     .SLICES (SLICES)
   ) u_lane_pipe (
     .clk               (core_clk),
-    .rst_n             (core_rst_n),
     .test_se           (test_se),
-    .core_reset_active (core_reset_active),
+    .rst_core_async_n  (rst_core_n),
     .cur_valid         (cur_valid),
     .cur_ready         (cur_ready),
     .cur_last          (cur_last),
@@ -373,6 +381,73 @@ module tau_top
   // Slices
   // --------------------------------------------------------------------------
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    logic        link_cfg_valid;
+    logic [4:0]  link_cfg_addr;
+    logic [31:0] link_cfg_data;
+    logic        link_ctl_start;
+    logic        link_ctl_release;
+    logic [3:0]  link_ctl_stat_sel;
+    logic        link_mbist_start;
+    logic        link_mbist_buffer;
+    logic        link_mbist_abort;
+    logic        link_mbist_clear;
+    logic        link_ctl_sent;
+    logic        link_ctl_rx_idle;
+    logic        link_ctl_done;
+    logic [15:0] link_ctl_stat_data;
+    logic        link_ctl_flag_overflow;
+    logic        link_ctl_flag_order;
+    logic        link_ctl_flag_merge;
+    logic        link_mbist_busy;
+    logic        link_mbist_done;
+    logic [15:0] link_mbist_fail;
+
+    // Control and status pass one register placed beside the slice
+    tau_slice_link u_link (
+      .clk                     (core_clk),
+      .rst_n                   (core_rst_n),
+      .cfg_valid               (cfg_valid),
+      .cfg_addr                (cfg_addr),
+      .cfg_data                (cfg_data[32*slice +: 32]),
+      .ctl_start               (ctl_start),
+      .ctl_release             (ctl_release),
+      .ctl_stat_sel            (stat_sel),
+      .mbist_start             (mbist_start),
+      .mbist_buffer            (mbist_buffer),
+      .mbist_abort             (mbist_abort),
+      .mbist_clear             (mbist_clear),
+      .ctl_sent                (ctl_sent[slice]),
+      .ctl_rx_idle             (ctl_rx_idle[slice]),
+      .ctl_done                (ctl_done[slice]),
+      .ctl_stat_data           (stat_data[16*slice +: 16]),
+      .ctl_flag_overflow       (ctl_flag_overflow[slice]),
+      .ctl_flag_order          (ctl_flag_order[slice]),
+      .ctl_flag_merge          (ctl_flag_merge[slice]),
+      .mbist_busy              (slice_mbist_busy[slice]),
+      .mbist_done              (slice_mbist_done[slice]),
+      .mbist_fail              (slice_mbist_fail[16*slice +: 16]),
+      .slice_cfg_valid         (link_cfg_valid),
+      .slice_cfg_addr          (link_cfg_addr),
+      .slice_cfg_data          (link_cfg_data),
+      .slice_ctl_start         (link_ctl_start),
+      .slice_ctl_release       (link_ctl_release),
+      .slice_ctl_stat_sel      (link_ctl_stat_sel),
+      .slice_mbist_start       (link_mbist_start),
+      .slice_mbist_buffer      (link_mbist_buffer),
+      .slice_mbist_abort       (link_mbist_abort),
+      .slice_mbist_clear       (link_mbist_clear),
+      .slice_ctl_sent          (link_ctl_sent),
+      .slice_ctl_rx_idle       (link_ctl_rx_idle),
+      .slice_ctl_done          (link_ctl_done),
+      .slice_ctl_stat_data     (link_ctl_stat_data),
+      .slice_ctl_flag_overflow (link_ctl_flag_overflow),
+      .slice_ctl_flag_order    (link_ctl_flag_order),
+      .slice_ctl_flag_merge    (link_ctl_flag_merge),
+      .slice_mbist_busy        (link_mbist_busy),
+      .slice_mbist_done        (link_mbist_done),
+      .slice_mbist_fail        (link_mbist_fail)
+    );
+
     tau_slice u_slice (
       .clk               (core_clk),
       .rst_n             (core_rst_n),
@@ -390,26 +465,26 @@ module tau_top
       .xb_rx_valid       (xb_rx_valid[slice]),
       .xb_rx_data        (xb_rx_data[64*slice +: 64]),
       .xb_rx_credit      (xb_rx_credit[slice]),
-      .ctl_start         (ctl_start),
-      .ctl_release       (ctl_release),
-      .ctl_sent          (ctl_sent[slice]),
-      .ctl_rx_idle       (ctl_rx_idle[slice]),
-      .ctl_done          (ctl_done[slice]),
-      .ctl_stat_sel      (stat_sel),
-      .ctl_stat_data     (stat_data[16*slice +: 16]),
-      .ctl_flag_overflow (ctl_flag_overflow[slice]),
-      .ctl_flag_order    (ctl_flag_order[slice]),
-      .ctl_flag_merge    (ctl_flag_merge[slice]),
-      .cfg_valid         (cfg_valid),
-      .cfg_addr          (cfg_addr),
-      .cfg_data          (cfg_data[32*slice +: 32]),
-      .mbist_start       (mbist_start),
-      .mbist_buffer      (mbist_buffer),
-      .mbist_abort       (mbist_abort),
-      .mbist_clear       (mbist_clear),
-      .mbist_busy        (slice_mbist_busy[slice]),
-      .mbist_done        (slice_mbist_done[slice]),
-      .mbist_fail        (slice_mbist_fail[16*slice +: 16]),
+      .ctl_start         (link_ctl_start),
+      .ctl_release       (link_ctl_release),
+      .ctl_sent          (link_ctl_sent),
+      .ctl_rx_idle       (link_ctl_rx_idle),
+      .ctl_done          (link_ctl_done),
+      .ctl_stat_sel      (link_ctl_stat_sel),
+      .ctl_stat_data     (link_ctl_stat_data),
+      .ctl_flag_overflow (link_ctl_flag_overflow),
+      .ctl_flag_order    (link_ctl_flag_order),
+      .ctl_flag_merge    (link_ctl_flag_merge),
+      .cfg_valid         (link_cfg_valid),
+      .cfg_addr          (link_cfg_addr),
+      .cfg_data          (link_cfg_data),
+      .mbist_start       (link_mbist_start),
+      .mbist_buffer      (link_mbist_buffer),
+      .mbist_abort       (link_mbist_abort),
+      .mbist_clear       (link_mbist_clear),
+      .mbist_busy        (link_mbist_busy),
+      .mbist_done        (link_mbist_done),
+      .mbist_fail        (link_mbist_fail),
       .test_se           (test_se),
       .test_si           (test_si[2*slice +: 2]),
       .test_so           (test_so[2*slice +: 2])

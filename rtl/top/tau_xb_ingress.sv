@@ -55,17 +55,62 @@ module tau_xb_ingress
   end
 
   // --------------------------------------------------------------------------
+  // Boundary copy
+  // --------------------------------------------------------------------------
+  // Each ingress keeps its own copy of the frame boundaries, so one register
+  // does not drive the compares of every ingress. The copy follows while the
+  // link register is empty and holds during traffic. The boundaries change
+  // only between frames, when the crossbar is empty.
+  logic [KEY_W*BOUNDS-1:0] bound_copy;
+  logic                    clk_bound;
+
+  tau_clock_gate u_gate_bound (
+    .clk       (clk),
+    .enable    (!link_valid),
+    .test_en   (test_se),
+    .gated_clk (clk_bound)
+  );
+
+  always_ff @(posedge clk_bound) begin
+    bound_copy <= boundary[KEY_W*BOUNDS-1:0];
+  end
+
+  // --------------------------------------------------------------------------
   // Boundary compares
   // --------------------------------------------------------------------------
-  // The compares run on the link register, ahead of the buffer, and their
-  // results travel with the entry. Behind the buffer's read multiplexer they
-  // would not fit the cycle.
+  // The compares run on the link register and their results are registered
+  // with the entry, so the splitter only counts them. Behind the buffer's
+  // read multiplexer they would not fit the cycle.
   logic [BOUNDS-1:0] link_above;
+  logic              check_valid;
+  logic [63:0]       check_entry;
+  logic [BOUNDS-1:0] check_above;
+  logic              clk_check;
 
   always_comb begin
     for (int bound = 0; bound < BOUNDS; bound++) begin
-      link_above[bound] = (link_entry[KEY_LSB +: KEY_W] >= boundary[KEY_W*bound +: KEY_W]);
+      link_above[bound] = (link_entry[KEY_LSB +: KEY_W] >= bound_copy[KEY_W*bound +: KEY_W]);
     end
+  end
+
+  tau_clock_gate u_gate_check (
+    .clk       (clk),
+    .enable    (link_valid),
+    .test_en   (test_se),
+    .gated_clk (clk_check)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= link_valid;
+    end
+  end
+
+  always_ff @(posedge clk_check) begin
+    check_entry <= link_entry;
+    check_above <= link_above;
   end
 
   // --------------------------------------------------------------------------
@@ -87,9 +132,9 @@ module tau_xb_ingress
   // buffer, so an idle link costs one cycle here and not two.
   assign held    = (count != '0);
   assign advance = split_valid && ((split_target & split_room) != '0);
-  assign take    = (!split_valid || advance) && (held || link_valid);
+  assign take    = (!split_valid || advance) && (held || check_valid);
   assign pop     = take && held;
-  assign push    = link_valid && (held || !take);
+  assign push    = check_valid && (held || !take);
 
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
     logic              clk_slot;
@@ -103,7 +148,7 @@ module tau_xb_ingress
     );
 
     always_ff @(posedge clk_slot) begin
-      entry <= {link_above, link_entry};
+      entry <= {check_above, check_entry};
     end
 
     assign store[slot] = entry;
@@ -134,7 +179,7 @@ module tau_xb_ingress
   logic [SLICES-1:0] candidate_target;
   logic              clk_split;
 
-  assign candidate       = held ? store[read_pointer] : {link_above, link_entry};
+  assign candidate       = held ? store[read_pointer] : {check_above, check_entry};
   assign candidate_above = candidate[64 +: BOUNDS];
 
   // The destination is counted and decoded ahead of the register, so the
@@ -171,7 +216,7 @@ module tau_xb_ingress
     split_target <= candidate_target;
   end
 
-  assign busy = link_valid || held || split_valid;
+  assign busy = link_valid || check_valid || held || split_valid;
 
   // --------------------------------------------------------------------------
   // Checks

@@ -1,0 +1,136 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build, checks and sign-off of Windflower-TAU
+# ----------------------------------------------------------------------------
+SHELL := /bin/bash
+
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+# ============================================================================
+# Sources
+# ============================================================================
+PACKAGE_RTL := rtl/common/tau_pkg.sv
+COMMON_RTL  := $(PACKAGE_RTL) $(filter-out $(PACKAGE_RTL),$(sort $(wildcard rtl/common/*.sv)))
+SLICE_RTL   := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL     := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+SLICE_FUNC_SDC    := constraints/tau_slice/func.sdc
+TOP_FUNC_SDC      := constraints/tau_top/func.sdc
+SLICE_CONSTRAINTS := $(sort $(wildcard constraints/tau_slice/*.sdc))
+TOP_CONSTRAINTS   := $(sort $(wildcard constraints/tau_top/*.sdc))
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# A stage depends on a stamp that holds the sha256 of its inputs and settings.
+# The stamp is rewritten only when that content changes, so an unchanged input
+# with a new date rebuilds nothing, and a fresh checkout rebuilds everything.
+# A missing input makes sha256sum fail, and with it the stage.
+
+# content_stamp: stamp file, input files, settings
+define content_stamp
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@{ printf '%s\n' '$(strip $(3))'; sha256sum $(2); } > $$@.next
+	@if cmp -s $$@.next $$@; then rm -f $$@.next; else mv $$@.next $$@; echo "inputs changed: $$@"; fi
+endef
+
+FORCE:
+
+# ============================================================================
+# Tool includes
+# ============================================================================
+# Synthesis and equivalence, then the bench. A missing include leaves its
+# targets undefined, so asking for them fails.
+include tools/synth.mk
+-include tools/sim.mk
+
+# Floorplan, placement and routing of both levels
+-include flow/flow.mk
+
+# ============================================================================
+# Synthesis and equivalence
+# ============================================================================
+$(eval $(call content_stamp,build/synth/tau_slice/inputs.sha256, \
+  rtl/slice/tau_slice.sv $(SLICE_RTL) $(SLICE_CONSTRAINTS) tools/synth.tcl tools/synth.mk tools/cells_by_unit.awk, \
+  $(SYNTH_VERSIONS) $(SYNTH_LIBERTY)))
+$(eval $(call content_stamp,build/synth/tau_top/inputs.sha256, \
+  rtl/top/tau_top.sv $(TOP_RTL) $(TOP_CONSTRAINTS) tools/synth.tcl tools/synth.mk tools/cells_by_unit.awk, \
+  $(SYNTH_VERSIONS) $(SYNTH_LIBERTY)))
+$(eval $(call content_stamp,build/equiv/tau_slice/inputs.sha256, \
+  $(SLICE_RTL) $(EQUIV_SLICE_JOB) tools/synth.mk, \
+  $(SYNTH_VERSIONS)))
+$(eval $(call content_stamp,build/equiv/tau_top/inputs.sha256, \
+  $(TOP_RTL) $(EQUIV_TOP_JOB) tools/synth.mk, \
+  $(SYNTH_VERSIONS)))
+
+.PHONY: synth-slice synth-top equiv-slice equiv-top
+synth-slice: build/synth/tau_slice/tau_slice.v
+synth-top: build/synth/tau_top/tau_top.v
+equiv-slice: build/equiv/tau_slice/proved
+equiv-top: build/equiv/tau_top/proved
+
+# ============================================================================
+# Script and model tests
+# ============================================================================
+.PHONY: model-test script-test
+model-test:
+	python3 -m pytest -q tests/model
+
+script-test:
+	python3 -m pytest -q tests/flow
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# The early check judges constraints and taps on the placed DEF where the
+# layout flow is present, else on the synthesized netlist.
+SLICE_EARLY_INPUT = $(if $(SLICE_RESULTS),$(SLICE_RESULTS)/3_place.def,build/synth/tau_slice/tau_slice.v)
+TOP_EARLY_INPUT   = $(if $(TOP_RESULTS),$(TOP_RESULTS)/3_place.def,build/synth/tau_top/tau_top.v)
+
+.PHONY: early-slice early-top signoff-function signoff-slice signoff-top signoff
+early-slice: $(SLICE_EARLY_INPUT)
+	signoff run signoff/tau_slice.toml -j 4 --early $(SLICE_EARLY_INPUT) --out build/signoff_early/tau_slice
+
+early-top: $(TOP_EARLY_INPUT)
+	signoff run signoff/tau_top.toml -j 4 --early $(TOP_EARLY_INPUT) --out build/signoff_early/tau_top
+
+signoff-function:
+	signoff run signoff/tau_slice.toml -j 4 --only lock,design,bench --out build/signoff_function/tau_slice
+	signoff run signoff/tau_top.toml -j 4 --only lock,design,bench --out build/signoff_function/tau_top
+
+signoff-slice:
+	signoff run signoff/tau_slice.toml -j 4
+
+signoff-top: signoff-slice
+	signoff run signoff/tau_top.toml -j 4
+
+signoff: signoff-top
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Steps run in this order, each one only after the one before has passed.
+CI_LAYOUT_TARGETS ?= place-slice place-top
+
+.PHONY: ci
+ci:
+	$(MAKE) lint
+	$(MAKE) model-test script-test
+	$(MAKE) signoff-function
+	$(MAKE) synth-slice synth-top
+	$(MAKE) equiv-slice equiv-top
+	$(MAKE) $(CI_LAYOUT_TARGETS)
+	$(MAKE) early-slice early-top
+	$(MAKE) check-floorplan
+
+# ============================================================================
+# Help
+# ============================================================================
+.PHONY: help
+help:
+	@echo "Checks:      lint model-test script-test bench signoff-function"
+	@echo "Synthesis:   synth-slice synth-top equiv-slice equiv-top"
+	@echo "Layout:      the targets of flow/flow.mk, check-floorplan"
+	@echo "Sign-off:    early-slice early-top signoff-slice signoff-top signoff"
+	@echo "CI:          ci"

@@ -1,0 +1,100 @@
+# ----------------------------------------------------------------------------
+# tau_top.toml  Sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+include = "signoff/tau_top.limits.toml"
+design  = "designs/tau_top.json"
+
+# The bus clock is divided from the core clock outside the block with aligned
+# rising edges, so paths between the two are timed as synchronous.
+related_clocks = [["clk_core", "clk_bus"]]
+
+# ============================================================================
+# Views
+# ============================================================================
+[vars]
+slice_views = "build/flow/tau_slice/abstract/base"
+
+[files]
+synth = "build/synth/tau_top/tau_top.v"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/tau_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tau_top/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/tau_top/mbist.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+# The kit's model ORs a write into the old word; the project's own model
+# replaces it.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# Hardened slice, with the views that the layout flow writes for it
+[[macro]]
+name = "tau_slice"
+lef  = "$slice_views/tau_slice.lef"
+lib  = { slow = "$slice_views/tau_slice_slow.lib", typical = "$slice_views/tau_slice_typ.lib", fast = "$slice_views/tau_slice_fast.lib" }
+
+# ============================================================================
+# Crossings
+# ============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_bus_n"]
+modes  = ["func", "mbist"]
+reason = "asserted asynchronously and released through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_bus_n"]
+modes  = ["shift"]
+reason = "in shift the resets are timed against test_clk like every other port and hold the synchronizers off the chains"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["test_trst_n"]
+to     = ["u_mbist_ctrl.u_sync_trst.*"]
+reason = "the TAP reset ends a BIST session through a two-stage synchronizer in the core domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["test_trst_n"]
+to     = ["u_tap.*"]
+reason = "IEEE 1149.1 TAP reset, asynchronous by the standard; the TAP stays in Test-Logic-Reset while TMS is high at its release"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.command_q*"]
+reason = "MBIST_CMD request, a level from the TAP's Update-DR into a two-stage synchronizer in the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist_ctrl.done*", "u_mbist_ctrl.refused*"]
+reason = "BIST done and refused flags into two-stage synchronizers on test_clk"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_mbist_ctrl.pass*", "u_mbist_ctrl.fail_map*"]
+gated_by = ["u_tap.u_sync_done.*"]
+reason   = "pass and the fail map are held stable once done is set, and the TAP captures them only after done has been synchronized"
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { test_se = 0, test_mode = 0 }
+ports  = ["test_si*", "test_so*"]
+stage  = "layout"
+reason = "scan flops and chains are added in layout; the RTL ties the scan outputs low"

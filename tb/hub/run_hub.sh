@@ -17,6 +17,7 @@ sources=(
   "$root/rtl/top/tau_xb_dest.sv"
   "$root/rtl/top/tau_xbar.sv"
   "$root/rtl/top/tau_skid.sv"
+  "$root/rtl/top/tau_reset_sync.sv"
   "$root/rtl/top/tau_lane_pipe.sv"
   "$root/tb/hub/tau_hub_tb.sv"
 )

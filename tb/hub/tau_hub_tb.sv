@@ -15,6 +15,38 @@ module tau_hub_tb;
   // --------------------------------------------------------------------------
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+
+  // core_reset_active is the raw core reset, asserted asynchronously. It
+  // changes only inside the first half of a cycle, away from both clock
+  // edges, so the flops see it settled and the falling-edge checks never
+  // race it. Every pulse lasts at least CORE_RESET_CYCLES.
+  localparam int CORE_RESET_CYCLES = 16;
+
+  logic core_reset_active = 1'b1;
+  int   reset_phase = 5;
+
+  // Core reset as the lanes and the slices see it. Each lane direction
+  // releases its port four edges after core_reset_active falls (two
+  // synchronizer and two pipeline flops). A slice has two more pipeline
+  // flops, so it leaves reset two cycles after its lanes.
+  logic [3:0] lane_reset_pipe  = '0;
+  logic [5:0] slice_reset_pipe = '0;
+  logic       lane_rst_n;
+  logic       slice_rst_n;
+
+  always @(posedge clk or posedge core_reset_active) begin
+    if (core_reset_active) begin
+      lane_reset_pipe  <= '0;
+      slice_reset_pipe <= '0;
+    end else begin
+      lane_reset_pipe  <= {lane_reset_pipe[2:0], 1'b1};
+      slice_reset_pipe <= {slice_reset_pipe[4:0], 1'b1};
+    end
+  end
+
+  assign lane_rst_n  = lane_reset_pipe[3];
+  assign slice_rst_n = slice_reset_pipe[5];
+
   int   cycle = 0;
   int   passed = 0;
   int   failed = 0;
@@ -51,7 +83,6 @@ module tau_hub_tb;
     .empty      (empty)
   );
 
-  logic                 core_reset_active = 1'b0;
   logic [SLICES-1:0]    cur_valid;
   logic [SLICES-1:0]    cur_ready;
   logic [SLICES-1:0]    cur_last;
@@ -71,9 +102,8 @@ module tau_hub_tb;
 
   tau_lane_pipe #(.SLICES(SLICES)) lanes (
     .clk               (clk),
-    .rst_n             (rst_n),
     .test_se           (1'b0),
-    .core_reset_active (core_reset_active),
+    .rst_core_async_n  (!core_reset_active),
     .cur_valid         (cur_valid),
     .cur_ready         (cur_ready),
     .cur_last          (cur_last),
@@ -277,39 +307,48 @@ module tau_hub_tb;
 
     // Sources hold a beat until it is taken. The beat on the wires follows
     // a nonblocking copy of the count, so it changes after the edge.
+    // The port's source restarts at beat 0 in every core reset and offers
+    // it throughout, so only the port handshake keeps it out of the lane.
     always @(posedge clk) begin
-      if (!rst_n) begin
+      if (core_reset_active) begin
         cur_sent = 0;
-        map_sent = 0;
         cur_index <= 0;
-        map_index <= 0;
         cur_source_valid <= lane_beats > 0;
-        map_source_valid <= lane_beats > 0;
       end else begin
         if (cur_valid[slice] && cur_ready[slice]) begin
           cur_sent++;
         end
-        if (slice_map_valid[slice] && slice_map_ready[slice]) begin
-          map_sent++;
-        end
         cur_index <= cur_sent;
-        map_index <= map_sent;
         if (!cur_source_valid || (cur_valid[slice] && cur_ready[slice])) begin
           cur_source_valid <= cur_sent < lane_beats && $urandom_range(99) < lane_percent;
         end
+      end
+    end
+
+    // The slice's source holds valid low until the slice leaves reset
+    always @(posedge clk) begin
+      if (!slice_rst_n) begin
+        map_sent = 0;
+        map_index <= 0;
+        map_source_valid <= 1'b0;
+      end else begin
+        if (slice_map_valid[slice] && slice_map_ready[slice]) begin
+          map_sent++;
+        end
+        map_index <= map_sent;
         if (!map_source_valid || (slice_map_valid[slice] && slice_map_ready[slice])) begin
           map_source_valid <= map_sent < lane_beats && $urandom_range(99) < lane_percent;
         end
       end
     end
 
-    // Sinks check order and count. While core_reset_active is high ahead of
-    // the pipelined reset the frame is being aborted, so nothing is checked.
+    // Sinks check order and count from beat 0 after every reset. The
+    // slice's sink takes nothing until the slice leaves reset; the port's
+    // sink discards its partial frame in every core reset.
     always @(posedge clk) begin
-      if (!rst_n) begin
+      if (!slice_rst_n) begin
         cur_taken = 0;
-        map_taken = 0;
-      end else if (!core_reset_active) begin
+      end else begin
         if (slice_cur_valid[slice] && slice_cur_ready[slice]) begin
           if (slice_cur_data[64*slice +: 64] != lane_beat(slice, cur_taken)
               || slice_cur_last[slice] != lane_last(cur_taken)) begin
@@ -318,6 +357,18 @@ module tau_hub_tb;
           end
           cur_taken++;
         end
+        if (cur_taken > cur_sent) begin
+          $display("ERROR cycle %0d: lane %0d delivered a beat that was not sent", cycle, slice);
+          lane_errors++;
+        end
+      end
+      lane_count[slice] = cur_taken + map_taken;
+    end
+
+    always @(posedge clk) begin
+      if (core_reset_active) begin
+        map_taken = 0;
+      end else begin
         if (map_valid[slice] && map_ready[slice]) begin
           if (map_data[64*slice +: 64] != ~lane_beat(slice, map_taken)
               || map_last[slice] != lane_last(map_taken)) begin
@@ -326,12 +377,12 @@ module tau_hub_tb;
           end
           map_taken++;
         end
-        lane_count[slice] = cur_taken + map_taken;
-        if (cur_taken > cur_sent || map_taken > map_sent) begin
+        if (map_taken > map_sent) begin
           $display("ERROR cycle %0d: lane %0d delivered a beat that was not sent", cycle, slice);
           lane_errors++;
         end
       end
+      lane_count[slice] = cur_taken + map_taken;
     end
 
     // Readies change mid-cycle, so a combinational path from the slice's
@@ -344,7 +395,7 @@ module tau_hub_tb;
       port_ready_before  = cur_ready[slice];
       slice_ready_before = slice_map_ready[slice];
       reset_before       = core_reset_active;
-      cur_sink_ready = $urandom_range(99) < lane_percent;
+      cur_sink_ready = slice_rst_n && $urandom_range(99) < lane_percent;
       map_sink_ready = $urandom_range(99) < lane_percent;
       #0.2;
       if (core_reset_active == reset_before
@@ -370,11 +421,23 @@ module tau_hub_tb;
     end
   end
 
-  always @(posedge clk) begin
-    if (core_reset_active && (cur_ready != '0 || map_valid != '0)) begin
+  // The lane ports are sampled at the falling edge, where the gates have
+  // settled: no handshake from the rise of core_reset_active until four
+  // edges after its fall, then, in the first cycle, every port ready and
+  // nothing left in the lanes from before the reset.
+  logic lane_rst_before = 1'b0;
+
+  always @(negedge clk) begin
+    if (!lane_rst_n && (cur_ready != '0 || map_valid != '0)) begin
       $display("ERROR cycle %0d: lane handshake offered during reset", cycle);
       lane_errors++;
     end
+    if (lane_rst_n && !lane_rst_before
+        && (cur_ready != '1 || slice_cur_valid != '0 || map_valid != '0)) begin
+      $display("ERROR cycle %0d: lanes not empty and ready in the first cycle after reset", cycle);
+      lane_errors++;
+    end
+    lane_rst_before = lane_rst_n;
   end
 
   // --------------------------------------------------------------------------
@@ -390,10 +453,28 @@ module tau_hub_tb;
     end
   endtask
 
-  // Counts are cleared only while the models are held in reset
+  // core_reset_active rises at a random phase, in tenths of a nanosecond,
+  // of the first half of the next cycle
+  task automatic assert_core_reset();
+    reset_phase = $urandom_range(8, 2);
+    @(posedge clk);
+    repeat (reset_phase) #0.1;
+    core_reset_active = 1'b1;
+  endtask
+
+  // Falls at the same phase after the given number of rising edges, so the
+  // pulse is never shorter than that many cycles
+  task automatic release_core_reset(input int cycles);
+    repeat (cycles) @(posedge clk);
+    repeat (reset_phase) #0.1;
+    core_reset_active = 1'b0;
+  endtask
+
+  // Counts are cleared only while the models are held in reset. Returns
+  // after the slice models have left reset.
   task automatic reset_hub();
     rst_n <= 1'b0;
-    core_reset_active <= 1'b1;
+    assert_core_reset();
     repeat (3) @(posedge clk);
     for (int source = 0; source < SLICES; source++) begin
       send_count[source] = 0;
@@ -403,8 +484,9 @@ module tau_hub_tb;
     end
     first_send_cycle = -1;
     last_receive_cycle = -1;
+    release_core_reset(CORE_RESET_CYCLES - 3);
     rst_n <= 1'b1;
-    core_reset_active <= 1'b0;
+    wait (slice_rst_n);
     @(posedge clk);
   endtask
 
@@ -623,10 +705,10 @@ module tau_hub_tb;
       check(finished && lane_errors == 0, "lanes keep order under random stalls, ready is registered");
     end
 
-    // Core reset in mid-traffic: core_reset_active rises at a random phase,
-    // the pipelined reset follows two cycles later and holds for the minimum
-    // length, and both release together. The sources offer beat 0 from the
-    // first cycle after the reset.
+    // Core reset in mid-traffic: core_reset_active rises at a random phase
+    // and holds for the minimum length, or a few cycles more. Each port
+    // takes beat 0 in the first cycle after its lane's reset, and the slice
+    // models join two cycles later.
     begin
       int errors_before_reset;
       errors_before_reset = lane_errors;
@@ -634,18 +716,12 @@ module tau_hub_tb;
         lane_percent = 60;
         lane_beats = 400;
         repeat ($urandom_range(200, 20)) @(posedge clk);
+        assert_core_reset();
         if (trial % 2 == 1) begin
-          @(negedge clk);
-          core_reset_active = 1'b1;
+          release_core_reset(CORE_RESET_CYCLES);
         end else begin
-          core_reset_active <= 1'b1;
+          release_core_reset(CORE_RESET_CYCLES + $urandom_range(8));
         end
-        repeat (2) @(posedge clk);
-        rst_n <= 1'b0;
-        repeat (16) @(posedge clk);
-        rst_n <= 1'b1;
-        core_reset_active <= 1'b0;
-        @(posedge clk);
       end
       wait_lanes(20000, finished);
       check(finished && lane_errors == errors_before_reset,

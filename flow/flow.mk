@@ -1,0 +1,155 @@
+# ----------------------------------------------------------------------------
+# flow.mk  Layout stages of the slice and the top
+# ----------------------------------------------------------------------------
+FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(FLOW_ROOT)/tools/pnr.mk
+
+FLOW_BUILD   ?= $(FLOW_ROOT)/build/flow
+FLOW_THREADS ?= 6
+SLICE_RUN    ?= base
+TOP_RUN      ?= base
+PYTHON       ?= python3
+
+# Synthesized netlists and the functional constraints. The flow reads a
+# one-line SDC that sources the real file, so that its own source commands
+# still find their neighbours.
+SLICE_NETLIST ?= build/synth/tau_slice/tau_slice.v
+SLICE_SDC     ?= $(FLOW_ROOT)/constraints/tau_slice/func.sdc
+TOP_NETLIST   ?= build/synth/tau_top/tau_top.v
+TOP_SDC       ?= $(FLOW_ROOT)/constraints/tau_top/func.sdc
+SLICE_SDC_ALL := $(wildcard $(dir $(abspath $(SLICE_SDC)))*.sdc)
+TOP_SDC_ALL   := $(wildcard $(dir $(abspath $(TOP_SDC)))*.sdc)
+
+# DFFHQx4 has no scan twin, and the stock list is replaced on the command line
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+
+SLICE_WORK    := $(FLOW_BUILD)/tau_slice
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/tau_slice/$(SLICE_RUN)
+SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/tau_slice/$(SLICE_RUN)
+SLICE_STAMPS  := $(SLICE_WORK)/stamps/$(SLICE_RUN)
+SLICE_VIEWS   := $(SLICE_WORK)/abstract/$(SLICE_RUN)
+TOP_WORK      := $(FLOW_BUILD)/tau_top
+TOP_RESULTS   := $(TOP_WORK)/results/asap7/tau_top/$(TOP_RUN)
+TOP_REPORTS   := $(TOP_WORK)/reports/asap7/tau_top/$(TOP_RUN)
+TOP_STAMPS    := $(TOP_WORK)/stamps/$(TOP_RUN)
+
+# ============================================================================
+# Stock flow call and content stamps
+# ============================================================================
+# $(1) level, $(2) run
+define run_flow
+$(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(FLOW_BUILD)/$(1) \
+  FLOW_VARIANT=$(2) \
+  NUM_CORES=$(FLOW_THREADS) \
+  OPENROAD_EXE=$(OPENROAD_EXE) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+endef
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so a stage reruns on new content and never on a new date.
+# $(1) stamp, $(2) input files
+define write_stamp
+@mkdir -p $(dir $(1))
+@cat $(2) | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: flow-always
+flow-always:
+
+# ============================================================================
+# Slice
+# ============================================================================
+SLICE_FLOORPLAN_INPUTS := $(SLICE_NETLIST) $(SLICE_SDC_ALL) \
+  $(FLOW_ROOT)/flow/tau_slice/config.mk $(FLOW_ROOT)/flow/tau_slice/pins.tcl \
+  $(FLOW_ROOT)/flow/tau_slice/macros.tcl $(FLOW_ROOT)/flow/tau_slice/grid.tcl \
+  $(FLOW_ROOT)/flow/common/scan_swap.tcl $(FLOW_ROOT)/flow/common/taps.tcl \
+  $(FLOW_ROOT)/flow/common/floorplan_report.tcl
+SLICE_PLACE_INPUTS := $(SLICE_STAMPS)/floorplan.sha256 \
+  $(FLOW_ROOT)/flow/common/scan_stitch.tcl $(FLOW_ROOT)/flow/common/place_report.tcl
+
+$(SLICE_STAMPS)/floorplan.sha256: $(SLICE_NETLIST) flow-always
+	$(call write_stamp,$@,$(SLICE_FLOORPLAN_INPUTS))
+
+$(SLICE_STAMPS)/place.sha256: $(SLICE_STAMPS)/floorplan.sha256 flow-always
+	$(call write_stamp,$@,$(SLICE_PLACE_INPUTS))
+
+$(SLICE_STAMPS)/abstract.sha256: $(SLICE_STAMPS)/place.sha256 flow-always
+	$(call write_stamp,$@,$(SLICE_STAMPS)/place.sha256 $(FLOW_ROOT)/flow/common/abstract.tcl $(FLOW_ROOT)/flow/flow.mk)
+
+$(SLICE_RESULTS)/2_floorplan.def: $(SLICE_STAMPS)/floorplan.sha256
+	mkdir -p $(SLICE_RESULTS)
+	cp $(abspath $(SLICE_NETLIST)) $(SLICE_RESULTS)/1_2_yosys.v
+	echo "source $(abspath $(SLICE_SDC))" > $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(call run_flow,tau_slice,$(SLICE_RUN)) do-1_synth do-floorplan
+
+$(SLICE_RESULTS)/3_place.def: $(SLICE_STAMPS)/place.sha256 $(SLICE_RESULTS)/2_floorplan.def
+	$(call run_flow,tau_slice,$(SLICE_RUN)) do-place do-3_6_place_repair_timing
+
+$(SLICE_VIEWS)/tau_slice.lef: $(SLICE_STAMPS)/abstract.sha256 $(SLICE_RESULTS)/3_place.def
+	mkdir -p $(SLICE_VIEWS)
+	rm -rf $(SLICE_VIEWS)/sdc
+	mkdir -p $(SLICE_VIEWS)/sdc
+	for file in $(SLICE_SDC_ALL); do grep -v set_driving_cell $$file > $(SLICE_VIEWS)/sdc/$$(basename $$file); done
+	echo "source $(SLICE_VIEWS)/sdc/$(notdir $(SLICE_SDC))" > $(SLICE_VIEWS)/abstract.sdc
+	$(call run_flow,tau_slice,$(SLICE_RUN)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
+	  CORNERS=fast ABSTRACT_SDC=$(SLICE_VIEWS)/abstract.sdc ABSTRACT_DIR=$(SLICE_VIEWS) RUN_LOG_NAME_STEM=abstract_fast
+	$(call run_flow,tau_slice,$(SLICE_RUN)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
+	  CORNERS=typ ABSTRACT_SDC=$(SLICE_VIEWS)/abstract.sdc ABSTRACT_DIR=$(SLICE_VIEWS) RUN_LOG_NAME_STEM=abstract_typ
+	$(call run_flow,tau_slice,$(SLICE_RUN)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
+	  CORNERS=slow ABSTRACT_SDC=$(SLICE_VIEWS)/abstract.sdc ABSTRACT_DIR=$(SLICE_VIEWS) RUN_LOG_NAME_STEM=abstract_slow
+
+.PHONY: floorplan-slice place-slice abstract-slice
+floorplan-slice: $(SLICE_RESULTS)/2_floorplan.def
+place-slice: $(SLICE_RESULTS)/3_place.def
+abstract-slice: $(SLICE_VIEWS)/tau_slice.lef
+
+# ============================================================================
+# Top
+# ============================================================================
+TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC_ALL) $(SLICE_STAMPS)/abstract.sha256 \
+  $(FLOW_ROOT)/flow/tau_top/config.mk $(FLOW_ROOT)/flow/tau_top/floorplan.tcl \
+  $(FLOW_ROOT)/flow/tau_top/pins.tcl \
+  $(FLOW_ROOT)/flow/tau_top/grid.tcl $(FLOW_ROOT)/flow/common/scan_swap.tcl \
+  $(FLOW_ROOT)/flow/common/taps.tcl $(FLOW_ROOT)/flow/common/floorplan_report.tcl
+TOP_PLACE_INPUTS := $(TOP_STAMPS)/floorplan.sha256 \
+  $(FLOW_ROOT)/flow/common/scan_stitch.tcl $(FLOW_ROOT)/flow/common/place_report.tcl
+
+$(TOP_STAMPS)/floorplan.sha256: $(TOP_NETLIST) $(SLICE_STAMPS)/abstract.sha256 flow-always
+	$(call write_stamp,$@,$(TOP_FLOORPLAN_INPUTS))
+
+$(TOP_STAMPS)/place.sha256: $(TOP_STAMPS)/floorplan.sha256 flow-always
+	$(call write_stamp,$@,$(TOP_PLACE_INPUTS))
+
+$(TOP_RESULTS)/2_floorplan.def: $(TOP_STAMPS)/floorplan.sha256 $(SLICE_VIEWS)/tau_slice.lef
+	mkdir -p $(TOP_RESULTS)
+	cp $(abspath $(TOP_NETLIST)) $(TOP_RESULTS)/1_2_yosys.v
+	echo "source $(abspath $(TOP_SDC))" > $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) do-1_synth do-floorplan
+
+$(TOP_RESULTS)/3_place.def: $(TOP_STAMPS)/place.sha256 $(TOP_RESULTS)/2_floorplan.def
+	$(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) do-place do-3_6_place_repair_timing
+
+.PHONY: floorplan-top place-top
+floorplan-top: $(TOP_RESULTS)/2_floorplan.def
+place-top: $(TOP_RESULTS)/3_place.def
+
+# ============================================================================
+# Pictures and floorplan check
+# ============================================================================
+.PHONY: pictures check-floorplan
+pictures: $(SLICE_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
+	$(PYTHON) $(FLOW_ROOT)/scripts/layout_picture.py --level tau_slice --pixels 640 \
+	  --def $(SLICE_RESULTS)/3_place.def --output $(FLOW_ROOT)/doc/images/tau_slice_placed.png
+	$(PYTHON) $(FLOW_ROOT)/scripts/layout_picture.py --level tau_top --pixels 1000 \
+	  --def $(TOP_RESULTS)/3_place.def --lef $(SLICE_VIEWS)/tau_slice.lef \
+	  --output $(FLOW_ROOT)/doc/images/tau_top_placed.png
+
+check-floorplan: $(SLICE_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
+	$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level tau_slice \
+	  --def $(SLICE_RESULTS)/3_place.def --config $(FLOW_ROOT)/flow/tau_slice/config.mk
+	$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level tau_top \
+	  --def $(TOP_RESULTS)/3_place.def --config $(FLOW_ROOT)/flow/tau_top/config.mk \
+	  --lef $(SLICE_VIEWS)/tau_slice.lef

@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# config.mk  Layout settings of the slice partition
+# ----------------------------------------------------------------------------
+FLOW_LEVEL_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+FLOW_COMMON    := $(abspath $(FLOW_LEVEL_DIR)../common)
+FLOW_SLICE     := $(abspath $(FLOW_LEVEL_DIR))
+
+export DESIGN_NAME     = tau_slice
+export DESIGN_NICKNAME = tau_slice
+export PLATFORM        = asap7
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export MACRO_LIB       = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
+export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(MACRO_LIB)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(MACRO_LIB)
+export GDS_ALLOW_EMPTY = fakeram_256x64
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# Width: four macro pairs of 2 x 16.72 um with an 8.64 um pin channel, three
+# 0.54 um gaps between pairs and a 0.54 um core margin on each side.
+# Height: the two macro rows of 42 um and the logic band between them,
+# sized from the cell area so that the routed slice reaches 63%.
+export DIE_AREA        = 0 0 171.018 149.850
+export CORE_AREA       = 0.540 0.540 170.478 149.310
+export FOOTPRINT_TCL   = $(FLOW_SLICE)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_COMMON)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SLICE)/macros.tcl
+export MACRO_PLACE_HALO    = 2.16 2.16
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 2.16
+export TAPCELL_TCL     = $(FLOW_COMMON)/taps.tcl
+export PDN_TCL         = $(FLOW_SLICE)/grid.tcl
+export POST_PDN_TCL    = $(FLOW_COMMON)/floorplan_report.tcl
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+
+# ============================================================================
+# Placement
+# ============================================================================
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS      = 0
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/scan_stitch.tcl
+export TNS_END_PERCENT        = 100
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/place_report.tcl
+export SKIP_REPORT_METRICS    = 0

@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# config.mk  Layout settings of the top level
+# ----------------------------------------------------------------------------
+FLOW_LEVEL_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+FLOW_COMMON    := $(abspath $(FLOW_LEVEL_DIR)../common)
+FLOW_TOP       := $(abspath $(FLOW_LEVEL_DIR))
+
+export DESIGN_NAME     = tau_top
+export DESIGN_NICKNAME = tau_top
+export PLATFORM        = asap7
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+# SLICE_VIEWS names the folder of the placed slice's LEF and timing views.
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tau_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tau_slice_fast.lib
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/tau_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/tau_slice_slow.lib
+export GDS_ALLOW_EMPTY = tau_slice fakeram_256x64
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# L outline on a grid of 4 x 3 slice tiles with 12 um channels, the notch
+# over the east three tiles of the north row. Tile origins step from the
+# channel on the site and track grids, so no channel exceeds 12 um.
+export DIE_AREA        = 0 0  744.024 0  744.024 335.592  195.006 335.592  195.006 497.400  0 497.400
+export CORE_AREA       = 0.540 0.540  743.484 0.540  743.484 335.052  194.466 335.052  194.466 496.860  0.540 496.860
+export FOOTPRINT_TCL   = $(FLOW_TOP)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_COMMON)/scan_swap.tcl
+export MACRO_PLACE_HALO    = 1.08 1.08
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export TAPCELL_TCL     = $(FLOW_COMMON)/taps.tcl
+export PDN_TCL         = $(FLOW_TOP)/grid.tcl
+export POST_PDN_TCL    = $(FLOW_COMMON)/floorplan_report.tcl
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ============================================================================
+# Placement
+# ============================================================================
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS      = 0
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/scan_stitch.tcl
+export TNS_END_PERCENT        = 100
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/place_report.tcl

@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------------
+# grid.tcl  Power grid of the top, M1 to M9
+# ----------------------------------------------------------------------------
+# Bumps sit on a 50 um grid over the outline, with VDD and VSS alternating by
+# column: VDD columns at x = 25 + 100k um, VSS columns at x = 75 + 100k um.
+# Each M9 strap is a group of 1.6 um wires under one column, and M8 groups
+# alternate nets every 25 um and join M9 at every crossing. M7 straps cross
+# every slice's M6 supply pins. M5 and M6 serve the top's own cells in the
+# channels and the hub and stop at the slices.
+
+# ============================================================================
+# Supply nets
+# ============================================================================
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Top grid
+# ============================================================================
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.320 -pitch 10.80 -offset 2.000
+
+# M8 groups: two wires a strap, VDD at y = 25 + 50k um and VSS 25 um above
+foreach wire {-1.2 1.2} {
+  add_pdn_stripe -grid top -layer M8 -nets VDD -width 1.6 -pitch 50 -offset [expr {25 + $wire - 0.8}]
+  add_pdn_stripe -grid top -layer M8 -nets VSS -width 1.6 -pitch 50 -offset [expr {50 + $wire - 0.8}]
+}
+
+# M9 groups: three wires under each bump column
+foreach wire {-2.4 0 2.4} {
+  add_pdn_stripe -grid top -layer M9 -nets VDD -width 1.6 -pitch 100 -offset [expr {25 + $wire - 0.8}]
+  add_pdn_stripe -grid top -layer M9 -nets VSS -width 1.6 -pitch 100 -offset [expr {75 + $wire - 0.8}]
+}
+
+# Cut pitches above M6 keep the via arrays inside the spacing rules of V6
+# and V8, which the default arrays break.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ============================================================================
+# Slices
+# ============================================================================
+# Tiles with the fewest bumps around them, (0,2), (3,1), (0,0) and (3,0),
+# hold slices 0, 6, 2 and 5. Their grid adds M7 straps halfway between the
+# top grid's, at the cost of M7 signal tracks over those tiles. The first
+# macro grid that takes an instance keeps it, so this one comes first.
+# The dots in the patterns stand for the escapes in the instance names.
+set reinforced {}
+foreach slice {0 2 5 6} {
+  lappend reinforced "g_slice.\\\[$slice.\\\].u_slice"
+}
+
+define_pdn_grid -name slices_reinforced -voltage_domains CORE -macro \
+  -instances $reinforced -halo {0 0 0 0}
+add_pdn_stripe  -grid slices_reinforced -layer M7 -width 0.544 -spacing 0.320 -pitch 10.80 -offset 7.400
+add_pdn_connect -grid slices_reinforced -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slices_reinforced -layers {M7 M8}
+
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells tau_slice -halo {0 0 0 0}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -1,0 +1,12 @@
+level,run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,notes
+tau_slice,synth-1,7922a3a-dirty,synthesis,-30,,,,,14492.5,"22,787 cells; slack by the synthesis estimate of layout; port budgets counted from the clock source"
+tau_slice,synth-2,7922a3a-dirty,synthesis,4,,,,,14450.1,"21,854 cells; port budgets counted from the registers as after the tree; area holds 16 macros (11,236 um2)"
+tau_top,synth-1,7922a3a-dirty,synthesis,-4374,,,,,8187.7,"43,879 cells; test_trst_n bounded together with its 5 ns test budget"
+tau_top,synth-2,7922a3a-dirty,synthesis,-224,,,,,8364.1,"44,462 cells; clk_bus -224 (AXI readies from the core reset synchronizer), clk_core -88, test_clk -128 (TDO)"
+tau_top,synth-3,7922a3a-dirty,synthesis,-210,,,,,8352.1,"44,394 cells; clk_bus -210, clk_core -13, test_clk -129; slices are black boxes"
+tau_slice,place-1,7922a3a-dirty,placement,24,0,6,,,15267.2,"24,860 cells, 5,884 scan flops in 2 chains; utilization 60.4%; SLVT 7.7%; slow corner, ideal clocks; area holds 16 macros"
+tau_slice,place-2,7922a3a-dirty,placement,31,0,8,,,15242.6,"24,519 cells; utilization 60.3%; SLVT 11.0%"
+tau_slice,place-3,1afcce7-dirty,placement,22,0,7,,,15243.9,"23,609 cells; utilization 60.3%; SLVT 6.3%; rerun gave the same figures"
+tau_top,place-1,7922a3a-dirty,placement,-5286,-239852,7,,,11002.0,"57,923 cells, 20,148 scan flops in 6 chains of 3,358; scan ports bounded twice (-5.3 ns); reset gating -719, broadcasts to slices -415, lanes -350; area without slices"
+tau_top,place-2,1afcce7-dirty,placement,-5286,-239852,7,,,11002.0,"rerun of place-1 with the same figures"
+tau_top,place-3,1afcce7-dirty,global placement,,,,,,,"lane stages fenced beside their pins; legalisation 4,592 sites short; fences taken out"

@@ -80,6 +80,15 @@ model-test:
 script-test:
 	python3 -m pytest -q tests/flow
 
+# Unit benches of the slice's units, the slice alone and the crossbar hub
+.PHONY: unit-test hub-test
+unit-test:
+	bash tests/unit/run_unit.sh
+	bash tests/unit/run_slice.sh
+
+hub-test:
+	bash tb/hub/run_hub.sh
+
 # ============================================================================
 # Sign-off
 # ============================================================================
@@ -88,7 +97,7 @@ script-test:
 SLICE_EARLY_INPUT = $(if $(SLICE_RESULTS),$(SLICE_RESULTS)/3_place.def,build/synth/tau_slice/tau_slice.v)
 TOP_EARLY_INPUT   = $(if $(TOP_RESULTS),$(TOP_RESULTS)/3_place.def,build/synth/tau_top/tau_top.v)
 
-.PHONY: early-slice early-top signoff-function signoff-slice signoff-top signoff
+.PHONY: early-slice early-top signoff-function signoff-mutants signoff-slice signoff-top signoff
 early-slice: $(SLICE_EARLY_INPUT)
 	signoff run signoff/tau_slice.toml -j 4 --early $(SLICE_EARLY_INPUT) --out build/signoff_early/tau_slice
 
@@ -98,6 +107,10 @@ early-top: $(TOP_EARLY_INPUT)
 signoff-function:
 	signoff run signoff/tau_slice.toml -j 4 --only lock,design,bench --out build/signoff_function/tau_slice
 	signoff run signoff/tau_top.toml -j 4 --only lock,design,bench --out build/signoff_function/tau_top
+
+signoff-mutants:
+	signoff run signoff/tau_slice.toml -j 8 --only mutants --out build/signoff_mutants/tau_slice
+	signoff run signoff/tau_top.toml -j 8 --only mutants --out build/signoff_mutants/tau_top
 
 signoff-slice:
 	signoff run signoff/tau_slice.toml -j 4
@@ -117,12 +130,21 @@ CI_LAYOUT_TARGETS ?= place-slice place-top
 ci:
 	$(MAKE) lint
 	$(MAKE) model-test script-test
+	$(MAKE) unit-test hub-test
 	$(MAKE) signoff-function
 	$(MAKE) synth-slice synth-top
 	$(MAKE) equiv-slice equiv-top
 	$(MAKE) $(CI_LAYOUT_TARGETS)
+	$(MAKE) place-timing
 	$(MAKE) early-slice early-top
 	$(MAKE) check-floorplan
+	$(MAKE) signoff-mutants
+
+# Placed timing at the slow corner against 5% of the period, hold and SLVT
+.PHONY: place-timing
+place-timing:
+	python3 scripts/check_place_timing.py --level tau_slice --summary $(SLICE_REPORTS)/3_place_summary.txt
+	python3 scripts/check_place_timing.py --level tau_top --summary $(TOP_REPORTS)/3_place_summary.txt
 
 # ============================================================================
 # Help

@@ -13,9 +13,12 @@ review of the revised plan.
 
 Tests named ``+test=...`` are runs of the top-level testbench, and the others
 are runs of the flow. Findings marked with a model test are also covered by
-the reference model's own tests. None of the testbench or flow runs listed
-here has been made yet. Each is planned for the first full pass, and this
-table does not claim that any of them passes.
+the reference model's own tests. All twelve testbench runs pass on the RTL
+(see the run table in runs/). Of the flow runs, only the trial synthesis
+(R6) has been made. Static IR, routing and the routed utilization check are
+planned for the first full pass, and this table does not claim that they
+pass. Findings R23 to R26 were found after the review, at the first
+placement of the top and by reasoning about its fix.
 
 .. list-table::
    :header-rows: 1
@@ -150,8 +153,10 @@ table does not claim that any of them passes.
        arrived.
      - serious
      - Finished sending also needs an empty read path, transform pipeline
-       and send register and all credits back; the barrier waits 4 idle
-       cycles.
+       and send register and all credits back; the barrier waits 8 idle
+       cycles, which covers the crossbar's egress register, the slice's
+       receive and status registers and the register stage beside each
+       slice.
      - +test=workload, +test=edges
    * - R19
      - A core reset dropped BVALID or RVALID before the master took the
@@ -168,14 +173,18 @@ table does not claim that any of them passes.
        first beat and the sink discards its partial frame.
      - +test=resets
    * - R21
-     - Every functional register was reset straight from the synchronizer
-       output, so the release was a high-fanout path from one flop that
-       could not close at 714 ps.
-     - minor
-     - Two plain flops after each synchronizer and two more in each slice,
-       so the reset tree has a full cycle per stage; lengths derived from
-       them.
-     - +test=resets
+     - The bus reset asserted just before a bus edge reached the AXI
+       slave's registers through the synchronizer at different times, so the
+       request register could capture 1 while address and data were cleared,
+       and the core performed a write with a mixed address. Neither timing
+       analysis nor RTL simulation sees the asynchronous assertion.
+     - serious
+     - Functional registers take the reset from two plain flops after each
+       synchronizer, so assertion is synchronous and timed as well; the
+       asynchronous form only gates ports. The reset lengths are derived
+       from this chain.
+     - +test=resets, and the crossing check of the full sign-off run, which
+       allows the raw reset to reach only synchronizer chains
    * - R22
      - A start and an MBIST_CMD in the same core cycle were granted by two
        arbiters, and BIST overwrote the run of a running frame.
@@ -183,3 +192,34 @@ table does not claim that any of them passes.
      - One arbiter in frame control; the start wins, MBIST_CMD is refused and
        flagged.
      - +test=arbiter
+   * - R23
+     - At the first placement of the top, one synchronizer flop gated all
+       sixteen lane ports on the west and south edges and missed by 719 ps.
+     - serious
+     - Each lane direction has its own reset synchronizer beside its port.
+     - +test=resets, placement of the top
+   * - R24
+     - With a synchronizer per lane, the lane's stages still left reset on
+       the shared core reset. Two synchronizers can release a cycle apart,
+       and a stage out of step with its port gate drops or repeats a beat.
+     - serious
+     - Both stages of a lane take their reset from the synchronizer that
+       gates its port.
+     - +test=resets, hub testbench lane checks
+   * - R25
+     - The AXI readies were gated by the core-clock synchronizer, which can
+       release on a core edge between two bus edges and leaves 22 ps short
+       of the 715 ps bus budget.
+     - minor
+     - The readies are gated by the core reset synchronized to the bus
+       clock.
+     - +test=resets, +test=config, placement of the top
+   * - R26
+     - test_tdo changes on the falling edge of test_clk, as the TAP standard
+       requires, and the 5 ns output budget counted from the rising edge
+       leaves it no time.
+     - minor
+     - Open. The budget of this port is listed as pending until the
+       specification states it against the falling edge or the port moves
+       to the rising edge.
+     - timing of the top in every mode

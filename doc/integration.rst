@@ -6,12 +6,12 @@ Windflower-TAU integration notes
 ========
 
 Windflower-TAU is delivered as one hardened top level, ``tau_top``, which
-contains eight copies of the hardened ``tau_slice`` partition. The block sits
-in an L-shaped outline of about 740 x 498 um, with a notch at its north-east
-corner for the SoC's safety-monitor island. Its function, floorplan and
-budgets are given in the specification, and its ports and registers in the
-interface specification. This document lists what the chip must provide and
-observe around the block.
+contains eight copies of the hardened ``tau_slice`` partition. The block's die
+is an L-shaped polygon with a bounding box of 744.024 x 497.400 um and a notch
+at its north-east corner, 24.0% of the bounding box, for the SoC's
+safety-monitor island. Its function, floorplan and budgets are given in the
+specification, and its ports and registers in the interface specification.
+This document lists what the chip must provide and observe around the block.
 
 2 Clocks
 ========
@@ -106,7 +106,7 @@ Pin           Use
 ============  ===============================================================
 test_mode     static; 1 selects test_clk for every scan flop
 test_se       scan enable, also the clock gates' test enable
-test_si       2 chains a slice, then 6 chains of the top (22 for 8 slices)
+test_si       2 chains a slice, then 7 chains of the top (23 for 8 slices)
 test_so       chain outputs, same order
 test_clk      shift clock and TAP clock
 test_trst_n   TAP reset
@@ -117,6 +117,10 @@ test_tdo      TAP data out
 
 In mission mode test_mode and test_se must be held at 0. Scan shift uses
 test_mode = 1 and test_se = 1, and every port is then timed against test_clk.
+The kit's scan flop has only an inverting output, so the data inverts at every
+flop of a chain, and the chip's test patterns must follow the stitched
+netlist.
+
 Memory BIST runs at speed on clk_core with test_mode = 0 and test_se = 0, and
 is controlled through the TAP:
 
@@ -146,9 +150,10 @@ the block's signals stay on M1 to M7.
 
 The peak load is the larger of the distribute phase and memory BIST. BIST
 draws the most macro power, 198.4 mW for 64 accessed and 64 idle macros,
-against 59.2 mW in distribute. The block's static IR drop is held within 3%
-of the supply per rail at 1.25 times either peak, counted from the bumps, so
-the chip's bump and package network must be sized for the BIST peak.
+against 59.2 mW in distribute. The block's static IR drop is budgeted within
+3% of the supply per rail at 1.25 times either peak, counted from the bumps,
+so the chip's bump and package network must be sized for the BIST peak. The
+static IR drop of the block's grid has not been analysed yet.
 
 8 Hand-off views
 ================

@@ -19,7 +19,7 @@ vectors, for k = 0 to SLICES-1, and lane k carries key range k.
 
 The ports of ``tau_top`` are listed in the following table. Widths are given
 for a general ``SLICES`` and the clock is the one the port is timed against.
-TOP_CHAINS is 6.
+TOP_CHAINS is 7, so the scan ports are 23 bits wide for eight slices.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +184,8 @@ TOP_CHAINS is 6.
      - 1
      - out
      - test_clk
-     - TAP data out, changes on the falling edge
+     - TAP data out, changes on the falling edge, budget pending
+       (section 7)
    * - test_mode
      - 1
      - in
@@ -414,10 +415,13 @@ map_ready low delays frame_done.
 
 The outcome of each reset at the ports is given in the following table. "In
 reset" starts at the assertion of the reset pin and ends after its
-synchronizer and reset pipeline have released. A port that accepts transfers
-does so again from the first cycle after that, and an access in that cycle is
-served normally. Minimum reset lengths are given in the specification,
-section 9.2.
+synchronizer and reset pipeline have released. Each direction of each lane has
+its own synchronizer, so two lanes, or the two directions of one lane, may
+leave reset up to one cycle apart. The AXI readies follow the core reset
+through a synchronizer on clk_bus, so they rise on a clk_bus edge. A port that
+accepts transfers does so again from the first cycle after that, and an access
+in that cycle is served normally. Minimum reset lengths are given in the
+specification, section 9.2.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +440,7 @@ section 9.2.
      - no effect
      - no effect
    * - s_axi_awready, s_axi_wready, s_axi_arready
-     - low while the core is in reset
+     - low while the core is in reset, as seen on clk_bus
      - low while the bus is in reset
      - no effect
    * - s_axi_bvalid, s_axi_rvalid
@@ -489,6 +493,12 @@ MBIST_STATUS  1001    131       BIST results, captured at Capture-DR
 The IDCODE value holds version 1 in bits 31:28, part number 0x7A01 in bits
 27:12, manufacturer field 0x000 in bits 11:1, and 1 in bit 0. Every data
 register shifts out bit 0 first.
+
+test_tdo changes on the falling edge of test_clk, as the standard requires.
+The 5 ns output budget of the test ports is counted from the rising edge, so
+it leaves this port no time inside the block. The budget of test_tdo is
+therefore an open item. It is pending until it is stated against the falling
+edge, or the port moves to the rising edge.
 
 The MBIST_STATUS layout is given in the following table. Bits of slices that
 do not exist read 0.
@@ -585,7 +595,12 @@ or other resource is given in the following table.
 
 ``tau_slice`` has no parameters. Its ports are listed in the following table.
 Every port is timed against clk, and the budgets are given in the
-specification, section 11.2. Pulses last exactly one cycle.
+specification, section 11.2. Pulses last exactly one cycle. At the top, the
+configuration, frame control, status and BIST ports meet the register stage
+beside the slice, which adds one cycle each way, and the crossbar and lane
+ports meet registers in the hub or in the channels. All pins sit on the
+slice's east edge in orientation N, the crossbar pins at the north end of the
+logic band and the lane pins at its south end (specification, section 10.1).
 
 .. list-table::
    :header-rows: 1

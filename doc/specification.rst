@@ -22,8 +22,9 @@ stored map and is also sent out on the slice's map lane.
 
 The design has two hardened levels. ``tau_slice`` is one partition,
 instantiated ``SLICES`` times. ``tau_top`` holds the slices, the crossbar hub,
-the lane pipelines, the register file and its AXI4-Lite slave, frame control,
-the memory BIST controller and the test access port.
+the lane pipelines, the register file and its AXI4-Lite slave, frame control
+with a register stage beside every slice, the memory BIST controller and the
+test access port.
 
 ``SLICES`` is the only parameter of ``tau_top``. It is 8 by plan, and any value
 from 5 to 8 is legal. Port widths, the number of boundaries and the crossbar
@@ -76,9 +77,10 @@ The units and their planned sizes are listed in the following table.
      - top
      - pipelines of the current and map lanes
      - 3,500
-   * - tau_regs, tau_axil_slave, tau_frame_ctrl
+   * - tau_regs, tau_axil_slave, tau_frame_ctrl, tau_slice_link
      - top
-     - register file, AXI4-Lite slave, frame sequencing and barrier
+     - register file, AXI4-Lite slave, frame sequencing and barrier,
+       register stage beside each slice
      - 3,500
    * - tau_mbist_ctrl, tau_tap
      - top
@@ -91,6 +93,27 @@ The units and their planned sizes are listed in the following table.
 
 A slice is estimated at about 34,000 cells and the top's own logic at about
 32,000, so the planned total for eight slices is about 305,000 cells.
+
+The first synthesis gave about 21,900 cells for a slice and about 44,400 for
+the top's own logic, before scan flops, the clock tree and timing repair. The
+slice came out smaller than planned, chiefly in the merge, the run buffers and
+the BIST engine, and the top larger, because each lane stage holds a main and
+a skid register and the crossbar holds about 14,900 flops. The total for each
+legal slice count is derived in the following table, with the top's count of
+eight slices used in every row.
+
+=======  ==================================  ===========
+SLICES   Derivation                          Cells
+=======  ==================================  ===========
+5        5 x 21,854 + 44,394                 153,664
+6        6 x 21,854 + 44,394                 175,518
+7        7 x 21,854 + 44,394                 197,372
+8        8 x 21,854 + 44,394                 219,226
+=======  ==================================  ===========
+
+``SLICES`` stays at 8, the legal value nearest the planned 305,000 cells. The
+total of about 219,000 cells is counted before layout, which adds scan, the
+clock tree and repair buffers.
 
 2 Entry format
 ==============
@@ -165,6 +188,16 @@ cycle), and then starts every slice at once. A register write made during a
 frame therefore applies to the next frame. A start is refused and flagged
 while a frame or a BIST session runs.
 
+Frame control reaches each slice through a register stage placed beside the
+slice (tau_slice_link). The stage carries the configuration bus, the frame
+control pulses, the status count select and the BIST signals to the slice, and
+the slice's status, selected count and BIST results back. Every signal takes
+one cycle in each direction, so the configuration words still arrive ahead of
+the start pulse. A register access takes 5 core cycles in the register file,
+because a status count is selected and returned through this stage and the
+slice's own register. Register accesses wait while the configuration is
+broadcast, so a frame never sees half of a write.
+
 Each slice holds two run buffers, P and Q. At the start of a frame P holds
 the stored map of N entries, and the roles of P and Q swap at the end of the
 frame. The phases are listed in the following table, with their lengths for a
@@ -216,9 +249,13 @@ A slice reports that it has finished sending when all of the following hold:
 its read count equals N (N may be 0), its read path, transform pipeline and
 send register are empty, and every send credit has returned. The first sort
 pass is released by frame control, for all slices together, only when every
-slice has finished sending, the crossbar holds no entry in any buffer or
-pipeline register, and every slice has reported its receive register and write
-path empty for 4 consecutive cycles.
+slice reports that it has finished sending, the crossbar holds no entry in any
+buffer or pipeline register, and every slice reports its receive register and
+write path empty, all of these holding for 8 consecutive cycles. The 8 cycles
+exceed the 5 registers between the crossbar's egress and frame control (the
+egress register, the slice's receive and status registers, the register stage
+beside the slice and frame control's own status register), so no entry can
+still be on its way when the barrier releases.
 
 5.3 Sort
 --------
@@ -304,7 +341,7 @@ receives the same count within 1%, the motion between frames is small
 and sink never stall.
 
 Every phase moves one entry a cycle, which gives N for distribute, 5N for
-the sort and N + M for the merge. The fixed overhead is planned at 190 cycles,
+the sort and N + M for the merge. The fixed overhead comes to 199 cycles,
 made up as in the following table, and the design must keep it below a
 ceiling of 250.
 
@@ -316,28 +353,61 @@ ceiling of 250.
      - Contributions
      - Cycles
    * - Start
-     - configuration broadcast of 22 words, start pulse
-     - 24
+     - configuration broadcast of 22 words, start register, register
+       stage beside the slice
+     - 25
    * - Distribute fill and drain
-     - read and read register 2, transform 5, crossbar 6, write 1,
-       credit return, 4 idle cycles and release
-     - 30
+     - read and read register 2, transform 5, crossbar 7, write 1,
+       credit return, status through the register stage, 8 idle cycles,
+       release through the register stage
+     - 37
    * - Sort, 5 passes
      - prefix sum 16 and scatter pipeline drain 8, each pass
      - 120
    * - Merge start and finish
      - run read and lookahead fill, output register, lane pipeline,
-       end beat, done and flag
-     - 16
+       end beat, done through the register stage and flag
+     - 17
    * - Total
      -
-     - 190
+     - 199
 
 The 150 cycles between the ceiling and 400 absorb crossbar contention at the
 range crossings during distribute. Taking N as the largest count of any slice,
 not the mean, matters here: with 1% imbalance at N = 2,048 the largest slice
 needs about 7 x 20 = 140 cycles more than the mean, which would otherwise be
 taken out of that margin.
+
+The measured frame lengths are listed in the following table. The frame of
+the top comes from the workload run of the testbench with balanced ranges,
+and the phase lengths from a frame of the slice alone, whose own testbench
+takes the place of the top. A sort pass takes exactly the 24 cycles of
+overhead planned for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Frame or phase
+     - Counts
+     - Cycles
+     - Bound
+   * - Frame of the top
+     - N = 1,010, M = 929
+     - 7,377
+     - 8,399
+   * - Distribute, slice alone
+     - N = 1,000
+     - 1,022
+     -
+   * - Each sort pass, slice alone
+     - 1,000 entries
+     - 1,024
+     -
+   * - Merge, slice alone
+     - 1,500 outputs
+     - 1,510
+     -
 
 5.7 Status counts
 -----------------
@@ -377,15 +447,21 @@ empties the stored maps.
 -------------
 
 The crossbar sits in the hub tile. Each slice has one link to the hub and one
-from it, each carrying an entry with a valid bit one way and a credit pulse the
-other way, so no ready signal crosses a channel. The hub side of every link is
-registered. An ingress buffer per source holds XB_INGRESS_DEPTH entries. Its
-range splitter computes dest(key) and writes the entry into the destination
-buffer, which keeps one queue of one or two entries per source, so every
-storage bit has exactly one writer. Each destination takes its sources in
-round-robin order into an egress pipeline, and its egress credit counter starts
-at XB_RX_DEPTH, the depth of the slice's receive buffer. The order of entries
-from different sources is free because the receiver sorts them.
+from it, each carrying an entry with a valid bit one way and a credit pulse
+the other way, so no ready signal crosses a channel. The hub side of every
+link is registered. Behind each link register, the entry's key is compared
+with the boundaries and the results are registered with the entry, so the
+range splitter only counts them. Each ingress keeps its own copy of the
+boundaries, which follows frame control's working boundaries while the link
+register is empty and holds during traffic. An ingress buffer per source holds
+XB_INGRESS_DEPTH entries, and an entry that finds the buffer empty and the
+splitter free passes it by. The range splitter computes dest(key) and writes
+the entry into the destination buffer, which keeps one queue of one or two
+entries per source, so every storage bit has exactly one writer. Each
+destination takes its sources in round-robin order into an egress pipeline,
+and its egress credit counter starts at XB_RX_DEPTH, the depth of the slice's
+receive buffer. The order of entries from different sources is free because
+the receiver sorts them.
 
 An output-queued crossbar that accepts eight writes a cycle would need an
 8-way select on every storage bit, about 34,000 cells against the 22,000
@@ -394,13 +470,15 @@ planned, which is why every source has its own small queue.
 6.2 Latency
 -----------
 
-Without contention an entry takes 6 cycles from slice to slice: the slice's
-send register, hub ingress, range splitter, destination buffer, egress, and
-the slice's receive register. Two more registers may be added to the egress
-pipelines for wire length, which reaches the limit of 8 cycles. Both link
-buffers (XB_INGRESS_DEPTH and XB_RX_DEPTH, 8 each) must be at least as deep as
-the round trip of their link, counted from a valid leaving a register to its
-credit arriving back, so a link with no contention never waits for credit.
+Without contention an entry takes 7 cycles from slice to slice. Its
+registers are the slice's send register, the hub's link register, the
+boundary-compare register, the range splitter, the destination buffer, the
+egress register and the slice's receive register. One more register may be
+added to the egress pipelines for wire length, which reaches the limit of 8
+cycles. Both link buffers (XB_INGRESS_DEPTH and XB_RX_DEPTH, 8 each) must be
+at least as deep as the round trip of their link, counted from a valid leaving
+a register to its credit arriving back. The ingress round trip is 5 cycles, so
+a link with no contention never waits for credit.
 
 6.3 Queue sizing
 ----------------
@@ -492,13 +570,45 @@ rst_core_n and rst_bus_n are each asserted asynchronously and released through
 a two-stage synchronizer in their own clock domain, followed by two further
 plain flops. Functional registers use this pipelined form synchronously,
 because no ASAP7 scan flop has an asynchronous reset. Each slice adds its own
-two-flop pipeline behind its rst_n port.
+two-flop pipeline behind its rst_n port, and the register stage beside each
+slice takes the top's pipelined core reset.
 
 The ports that accept transfers are gated with both the synchronizer's
 asynchronously asserted output and the pipelined form, so they stop accepting
 in the cycle in which the reset is asserted and stay stopped until the
-registers behind them have left reset. The outcome at each port is given in
-the interface specification, section 6.
+registers behind them have left reset. The gates of the ports are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Ports
+     - Gated by
+     - Also resets
+   * - cur_ready of lane k
+     - the synchronizer of lane k's current direction, beside its port
+     - both skid stages of that lane direction
+   * - map_valid of lane k
+     - the synchronizer of lane k's map direction, beside its port
+     - both skid stages of that lane direction
+   * - s_axi_awready, s_axi_wready, s_axi_arready
+     - the core reset synchronized to clk_bus (u_reset_core_bus), the
+       core's pipelined reset sampled on clk_bus, and the bus reset
+     -
+   * - s_axi_bvalid, s_axi_rvalid
+     - the bus reset only
+     -
+
+Each lane direction has its own synchronizer and pipeline from rst_core_n,
+so its gate is not driven from the hub. The gate and both stages of a lane
+direction take the same synchronizer and leave reset in the same cycle,
+because two synchronizers can release a cycle apart and a stage out of step
+with its gate would drop or repeat a beat. The AXI readies see the core reset
+through a synchronizer on clk_bus, so their gate releases on a bus edge. A
+response already offered on BVALID or RVALID is held until it is accepted,
+even through a core reset. The outcome at each port is given in the interface
+specification, section 6.
 
 rst_core_n resets the slices, the crossbar, the lane pipelines, frame
 control, the register file and the BIST controller. rst_bus_n resets only the
@@ -525,15 +635,20 @@ Each length is the sum of everything that the reset must outlast, taken one
 after another without counting on any overlap. For rst_core_n, the
 synchronizer (2 cycles) and the top's reset pipeline (2 cycles) bring the
 reset to the top's registers, and a slice's own pipeline (2 cycles) brings it
-to the slice's registers. A further link round trip (8 cycles) lets every entry
-and credit that was on a link when the reset reached one end land while both
-ends are still in reset. The last 2 cycles give the bus domain one clk_bus
-edge inside the reset, so an accepted register access sees the core reset and
-ends with SLVERR.
+to the slice's registers. A further 8 cycles, more than the round trip of any
+link (5 on a crossbar link, 2 through the register stage beside a slice) with
+one cycle of skew between two synchronizers, let every entry and credit that
+was on a link when the reset reached one end land while both ends are still
+in reset. The synchronizer of each lane direction has the same two stages and
+two flops as the top's, so the lane stages are in reset within a cycle of the
+top's registers and the same sum covers them. The last 2 cycles give the bus
+domain one clk_bus edge inside the reset, so an accepted register access sees
+the core reset through its synchronizer on clk_bus and ends with SLVERR.
 
 For rst_bus_n, the synchronizer and pipeline take 4 clk_bus cycles to reach
-the slave's registers, and a register access that is on its way to the core
-register file is answered within 4 more.
+the slave's registers. A register access takes 5 core cycles, less than 3
+clk_bus cycles, so an access that is on its way to the core register file is
+answered and its handshake closed within 4 more.
 
 test_trst_n resets the TAP asynchronously, so any length clears it. Two
 test_clk cycles last 28 clk_core cycles, more than the 4 cycles that the core
@@ -547,78 +662,109 @@ its partial frame. The block itself resets all of its lane state.
 10 Floorplan
 ============
 
-10.1 Outline and tiles
+10.1 Slice tile
+---------------
+
+The slice tile is 171.018 x 149.850 um, with a core margin of 0.54 um on every
+side. Run buffer 0 lines the north edge and run buffer 1 the south edge, eight
+macros each, in four pairs whose pin edges face each other across an 8.64 um
+channel. The transform, sort and merge logic fills the band between the two
+rows. The tile is derived in the following table.
+
+=====================  ===================================  ===============
+Item                   Derivation                           Size
+=====================  ===================================  ===============
+Macro row width        4 x (2 x 16.72 + 8.64) + 3 x 0.54,   169.938 um
+                       on 3,147 placement sites
+Tile width             169.938 + 2 x 0.54                   171.018 um
+Core height            2 x 42.0 macros + 2 x 2.16 keep-out  148.770 um
+                       + 60.4 logic band, on 551 rows
+Tile height            148.770 + 2 x 0.54                   149.850 um
+=====================  ===================================  ===============
+
+The logic band is sized from the core area at the routed target of 63%
+utilization. The core of 25,282 um^2 holds the sixteen macros (11,236 um^2),
+and the rows hold 4,692 um^2 of cells and taps at 63%. The cells and taps of
+the placed slice take 4,008 um^2, which leaves 684 um^2 for the clock tree
+and hold buffers. That is about one hold buffer for each of the 1,184 macro
+inputs and five for half of them, plus a tree of about 300 buffers. If routing
+takes more, the band grows by two rows at a time and the tile with it. These
+figures are estimates until the utilization check on the routed slice
+confirms them.
+
+Every slice pin sits on the east edge of the tile in orientation N, the edge
+that faces the hub, on M4 and M6. The crossbar pins are at the north end of
+the logic band and the lane pins at its south end, so the north-east corner
+of the tile is its crossbar corner. Slices route on M1 to M6 and have their
+supply pins on M6.
+
+10.2 Outline and tiles
 ----------------------
 
-The outline is an L on a grid of 4 columns by 3 rows of tiles, each tile
-the size of one slice. Every tile is surrounded by 12 um channels, between
-tiles, along the die edges and along the edges of the notch. The notch takes
-the east three tiles of the north row, where the SoC's safety-monitor island
-sits. Tiles are named (column, row), with (0,0) at the south-west corner. The
-main dimensions are derived in the following table.
+The die is the L outline itself, a polygon of six corners on a grid of 4
+columns by 3 rows of tiles. Every tile is surrounded by channels of about
+12 um, between tiles, along the die edges and along the edges of the notch.
+The tiles step on the placement site grid in x and on the track grid in y, so
+the channels measure 11.904 to 12.000 um. The notch takes the east three tiles
+of the north row, where the SoC's safety-monitor island sits. Tiles are named
+(column, row), with (0,0) at the south-west corner. The main dimensions are
+derived in the following table.
 
-=====================  ======================  ===============
-Item                   Derivation              Size
-=====================  ======================  ===============
-Tile                   one slice at 63%        170 x 150 um
-Bounding box width     4 x 170 + 5 x 12        740 um
-Bounding box height    3 x 150 + 4 x 12        498 um
-Notch                  3 x 170 + 3 x 12 by     546 x 162 um
-                       150 + 12
-Notch share            88,452 / 368,520        24%
-=====================  ======================  ===============
-
-The tile is sized from the slice's content. Two rows of eight macros take
-2 x 42 = 84 um of the height, and four facing pairs of macros take about
-4 x 38 = 152 um of the width. The standard-cell area left at 63% utilization,
-0.63 x (25,500 - 11,236) = 8,990 um^2, holds the slice's logic with its clock
-tree, repair buffers and scan at an average of 0.26 um^2 a cell. This is an
-estimate until the utilization check on the routed slice confirms it.
+=====================  ==============================  ================
+Item                   Derivation                      Size
+=====================  ==============================  ================
+Bounding box width     4 x 171.018 + 59.952 in 5       744.024 um
+                       channels
+Bounding box height    3 x 149.850 + 47.850 in 4       497.400 um
+                       channels
+Notch                  from (195.006, 335.592) to the  549.018 x
+                       north-east corner               161.808 um
+Notch share            88,836 / 370,078 um^2           24.0%
+=====================  ==============================  ================
 
 The hub takes tile (1,1), next to the notch, and the slices take the other
-eight tiles. No slice is then more than three tiles from the hub. Each slice
-has its crossbar pins at one corner, and the copies are placed in orientations
-that turn that corner toward the hub. With the crossbar corner at north-east in
-orientation N, the placement is as in the following table. The assignment of
-slice numbers to tiles is made in the floorplan script.
+eight tiles. No slice is then more than three tiles from the hub. The slices
+are placed in orientations that turn their crossbar corner toward the hub, as
+listed in the following table.
 
-=====  ===========  ======================
-Tile   Orientation  Crossbar corner
-=====  ===========  ======================
-(0,0)  N            north-east
-(1,0)  N            north-east
-(2,0)  FN           north-west
-(3,0)  FN           north-west
-(0,1)  N            north-east
-(2,1)  FN           north-west
-(3,1)  S            south-west
-(0,2)  FS           south-east
-=====  ===========  ======================
+=====  ======  ===========  ===============
+Slice  Tile    Orientation  Crossbar corner
+=====  ======  ===========  ===============
+0      (0,2)   FS           south-east
+1      (0,1)   FS           south-east
+2      (0,0)   N            north-east
+3      (1,0)   N            north-east
+4      (2,0)   FN           north-west
+5      (3,0)   FN           north-west
+6      (3,1)   S            south-west
+7      (2,1)   S            south-west
+=====  ======  ===========  ===============
 
-10.2 Pins and channels
+10.3 Pins and channels
 ----------------------
 
-The current-frame lanes enter on the west edge and the map lanes leave on the
-south edge, both on M4 and M6, with their pipeline registers in the hub or in
-the channels. The ring along the west edge holds the lane pins. The AXI4-Lite
-and test pins sit on the north edge of tile (0,2), west of the notch.
+A pin must sit on a layer whose tracks cross its edge. M4 and M6 run
+horizontally and reach only the west and east edges, so the pins on the south
+and north edges use M5 and M7. The current-frame lanes enter on the west edge
+on M4 and M6. The map lanes leave on the south edge, and the AXI4-Lite and
+test pins sit on the north edge of tile (0,2), west of the notch. These and
+the clock and reset pins take M5 and M7. This corrects the plan, which had put
+the map lanes on M4 and M6 as well. The lane pipeline registers sit in the hub
+or in the channels.
 
 Over a slice the top has only M7, which is vertical, so the top routes
 horizontally only in channels, on M2, M4 and M6. A 12 um channel has 250 M4
 tracks (48 nm pitch) and 187 M6 tracks (64 nm pitch), of which about 330 are
 usable after the power straps. A slice needs about 132 link wires and 134
 lane wires. The channel along the notch's south edge takes the wiring to
-slice (3,1), so that no single channel carries all of the wiring to column 3.
+slice 6 in tile (3,1), so that no single channel carries all of the wiring to
+column 3.
 
-10.3 Slice interior and layers
-------------------------------
+10.4 Layers
+-----------
 
-Inside a slice, run buffer 0 lines the north edge and run buffer 1 the south
-edge, eight macros each, in pairs whose pin edges face each other across a
-short channel. The transform, sort and merge logic fills the band between
-them. Slices route on M1 to M6 and have their supply pins on M6. The top
-routes on M1 to M7, and M8 and M9 carry power only. The hub's spare area takes
-decap cells.
+The top routes on M1 to M7, and M8 and M9 carry power only. The hub's spare
+area takes decap cells.
 
 11 Timing
 =========
@@ -644,29 +790,36 @@ test_*                          test_clk   5 ns         5 ns
 every port, shift mode          test_clk   5 ns         5 ns
 ==============================  =========  ===========  ============
 
-The crossbar must take at most 8 cycles from slice to slice without
-contention, port registers included.
+The budget of test_tdo, which changes on the falling edge of test_clk, is
+pending (interface specification, section 7). The crossbar must take at most
+8 cycles from slice to slice without contention, port registers included.
 
 11.2 Slice port budgets
 -----------------------
 
-The slice's port budgets are derived from the top floorplan. Every slice port
-is driven from, or captured by, a register in the hub or in a channel, and the
-wire between the two runs up to three tiles through the channels. An input
-budget is the hub register's clock to output plus the buffered wire delay over
-that length. An output budget is the same wire delay plus the hub register's
-setup time. Both are taken against the slice's clk port. The current values
-are listed in the following table, and they are kept only here.
+The slice's port budgets are derived from the top floorplan. In functional
+and BIST modes every slice port is driven from, or captured by, a register in
+the hub, in a channel or in the register stage beside the slice, and is taken
+against the slice's clk port. The share of the 714 ps period outside the
+slice covers that register's clock to output (about 80 ps at the slow corner),
+one hop of channel wire with its repeaters (about 180 ps), the slice's port
+buffer (about 20 ps), the 21 ps setup uncertainty and the 5% derate, and is
+set at 350 ps on each side. An output has the same share, with the register's
+setup in place of its clock to output. In shift mode the scan ports run
+straight to the top's test ports, which keep 5 ns of the 10 ns period, so the
+slice leaves 6 ns outside to cover the top's wiring as well. The values are
+listed in the following table, and they are kept only here.
 
-=================  ==========  ==========  ==========
-Ports              Input       Output      Period
-=================  ==========  ==========  ==========
-every slice port   0.350 ns    0.350 ns    0.714 ns
-=================  ==========  ==========  ==========
+==============  =================  ==========  ==========  ==========
+Mode            Ports              Input       Output      Period
+==============  =================  ==========  ==========  ==========
+func, mbist     every slice port   0.350 ns    0.350 ns    0.714 ns
+shift           every slice port   6 ns        6 ns        10 ns
+==============  =================  ==========  ==========  ==========
 
-The slice thus has 0.364 ns inside its own boundary for a path from a port to
-its first register or from its last register to a port. These values are
-preliminary and will be revised from the top's placed timing.
+The slice thus has 364 ps inside its own boundary for a path from a port to
+its first register or from its last register to a port, so its inputs are
+registered after shallow logic.
 
 12 Power
 ========
@@ -675,19 +828,30 @@ preliminary and will be revised from the top's placed timing.
 -------------------
 
 Bumps sit on a 50 um grid over the outline, except the notch, whose bumps
-belong to the neighbouring block. VDD and VSS bumps alternate by column, so
-each M9 strap, which is vertical, runs under one net's bumps with a bump every
-50 um. M8 straps are horizontal, alternate nets, and join the M9 straps of
-their net at every crossing. M8 and M9 wires are at most 2 um wide, so a strap
-is a group of wires. M7 straps cross every slice's M6 supply pins, and M5 and
-M6 straps serve the top's own cells.
+belong to the neighbouring block. VDD and VSS bumps alternate by column, with
+the VDD columns at x = 25 + 100k um and the VSS columns at x = 75 + 100k um.
+Each column lies over a vertical M9 strap of its net, so the strap has a bump
+every 50 um. M8 and M9 wires are at most 2 um wide, so a strap is a group of
+wires. The straps as built are listed in the following table.
+
+======  ==========  ==============================================================
+Layer   Direction   Straps
+======  ==========  ==============================================================
+M9      vertical    three 1.6 um wires under every bump column
+M8      horizontal  pairs of 1.6 um wires, alternating nets every 25 um, joined
+                    to the M9 straps of their net at every crossing
+M7      vertical    0.544 um straps at a 10.8 um pitch, crossing every slice's
+                    M6 supply pins, with a second set halfway between them over
+                    slices 0, 2, 5 and 6
+M5, M6  both        straps for the top's own cells
+======  ==========  ==============================================================
 
 All eight slices share one layout, so the slice's own M5 and M6 grid is sized
 for its worst position, tile (0,2) under BIST. Reinforcement by position is
-made only in the top's M7 to M9 straps, over the tiles with the fewest bumps
-around them. In order these are (0,2), which has the die edge on two sides and
-the notch on the third, then (3,1), (0,0), (3,0) and the hub. The extra M7
-straps there cost top signal tracks.
+made only in the top's straps, over the tiles with the fewest bumps around
+them. These are the tiles of slices 0, 2, 5 and 6, (0,2), (0,0), (3,0) and
+(3,1), of which (0,2) has the die edge on two sides and the notch on the
+third. The second set of M7 straps there costs top signal tracks.
 
 12.2 Peak workloads
 -------------------
@@ -715,7 +879,8 @@ The static IR drop must stay within 3% of the supply per rail at 1.25 times
 each peak. The budget is shared between the levels, because their drops add:
 2.5% for the top's grid, from the bumps to the slice's supply pins, and 0.5%
 inside a slice. A slice fed at every M7 crossing drops about 0.2%, so the
-top's grid is where the limit binds.
+top's grid is where the limit binds. The static IR drop of the grid as built
+has not been analysed yet.
 
 13 Test
 =======
@@ -724,11 +889,18 @@ top's grid is where the limit binds.
 ---------
 
 Every functional register becomes a scan flop in the flow. Each slice has 2
-scan chains, and the top has 6 chains of its own (TOP_CHAINS), chosen so that
-no top chain is longer than a slice chain. Chains are stitched by location
-after placement. Bits 2s and 2s+1 of test_si and test_so are the chains of
-slice s, and bits from 2 x SLICES upward are the top's. The TAP and the reset
-synchronizers are not on chains.
+scan chains of 2,942 flops. The top has 7 chains of its own (TOP_CHAINS),
+chosen so that no top chain is longer than a slice chain. At the first
+placement the top held 20,148 scan flops, which make chains of 3,358 in six
+chains and of about 2,880 in seven. test_si and test_so are therefore 2 x
+SLICES + 7 bits wide, 23 for eight slices. Bits 2s and 2s+1 are the chains of
+slice s, and bits from 2 x SLICES upward are the top's. Chains are stitched by
+location after global placement. The TAP and the reset synchronizers are not
+on chains.
+
+The ASAP7 scan flop has only an inverting output, so the data inverts at
+every flop of a chain, and the value at a chain's output depends on the
+number of flops it has passed.
 
 Clock gates are the kit's ICG cell behind a wrapper, with its test enable tied
 to test_se, so every gated register shifts in shift mode.

@@ -10,3 +10,5 @@ tau_slice,place-3,1afcce7-dirty,placement,22,0,7,,,15243.9,"23,609 cells; utiliz
 tau_top,place-1,7922a3a-dirty,placement,-5286,-239852,7,,,11002.0,"57,923 cells, 20,148 scan flops in 6 chains of 3,358; scan ports bounded twice (-5.3 ns); reset gating -719, broadcasts to slices -415, lanes -350; area without slices"
 tau_top,place-2,1afcce7-dirty,placement,-5286,-239852,7,,,11002.0,"rerun of place-1 with the same figures"
 tau_top,place-3,1afcce7-dirty,global placement,,,,,,,"lane stages fenced beside their pins; legalisation 4,592 sites short; fences taken out"
+tau_top,synth-4,11fd9d7,synthesis,-124,,,,,9359.1,"49,784 cells, 23,376 registers after the per-lane synchronizers, slice link stages, boundary compare stage and seventh chain; test_clk -112 (TDO)"
+tau_top,place-4,11fd9d7,placement,-257,-2425,8,,,12360.6,"63,166 cells, 23,181 scan flops; test_tdo -257 (pending); clk_core -177 in the lane skid stages; utilization 59.0%; SLVT 11.3%"

@@ -21,6 +21,7 @@ module tau_mbist_ctrl #(
   input  logic [SLICES-1:0]    slice_busy,
   input  logic [SLICES-1:0]    slice_done,
   input  logic [16*SLICES-1:0] slice_fail,
+  input  logic [SLICES-1:0]    slice_fail_any,
 
   // Results
   output logic                 busy,
@@ -158,19 +159,36 @@ module tau_mbist_ctrl #(
   // --------------------------------------------------------------------------
   // Results
   // --------------------------------------------------------------------------
+  // Each slice's link register ORs its own fail bits, and the eight results
+  // are ORed into a register here, because the links are spread over the
+  // die. pass follows done by one cycle, which the TAP never sees, since it
+  // reads pass only after done has crossed its synchronizer.
+  logic fail_any_q;
+  logic capture_q;
+
+  always_ff @(posedge clk) begin
+    fail_any_q <= |slice_fail_any;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_q    <= 1'b0;
       pass_q    <= 1'b0;
       refused_q <= 1'b0;
+      capture_q <= 1'b0;
     end else begin
+      capture_q <= capture && !grant;
       if (grant) begin
         done_q    <= 1'b0;
         pass_q    <= 1'b0;
         refused_q <= 1'b0;
-      end else if (capture) begin
-        done_q <= 1'b1;
-        pass_q <= ~|slice_fail;
+      end else begin
+        if (capture) begin
+          done_q <= 1'b1;
+        end
+        if (capture_q) begin
+          pass_q <= ~fail_any_q;
+        end
       end
       if (refused) begin
         refused_q <= 1'b1;

@@ -28,6 +28,7 @@ module tau_slice_link (
   output logic        mbist_busy,
   output logic        mbist_done,
   output logic [15:0] mbist_fail,
+  output logic        mbist_fail_any,
 
   // Slice side, control and configuration
   output logic        slice_cfg_valid,
@@ -100,6 +101,7 @@ module tau_slice_link (
       mbist_busy        <= 1'b0;
       mbist_done        <= 1'b0;
       mbist_fail        <= '0;
+      mbist_fail_any    <= 1'b0;
     end else begin
       ctl_sent          <= slice_ctl_sent;
       ctl_rx_idle       <= slice_ctl_rx_idle;
@@ -111,6 +113,7 @@ module tau_slice_link (
       mbist_busy        <= slice_mbist_busy;
       mbist_done        <= slice_mbist_done;
       mbist_fail        <= slice_mbist_fail;
+      mbist_fail_any    <= |slice_mbist_fail;
     end
   end
 

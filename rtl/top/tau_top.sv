@@ -275,6 +275,7 @@ module tau_top
   logic [SLICES-1:0]    slice_mbist_busy;
   logic [SLICES-1:0]    slice_mbist_done;
   logic [16*SLICES-1:0] slice_mbist_fail;
+  logic [SLICES-1:0]    slice_mbist_fail_any;
 
   tau_mbist_ctrl #(
     .SLICES (SLICES)
@@ -292,6 +293,7 @@ module tau_top
     .slice_busy     (slice_mbist_busy),
     .slice_done     (slice_mbist_done),
     .slice_fail     (slice_mbist_fail),
+    .slice_fail_any (slice_mbist_fail_any),
     .busy           (mbist_busy),
     .done           (mbist_done),
     .pass           (mbist_pass),
@@ -426,6 +428,7 @@ module tau_top
       .mbist_busy              (slice_mbist_busy[slice]),
       .mbist_done              (slice_mbist_done[slice]),
       .mbist_fail              (slice_mbist_fail[16*slice +: 16]),
+      .mbist_fail_any          (slice_mbist_fail_any[slice]),
       .slice_cfg_valid         (link_cfg_valid),
       .slice_cfg_addr          (link_cfg_addr),
       .slice_cfg_data          (link_cfg_data),

@@ -68,7 +68,8 @@ SLICE_FLOORPLAN_INPUTS := $(SLICE_NETLIST) $(SLICE_SDC_ALL) \
   $(FLOW_ROOT)/flow/common/scan_swap.tcl $(FLOW_ROOT)/flow/common/taps.tcl \
   $(FLOW_ROOT)/flow/common/floorplan_report.tcl
 SLICE_PLACE_INPUTS := $(SLICE_STAMPS)/floorplan.sha256 \
-  $(FLOW_ROOT)/flow/common/scan_stitch.tcl $(FLOW_ROOT)/flow/common/place_report.tcl
+  $(FLOW_ROOT)/flow/common/scan_stitch.tcl $(FLOW_ROOT)/flow/common/place_report.tcl \
+  $(FLOW_ROOT)/flow/common/repair_dont_use.tcl
 
 $(SLICE_STAMPS)/floorplan.sha256: $(SLICE_NETLIST) flow-always
 	$(call write_stamp,$@,$(SLICE_FLOORPLAN_INPUTS))
@@ -115,7 +116,8 @@ TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC_ALL) $(SLICE_STAMPS)/abstract.s
   $(FLOW_ROOT)/flow/tau_top/grid.tcl $(FLOW_ROOT)/flow/common/scan_swap.tcl \
   $(FLOW_ROOT)/flow/common/taps.tcl $(FLOW_ROOT)/flow/common/floorplan_report.tcl
 TOP_PLACE_INPUTS := $(TOP_STAMPS)/floorplan.sha256 \
-  $(FLOW_ROOT)/flow/common/scan_stitch.tcl $(FLOW_ROOT)/flow/common/place_report.tcl
+  $(FLOW_ROOT)/flow/common/scan_stitch.tcl $(FLOW_ROOT)/flow/common/place_report.tcl \
+  $(FLOW_ROOT)/flow/common/repair_dont_use.tcl
 
 $(TOP_STAMPS)/floorplan.sha256: $(TOP_NETLIST) $(SLICE_STAMPS)/abstract.sha256 flow-always
 	$(call write_stamp,$@,$(TOP_FLOORPLAN_INPUTS))

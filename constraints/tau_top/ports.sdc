@@ -52,10 +52,14 @@ set_output_delay {*}$test_outside -min 0    $test_outputs
 
 # Resets
 # rst_core_n and rst_bus_n assert asynchronously and are released through
-# their own synchronizers. test_trst_n clears the TAP directly, which stays in
-# its reset state while TMS is high, and reaches the core domain through a
-# synchronizer. Each keeps a bound of one core period and no hold check.
-set_max_delay 714 -ignore_clock_latency -from [get_ports {rst_core_n rst_bus_n test_trst_n}]
+# their own synchronizers, and keep a bound of one core period. test_trst_n
+# clears the TAP directly, which stays in its reset state while TMS is high,
+# and reaches the core domain through a synchronizer. It is held for two
+# test_clk periods, so it keeps a bound of half a test_clk period, which the
+# reset of the TAP's 131-bit status register across the north edge needs.
+# None has a hold check.
+set_max_delay 714  -ignore_clock_latency -from [get_ports {rst_core_n rst_bus_n}]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports test_trst_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_bus_n test_trst_n}]
 
 # TAP to BIST controller

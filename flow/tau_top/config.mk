@@ -55,4 +55,5 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS      = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/scan_stitch.tcl
 export TNS_END_PERCENT        = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(FLOW_COMMON)/repair_dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/place_report.tcl

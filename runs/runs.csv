@@ -12,3 +12,6 @@ tau_top,place-2,1afcce7-dirty,placement,-5286,-239852,7,,,11002.0,"rerun of plac
 tau_top,place-3,1afcce7-dirty,global placement,,,,,,,"lane stages fenced beside their pins; legalisation 4,592 sites short; fences taken out"
 tau_top,synth-4,11fd9d7,synthesis,-124,,,,,9359.1,"49,784 cells, 23,376 registers after the per-lane synchronizers, slice link stages, boundary compare stage and seventh chain; test_clk -112 (TDO)"
 tau_top,place-4,11fd9d7,placement,-257,-2425,8,,,12360.6,"63,166 cells, 23,181 scan flops; test_tdo -257 (pending); clk_core -177 in the lane skid stages; utilization 59.0%; SLVT 11.3%"
+tau_slice,place-4,4e4bbef,placement,23,0,7,,,15292.2,"23,736 cells; repair with the excluded-cell list applied; utilization 60.5%; SLVT 5.4%"
+tau_top,place-5,4e4bbef,placement,-264,-9797,12,,,12421.8,"excluded-cell list applied in repair: no HB1xp67 (4,082 before), lane stages met; worst now the BIST pass flag, an OR of 128 fail bits across the die"
+tau_top,place-6,5fb685d,placement,-104,-1568,10,,,12496.9,"63,104 cells, 23,191 scan flops; test_tdo -104 (pending); clk_core -101 in a crossbar ingress boundary compare; utilization 59.0%; SLVT 5.7%"

@@ -57,9 +57,39 @@ example::
                                             -176.50   slack (VIOLATED)
 
 The stage's registers are placed midway between the west-edge pins and the
-slice, and timing repair drove the long wire with a weak buffer. Fences that
-hold each stage beside its pins failed legalization in place-3, so the next
-run needs regions sized for the stages.
+slice, and timing repair drove the long wire with a weak buffer. The stock
+repair session after placement does not apply the excluded-cell list, so it
+used 4,082 HB1xp67 cells. A hook now applies the list before repair (place-5),
+and the lane stages met timing. The worst path was then the BIST pass flag,
+an OR of all 128 fail bits from link registers across the die (-264 ps),
+which is now ORed in each slice's link register first (place-6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-5 (4e4bbef flow, older RTL)
+     - place-6 (5fb685d)
+   * - Worst setup slack, clk_core
+     - -264 ps (BIST pass flag)
+     - -101 ps (crossbar ingress boundary compare)
+   * - test_tdo
+     - -113 ps
+     - -104 ps
+   * - Total negative slack
+     - -9,797 ps
+     - -1,568 ps
+   * - Hold slack
+     - +11.5 ps
+     - +10.0 ps
+   * - SLVT share
+     - 9.4%
+     - 5.7%
+
+The remaining clk_core miss runs from a crossbar ingress link register
+through its seven 30-bit boundary compares, which synthesis maps as chains
+of about nine AO and OA gates behind about 250 ps of wire. It is 65 ps over
+the 5% target and is listed as pending.
 
 3 Not checked
 =============

@@ -19,23 +19,23 @@ The specification, interface, integration notes and review table are in
 
 ## Status against the targets
 
-The figures come from commit `11fd9d7` (RTL, constraints and flow as now;
-later commits change documents and checks only). Placement figures are at the
+The figures come from commit `5fb685d` (RTL, constraints and flow as now;
+later commits change documents and records only). Placement figures are at the
 slow corner (SS, 0.63 V, 100 C) with ideal clocks, scan flops, 5% derates and
 21 ps of setup uncertainty. Figures that pass through an SRAM rest on its
 typical-only timing view and are estimates.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
-| Core clock, slice | 714 ps, placed within 5% (-36 ps) | +21.5 ps setup, +6.5 ps hold | runs/flow_slice_place.rst |
-| Core clock, top | 714 ps, placed within 5% (-36 ps) | **-177 ps** (lane skid stages), **-257 ps** on test_tdo | runs/top_place_rtl_fix.rst |
+| Core clock, slice | 714 ps, placed within 5% (-36 ps) | +22.7 ps setup, +6.5 ps hold | runs/runs.csv, place-4 |
+| Core clock, top | 714 ps, placed within 5% (-36 ps) | **-101 ps** (crossbar ingress compare), **-104 ps** on test_tdo, +10.0 ps hold | runs/top_place_rtl_fix.rst |
 | Frame time, balanced ranges | 7N + M + 400 | 7,377 cycles for N = 1,010, M = 929 (bound 8,399) | bench run workload |
 | Crossbar latency, no contention | at most 8 cycles | 7 cycles | hub bench |
-| Slice utilization | 63% routed | 60.3% placed (not routed yet) | runs/flow_slice_place.rst |
+| Slice utilization | 63% routed | 60.5% placed (not routed yet) | runs/runs.csv, place-4 |
 | Top channels | at most 12 um | 11.904 to 12.000 um | runs/flow_top_place.rst |
-| SLVT share | at most 28% | slice 6.3%, top 11.3% | placement |
+| SLVT share | at most 28% | slice 5.4%, top 5.7% | placement |
 | Static IR at 1.25 x peak | 3% per rail (2.5% top, 0.5% slice) | not analysed | open |
-| Size | about 305,000 cells with 8 slices | 8 x 21,854 + 49,784 = 224,616 at synthesis | runs/cells_by_unit.rst |
+| Size | about 305,000 cells with 8 slices | 8 x 21,854 + 49,724 = 224,556 at synthesis | runs/cells_by_unit.rst |
 | Testbench | twelve runs pass | 12 of 12 | `make bench` |
 | Mutants | 85% of 30, 70% of 20 control | top passes; slice 25 of 30 | sign-off mutant check |
 | Sign-off | SIGNOFF PASS at both levels | not run in full; early checks PARTIAL | open |
@@ -50,8 +50,8 @@ levels.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top misses the 5% placement target by 141 ps on clk_core, in the
-  current-lane skid stages, whose registers are placed midway along the lane.
+- The top misses the 5% placement target by 65 ps on clk_core, from a
+  crossbar ingress link register through its boundary compares.
 - test_tdo changes on the falling edge of test_clk, as the TAP standard
   requires, and its 5 ns output budget counted from the rising edge leaves it
   no time. The limit and the standard disagree for this port.

@@ -74,6 +74,10 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks test_clk]
 # Scan data in the mission modes
 # test_se is held at 0, so a scan input reaches only the scan pins of flops
 # that take their functional input, and a scan output carries no mission data.
-# These ports are timed in shift mode alone.
-set_false_path -from [get_ports test_si*]
-set_false_path -to   [get_ports test_so*]
+# Their paths cross between test_clk and the mission clocks, so instead of the
+# one-period bound above they keep a bound of one test_clk period, and no hold
+# check. Shift mode times them against test_clk.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports test_si*]
+set_max_delay 10000 -ignore_clock_latency -to   [get_ports test_so*]
+set_false_path -hold -from [get_ports test_si*]
+set_false_path -hold -to   [get_ports test_so*]

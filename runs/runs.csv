@@ -15,3 +15,4 @@ tau_top,place-4,11fd9d7,placement,-257,-2425,8,,,12360.6,"63,166 cells, 23,181 s
 tau_slice,place-4,4e4bbef,placement,23,0,7,,,15292.2,"23,736 cells; repair with the excluded-cell list applied; utilization 60.5%; SLVT 5.4%"
 tau_top,place-5,4e4bbef,placement,-264,-9797,12,,,12421.8,"excluded-cell list applied in repair: no HB1xp67 (4,082 before), lane stages met; worst now the BIST pass flag, an OR of 128 fail bits across the die"
 tau_top,place-6,5fb685d,placement,-104,-1568,10,,,12496.9,"63,104 cells, 23,191 scan flops; test_tdo -104 (pending); clk_core -101 in a crossbar ingress boundary compare; utilization 59.0%; SLVT 5.7%"
+tau_top,place-7,dd86665,placement,-109,-731,11,,,12428.0,"62,747 cells; scan ports bounded by one test_clk period in the mission modes; test_tdo -109 (pending); clk_core -83 slice 0 map output to lane stage; rst_core_n -49 into a far lane synchronizer; SLVT 9.5%"

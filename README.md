@@ -19,7 +19,7 @@ The specification, interface, integration notes and review table are in
 
 ## Status against the targets
 
-The figures come from commit `5fb685d` (RTL, constraints and flow as now;
+The figures come from commit `dd86665` (RTL, constraints and flow as now;
 later commits change documents and records only). Placement figures are at the
 slow corner (SS, 0.63 V, 100 C) with ideal clocks, scan flops, 5% derates and
 21 ps of setup uncertainty. Figures that pass through an SRAM rest on its
@@ -28,12 +28,12 @@ typical-only timing view and are estimates.
 | Target | Required | Measured | Where |
 |---|---|---|---|
 | Core clock, slice | 714 ps, placed within 5% (-36 ps) | +22.7 ps setup, +6.5 ps hold | runs/runs.csv, place-4 |
-| Core clock, top | 714 ps, placed within 5% (-36 ps) | **-101 ps** (crossbar ingress compare), **-104 ps** on test_tdo, +10.0 ps hold | runs/top_place_rtl_fix.rst |
+| Core clock, top | 714 ps, placed within 5% (-36 ps) | **-83 ps** (slice map output to lane stage), **-109 ps** on test_tdo, +11.1 ps hold | runs/runs.csv, place-7 |
 | Frame time, balanced ranges | 7N + M + 400 | 7,377 cycles for N = 1,010, M = 929 (bound 8,399) | bench run workload |
 | Crossbar latency, no contention | at most 8 cycles | 7 cycles | hub bench |
 | Slice utilization | 63% routed | 60.5% placed (not routed yet) | runs/runs.csv, place-4 |
 | Top channels | at most 12 um | 11.904 to 12.000 um | runs/flow_top_place.rst |
-| SLVT share | at most 28% | slice 5.4%, top 5.7% | placement |
+| SLVT share | at most 28% | slice 5.4%, top 9.5% | placement |
 | Static IR at 1.25 x peak | 3% per rail (2.5% top, 0.5% slice) | not analysed | open |
 | Size | about 305,000 cells with 8 slices | 8 x 21,854 + 49,724 = 224,556 at synthesis | runs/cells_by_unit.rst |
 | Testbench | twelve runs pass | 12 of 12 | `make bench` |
@@ -50,12 +50,16 @@ levels.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top misses the 5% placement target by 65 ps on clk_core, from a
-  crossbar ingress link register through its boundary compares.
+- The top misses the 5% placement target by 47 ps on clk_core, on paths
+  that cross the die (slice 0's map output into its lane stage; in the run
+  before, a crossbar ingress's boundary compares at -101 ps), and the core
+  reset misses its bound into the farthest lane's synchronizer by 49 ps.
 - test_tdo changes on the falling edge of test_clk, as the TAP standard
   requires, and its 5 ns output budget counted from the rising edge leaves it
   no time. The limit and the standard disagree for this port.
 - The slice's mutant score is 25 of 30 (26 needed).
+- The top's seven scan chains hold up to 3,313 flops, more than a slice
+  chain (2,942), so the top needs an eighth chain and one more scan port.
 - Clock trees, routing, GDS, static IR, the full sign-off run, the scan shift
   simulation, coverage and the equivalence of the placed, scan-stitched
   netlist are not done yet.

@@ -106,7 +106,7 @@ Pin           Use
 ============  ===============================================================
 test_mode     static; 1 selects test_clk for every scan flop
 test_se       scan enable, also the clock gates' test enable
-test_si       2 chains a slice, then 7 chains of the top (23 for 8 slices)
+test_si       2 chains a slice, then 8 chains of the top (24 for 8 slices)
 test_so       chain outputs, same order
 test_clk      shift clock and TAP clock
 test_trst_n   TAP reset

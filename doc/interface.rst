@@ -19,7 +19,7 @@ vectors, for k = 0 to SLICES-1, and lane k carries key range k.
 
 The ports of ``tau_top`` are listed in the following table. Widths are given
 for a general ``SLICES`` and the clock is the one the port is timed against.
-TOP_CHAINS is 7, so the scan ports are 23 bits wide for eight slices.
+TOP_CHAINS is 8, so the scan ports are 24 bits wide for eight slices.
 
 .. list-table::
    :header-rows: 1

@@ -889,14 +889,11 @@ has not been analysed yet.
 ---------
 
 Every functional register becomes a scan flop in the flow. Each slice has 2
-scan chains of 2,942 flops. The top has 7 chains of its own (TOP_CHAINS),
-chosen so that no top chain is longer than a slice chain. At the first
-placement the top held 20,148 scan flops, which make chains of 3,358 in six
-chains and of about 2,880 in seven. The per-lane reset synchronizers, the
-register stage beside each slice and the boundary compare registers have
-since raised it to 23,191, so the longest of seven chains holds 3,313 flops
-and an eighth chain is needed. test_si and test_so are now 2 x
-SLICES + 7 bits wide, 23 for eight slices. Bits 2s and 2s+1 are the chains of
+scan chains of 2,942 flops. The top has 8 chains of its own (TOP_CHAINS),
+chosen so that no top chain is longer than a slice chain. The top holds
+23,191 scan flops after placement, which makes chains of at most 2,899 flops
+in eight. test_si and test_so are 2 x SLICES + 8 bits wide, 24 for eight
+slices. Bits 2s and 2s+1 are the chains of
 slice s, and bits from 2 x SLICES upward are the top's. Chains are stitched by
 location after global placement. The TAP and the reset synchronizers are not
 on chains.

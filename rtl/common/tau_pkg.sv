@@ -26,6 +26,6 @@ package tau_pkg;
   localparam int XB_RX_DEPTH      = 8;
 
   // Scan chains of the top's own logic
-  localparam int TOP_CHAINS = 7;
+  localparam int TOP_CHAINS = 8;
 
 endpackage

@@ -12,6 +12,7 @@ module tau_mbist_engine (
   output logic          mbist_done,
   output logic [15:0]   mbist_fail,
 
+  output logic          ram_buffer,
   output logic          ram_enable,
   output logic          ram_write,
   output logic [7:0]    ram_address,
@@ -134,6 +135,10 @@ module tau_mbist_engine (
       tested_buffer <= mbist_buffer;
     end
   end
+
+  // The macro enables take the buffer held at start, not the port, which
+  // would otherwise reach every macro enable in the cycle it arrives.
+  assign ram_buffer = tested_buffer;
 
   for (genvar macro = 0; macro < 16; macro++) begin : g_compare
     logic mismatch;

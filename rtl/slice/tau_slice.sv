@@ -111,6 +111,7 @@ module tau_slice (
   logic [10:0]   write_address;
   logic [63:0]   write_entry;
 
+  logic          ram_buffer;
   logic          ram_enable;
   logic          ram_write;
   logic [7:0]    ram_address;
@@ -251,7 +252,7 @@ module tau_slice (
     .write_address   (write_address),
     .write_data      (write_entry),
     .mbist_busy      (mbist_busy),
-    .mbist_buffer    (mbist_buffer),
+    .mbist_buffer    (ram_buffer),
     .mbist_enable    (ram_enable),
     .mbist_write     (ram_write),
     .mbist_address   (ram_address),
@@ -268,6 +269,7 @@ module tau_slice (
     .mbist_busy    (mbist_busy),
     .mbist_done    (mbist_done),
     .mbist_fail    (mbist_fail),
+    .ram_buffer    (ram_buffer),
     .ram_enable    (ram_enable),
     .ram_write     (ram_write),
     .ram_address   (ram_address),

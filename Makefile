@@ -45,8 +45,10 @@ FORCE:
 include tools/synth.mk
 -include tools/sim.mk
 
-# Floorplan, placement and routing of both levels
+# Floorplan, placement and routing of both levels, then the gate-level
+# simulations of their netlists
 -include flow/flow.mk
+-include tools/gate.mk
 
 # ============================================================================
 # Synthesis and equivalence
@@ -119,6 +121,44 @@ signoff-top: signoff-slice
 	signoff run signoff/tau_top.toml -j 4
 
 signoff: signoff-top
+
+# ============================================================================
+# Own checks of the routed levels
+# ============================================================================
+# Flat timing of the whole hierarchy, each level's routed netlist with its
+# extracted parasitics, every mode at the slow and fast corners
+.PHONY: flat-timing
+flat-timing: $(SLICE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+	python3 scripts/flat_timing/flat_timing.py --out build/flat_timing \
+	  --slice-db $(SLICE_RESULTS)/6_final.odb --top-db $(TOP_RESULTS)/6_final.odb \
+	  --parasitics extract --jobs 2
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each level
+HANDOFF := build/handoff
+
+.PHONY: handoff handoff-slice handoff-top
+handoff: handoff-slice handoff-top
+
+handoff-slice: $(SLICE_RESULTS)/6_final.def $(SLICE_VIEWS)/tau_slice.lef
+	rm -rf $(HANDOFF)/tau_slice
+	mkdir -p $(HANDOFF)/tau_slice/sdc
+	cp $(SLICE_RESULTS)/6_final.gds  $(HANDOFF)/tau_slice/tau_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v    $(HANDOFF)/tau_slice/tau_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/tau_slice/tau_slice.spef
+	cp $(SLICE_VIEWS)/tau_slice.lef $(SLICE_VIEWS)/tau_slice_*.lib $(HANDOFF)/tau_slice/
+	cp $(SLICE_CONSTRAINTS) $(HANDOFF)/tau_slice/sdc/
+
+handoff-top: $(TOP_RESULTS)/6_final.def $(TOP_VIEWS)/tau_top.lef
+	rm -rf $(HANDOFF)/tau_top
+	mkdir -p $(HANDOFF)/tau_top/sdc
+	cp $(TOP_RESULTS)/6_final.gds  $(HANDOFF)/tau_top/tau_top.gds
+	cp $(TOP_RESULTS)/6_final.v    $(HANDOFF)/tau_top/tau_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/tau_top/tau_top.spef
+	cp $(TOP_VIEWS)/tau_top.lef $(TOP_VIEWS)/tau_top_*.lib $(HANDOFF)/tau_top/
+	cp $(TOP_CONSTRAINTS) $(HANDOFF)/tau_top/sdc/
 
 # ============================================================================
 # Continuous integration

@@ -77,8 +77,8 @@ $(SLICE_STAMPS)/floorplan.sha256: $(SLICE_NETLIST) flow-always
 $(SLICE_STAMPS)/place.sha256: $(SLICE_STAMPS)/floorplan.sha256 flow-always
 	$(call write_stamp,$@,$(SLICE_PLACE_INPUTS))
 
-$(SLICE_STAMPS)/abstract.sha256: $(SLICE_STAMPS)/place.sha256 flow-always
-	$(call write_stamp,$@,$(SLICE_STAMPS)/place.sha256 $(FLOW_ROOT)/flow/common/abstract.tcl $(FLOW_ROOT)/flow/flow.mk)
+$(SLICE_STAMPS)/abstract.sha256: $(SLICE_STAMPS)/route.sha256 flow-always
+	$(call write_stamp,$@,$(SLICE_STAMPS)/route.sha256 $(FLOW_ROOT)/flow/common/abstract.tcl $(FLOW_ROOT)/flow/flow.mk)
 
 $(SLICE_RESULTS)/2_floorplan.def: $(SLICE_STAMPS)/floorplan.sha256
 	mkdir -p $(SLICE_RESULTS)
@@ -89,7 +89,7 @@ $(SLICE_RESULTS)/2_floorplan.def: $(SLICE_STAMPS)/floorplan.sha256
 $(SLICE_RESULTS)/3_place.def: $(SLICE_STAMPS)/place.sha256 $(SLICE_RESULTS)/2_floorplan.def
 	$(call run_flow,tau_slice,$(SLICE_RUN)) do-place do-3_6_place_repair_timing
 
-$(SLICE_VIEWS)/tau_slice.lef: $(SLICE_STAMPS)/abstract.sha256 $(SLICE_RESULTS)/3_place.def
+$(SLICE_VIEWS)/tau_slice.lef: $(SLICE_STAMPS)/abstract.sha256 $(SLICE_RESULTS)/6_final.def
 	mkdir -p $(SLICE_VIEWS)
 	rm -rf $(SLICE_VIEWS)/sdc
 	mkdir -p $(SLICE_VIEWS)/sdc
@@ -102,9 +102,28 @@ $(SLICE_VIEWS)/tau_slice.lef: $(SLICE_STAMPS)/abstract.sha256 $(SLICE_RESULTS)/3
 	$(call run_flow,tau_slice,$(SLICE_RUN)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
 	  CORNERS=slow ABSTRACT_SDC=$(SLICE_VIEWS)/abstract.sdc ABSTRACT_DIR=$(SLICE_VIEWS) RUN_LOG_NAME_STEM=abstract_slow
 
-.PHONY: floorplan-slice place-slice abstract-slice
+$(SLICE_STAMPS)/cts.sha256: $(SLICE_STAMPS)/place.sha256 flow-always
+	$(call write_stamp,$@,$(SLICE_STAMPS)/place.sha256 $(FLOW_ROOT)/flow/common/cts_pre.tcl \
+	  $(FLOW_ROOT)/flow/common/cts_post.tcl)
+
+$(SLICE_STAMPS)/route.sha256: $(SLICE_STAMPS)/cts.sha256 flow-always
+	$(call write_stamp,$@,$(SLICE_STAMPS)/cts.sha256 $(FLOW_ROOT)/flow/common/route_pre.tcl)
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_STAMPS)/cts.sha256 $(SLICE_RESULTS)/3_place.def
+	$(call run_flow,tau_slice,$(SLICE_RUN)) do-cts
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_STAMPS)/route.sha256 $(SLICE_RESULTS)/4_cts.odb
+	$(call run_flow,tau_slice,$(SLICE_RUN)) do-grt do-route
+
+$(SLICE_RESULTS)/6_final.def: $(SLICE_RESULTS)/5_route.odb
+	$(call run_flow,tau_slice,$(SLICE_RUN)) do-finish do-gds
+
+.PHONY: floorplan-slice place-slice cts-slice route-slice final-slice abstract-slice
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.def
 place-slice: $(SLICE_RESULTS)/3_place.def
+cts-slice: $(SLICE_RESULTS)/4_cts.odb
+route-slice: $(SLICE_RESULTS)/5_route.odb
+final-slice: $(SLICE_RESULTS)/6_final.def
 abstract-slice: $(SLICE_VIEWS)/tau_slice.lef
 
 # ============================================================================
@@ -134,9 +153,44 @@ $(TOP_RESULTS)/2_floorplan.def: $(TOP_STAMPS)/floorplan.sha256 $(SLICE_VIEWS)/ta
 $(TOP_RESULTS)/3_place.def: $(TOP_STAMPS)/place.sha256 $(TOP_RESULTS)/2_floorplan.def
 	$(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) do-place do-3_6_place_repair_timing
 
-.PHONY: floorplan-top place-top
+$(TOP_STAMPS)/cts.sha256: $(TOP_STAMPS)/place.sha256 flow-always
+	$(call write_stamp,$@,$(TOP_STAMPS)/place.sha256 $(FLOW_ROOT)/flow/common/cts_pre.tcl \
+	  $(FLOW_ROOT)/flow/common/cts_post.tcl)
+
+$(TOP_STAMPS)/route.sha256: $(TOP_STAMPS)/cts.sha256 flow-always
+	$(call write_stamp,$@,$(TOP_STAMPS)/cts.sha256 $(FLOW_ROOT)/flow/common/route_pre.tcl \
+	  $(FLOW_ROOT)/flow/tau_top/final_pre.tcl)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256 $(TOP_RESULTS)/3_place.def
+	$(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) do-cts
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256 $(TOP_RESULTS)/4_cts.odb
+	$(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) do-grt do-route
+
+$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb $(SLICE_RESULTS)/6_final.def
+	$(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) \
+	  ADDITIONAL_GDS=$(SLICE_RESULTS)/6_final.gds do-finish do-gds
+
+TOP_VIEWS := $(TOP_WORK)/abstract/$(TOP_RUN)
+
+$(TOP_VIEWS)/tau_top.lef: $(TOP_RESULTS)/6_final.def $(FLOW_ROOT)/flow/common/abstract.tcl
+	mkdir -p $(TOP_VIEWS)
+	rm -rf $(TOP_VIEWS)/sdc
+	mkdir -p $(TOP_VIEWS)/sdc
+	for file in $(TOP_SDC_ALL); do grep -v set_driving_cell $$file > $(TOP_VIEWS)/sdc/$$(basename $$file); done
+	echo "source $(TOP_VIEWS)/sdc/$(notdir $(TOP_SDC))" > $(TOP_VIEWS)/abstract.sdc
+	for corner in fast typ slow; do \
+	  $(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
+	    CORNERS=$$corner ABSTRACT_SDC=$(TOP_VIEWS)/abstract.sdc ABSTRACT_DIR=$(TOP_VIEWS) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+
+.PHONY: floorplan-top place-top cts-top route-top final-top abstract-top
 floorplan-top: $(TOP_RESULTS)/2_floorplan.def
 place-top: $(TOP_RESULTS)/3_place.def
+cts-top: $(TOP_RESULTS)/4_cts.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+final-top: $(TOP_RESULTS)/6_final.def
+abstract-top: $(TOP_VIEWS)/tau_top.lef
 
 # ============================================================================
 # Pictures and floorplan check

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# abstract.tcl  Slice LEF and timing view from the placed slice
+# abstract.tcl  LEF and timing view of a routed level
 # ----------------------------------------------------------------------------
 # One corner is loaded per session: with several loaded, the fast view takes
 # the slow clock-to-output and hides hold misses at the top. The SDC read
@@ -8,16 +8,23 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc $::env(ABSTRACT_SDC)
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# Parasitics of the routed wires
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# Constraints against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(ABSTRACT_SDC)
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 set corner [lindex $::env(CORNERS) 0]
-write_timing_model -corner $corner -library_name tau_slice_$corner \
-  $::env(ABSTRACT_DIR)/tau_slice_$corner.lib
+set name   $::env(DESIGN_NAME)
+write_timing_model -corner $corner -library_name ${name}_$corner \
+  $::env(ABSTRACT_DIR)/${name}_$corner.lib
 
 if {$corner == "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/tau_slice.lef
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$name.lef
 }

@@ -106,6 +106,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         odb::dbInst_destroy [$iterm getInst]
       }
       odb::dbNet_destroy $old_net
+    } elseif {[$old_net getName] eq [$tail_port getName]} {
+      # A tie that synthesis shares with other constant inputs stays, but
+      # gives up the port's name, or netlists written from the layout would
+      # join it to the port again.
+      $old_net rename "scan_tie_$index"
     }
   }
   $tail_port connect $previous_net

@@ -39,6 +39,7 @@ export MACRO_PLACE_HALO    = 2.16 2.16
 export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 2.16
 export TAPCELL_TCL     = $(FLOW_COMMON)/taps.tcl
+export TAP_ROW_MIN_WIDTH = 14
 export PDN_TCL         = $(FLOW_SLICE)/grid.tcl
 export POST_PDN_TCL    = $(FLOW_COMMON)/floorplan_report.tcl
 
@@ -61,3 +62,29 @@ export TNS_END_PERCENT        = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(FLOW_COMMON)/repair_dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/place_report.tcl
 export SKIP_REPORT_METRICS    = 0
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# Timing repair runs in POST_CTS_TCL, after the SDC is read again against the
+# built tree, since the port budgets count from the mean register arrival.
+export FLOW_SDC_FILE          = $(abspath $(FLOW_LEVEL_DIR)../../constraints/tau_slice/func.sdc)
+export PRE_CTS_TCL            = $(FLOW_COMMON)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_COMMON)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -max_skew 30 -distance_between_buffers 50
+export MACRO_CLOCK_MASTERS    = fakeram_256x64
+export MACRO_CLOCK_LEVELS     = 2
+export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_R
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+# Setup repair leaves the built tree as it is: its last steps reshape
+# clock buffers, which left a weak driver on a wide clock net.
+export SKIP_LAST_GASP         = 1
+
+# ============================================================================
+# Routing and finishing
+# ============================================================================
+export SKIP_INCREMENTAL_REPAIR = 0
+export USE_FILL                = 0
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_COMMON)/route_pre.tcl

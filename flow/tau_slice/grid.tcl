@@ -21,7 +21,7 @@ define_pdn_grid -name slice -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid slice -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.300
+add_pdn_stripe -grid slice -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 0.300
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
 
 add_pdn_connect -grid slice -layers {M1 M2}

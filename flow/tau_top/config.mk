@@ -18,9 +18,10 @@ export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tau_slice_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tau_slice_fast.lib
+export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tau_slice_typ.lib
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/tau_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/tau_slice_slow.lib
-export GDS_ALLOW_EMPTY = tau_slice fakeram_256x64
+export GDS_ALLOW_EMPTY = fakeram_256x64
 
 # ============================================================================
 # Floorplan
@@ -36,6 +37,7 @@ export MACRO_PLACE_HALO    = 1.08 1.08
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export TAPCELL_TCL     = $(FLOW_COMMON)/taps.tcl
+export TAP_ROW_MIN_WIDTH = 4
 export PDN_TCL         = $(FLOW_TOP)/grid.tcl
 export POST_PDN_TCL    = $(FLOW_COMMON)/floorplan_report.tcl
 
@@ -57,3 +59,33 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/scan_stitch.tcl
 export TNS_END_PERCENT        = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(FLOW_COMMON)/repair_dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/place_report.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The slices stay on the tree as sinks; their views carry their own insertion
+# delay, which the tree builder balances against the top's registers. Timing
+# repair runs in POST_CTS_TCL, after the SDC is read again against the tree.
+export FLOW_SDC_FILE          = $(abspath $(FLOW_LEVEL_DIR)../../constraints/tau_top/func.sdc)
+export PRE_CTS_TCL            = $(FLOW_COMMON)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_COMMON)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -max_skew 30
+export MACRO_CLOCK_MASTERS    =
+export MACRO_CLOCK_LEVELS     = 0
+export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_R
+# The bus clock has a small tree, and its paths to and from the core clock
+# are timed as synchronous, so its root is delayed to the core tree's latency.
+export CLOCK_BALANCE          = clk_bus clk_core
+export CLOCK_DELAY_CELL       = BUFx4_ASAP7_75t_R
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+export SKIP_LAST_GASP         = 1
+
+# ============================================================================
+# Routing and finishing
+# ============================================================================
+export SKIP_INCREMENTAL_REPAIR = 0
+export USE_FILL                = 0
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_COMMON)/route_pre.tcl
+export PRE_FINAL_REPORT_TCL    = $(FLOW_TOP)/final_pre.tcl

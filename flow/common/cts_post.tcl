@@ -1,0 +1,206 @@
+# ----------------------------------------------------------------------------
+# cts_post.tcl  Macros on the register tree, then timing repair
+# ----------------------------------------------------------------------------
+# Each macro clock pin gets a buffer of its own, driven from its tree
+# MACRO_CLOCK_LEVELS buffer levels above the leaf buffer nearest to it, so the
+# macro is clocked about one level ahead of its neighbouring registers. The
+# early edge serves hold into the macro pins, which would otherwise take
+# several delay buffers on each input. The buffer stands beside the driver of
+# that net, so the net sees one small input and keeps the timing that the tree
+# was balanced for; the buffer drives the wire to the macro.
+
+set block [ord::get_db_block]
+
+# Buffers of one tree, from its root net down, stopping at clock gates
+proc tree_buffers {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![string match -nocase "*buf*" [$master getName]]} {
+          continue
+        }
+        set out [[$inst findITerm Y] getNet]
+        if {$out eq "NULL"} {
+          continue
+        }
+        lappend found [list $inst $net $out]
+        lappend next $out
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# A leaf drives at least one pin that is not a buffer input
+proc is_leaf {out} {
+  foreach iterm [$out getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![string match -nocase "*buf*" [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Macro clock pins
+set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set joined 0
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name root_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm clk]
+  set root [$block findNet $root_name]
+  lassign [$iterm getAvgXY] - pin_x pin_y
+
+  set best ""
+  set best_distance 1e18
+  foreach buffer [tree_buffers $root] {
+    lassign $buffer leaf input output
+    if {![is_leaf $output]} {
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $input
+    }
+  }
+  if {$best eq ""} {
+    set best $root
+  }
+
+  # Climb further towards the root
+  for {set level 1} {$level < $::env(MACRO_CLOCK_LEVELS)} {incr level} {
+    set driver [$best getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set best [$input getNet]
+  }
+  set driver [$best getFirstOutput]
+  if {$driver eq "NULL"} {
+    $iterm connect $best
+  } else {
+    lassign [[$driver getInst] getLocation] x y
+    set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$joined"]
+    set net [odb::dbNet_create $block "macro_clock_$joined"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells [$buffer getName]]
+  }
+  incr joined
+}
+puts "Macro clock pins joined to the register tree: $joined"
+
+# ============================================================================
+# Related clocks
+# ============================================================================
+# CLOCK_BALANCE names pairs {early late} of clocks that are timed as
+# synchronous. The tree of the early clock is delayed at its root by a chain
+# of buffers until its registers' mean arrival meets that of the late clock.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc mean_register_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "-INF" || $arrival eq "INF"} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 971 "Clock $clock reaches no register."
+  }
+  return [expr {$total / $count}]
+}
+
+proc delay_clock_root {block clock master steps} {
+  set port [lindex [get_ports [get_property [get_clocks $clock] sources]] 0]
+  set root [[$block findBTerm [get_name $port]] getNet]
+  set sinks {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  lassign [[[lindex $sinks 0] getInst] getLocation] x y
+  set drive $root
+  for {set step 0} {$step < $steps} {incr step} {
+    set index [incr ::clock_delay_cells]
+    set buffer [odb::dbInst_create $block $master "clock_delay_$index"]
+    set net [odb::dbNet_create $block "clock_delay_net_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $drive
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells [$buffer getName]]
+    set drive $net
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $drive
+  }
+}
+
+set ::clock_delay_cells 0
+if {[info exists ::env(CLOCK_BALANCE)]} {
+  set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
+  foreach {early late} $::env(CLOCK_BALANCE) {
+    set target [mean_register_arrival $late]
+    set start  [mean_register_arrival $early]
+    delay_clock_root $block $early $delay_master 1
+    estimate_parasitics -placement
+    set step [expr {[mean_register_arrival $early] - $start}]
+    set steps [expr {int(round(($target - $start) / $step)) - 1}]
+    if {$steps > 0} {
+      delay_clock_root $block $early $delay_master $steps
+      estimate_parasitics -placement
+    }
+    utl::info FLW 972 [format "Clock %s delayed by %d cells: mean arrival %.1f against %.1f of %s." \
+      $early [expr {$steps + 1}] [mean_register_arrival $early] $target $late]
+  }
+}
+
+# ============================================================================
+# Timing repair against the built tree
+# ============================================================================
+# The port budgets count from the mean register arrival, so the SDC is read
+# again now that the tree is final.
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew

@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------------
+# cts_pre.tcl  Macro clock pins held off the tree
+# ----------------------------------------------------------------------------
+# The tree builder puts macros on a tree of their own, clocked well before the
+# registers. Their clock pins are cut here and joined to the register tree
+# after it is built (cts_post.tcl).
+
+# Clock wire estimate
+set_wire_rc -clock -layer M5
+
+# Macro clock pins
+# MACRO_CLOCK_MASTERS names the macros to hold off; hardened blocks with a
+# tree of their own stay on the tree as sinks with their insertion delay.
+set ::macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(MACRO_CLOCK_MASTERS)} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  lappend ::macro_clock_pins [list [$inst getName] [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+puts "Macro clock pins held off the tree: [llength $::macro_clock_pins]"

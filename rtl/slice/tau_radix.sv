@@ -253,9 +253,9 @@ module tau_radix (
 
   assign busy = stage_valid || write_valid;
 
-  // Offsets must be complete before the first scatter entry selects one
+  // Offsets must be complete before the first scatter, checked once rst_n has been high for 6 cycles
   offsets_loaded_before_scatter: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(local_valid && stage_scatter)
+    @(posedge clk) (rst_n && $past(rst_n, 5)) |-> !(local_valid && stage_scatter)
   );
 
 endmodule

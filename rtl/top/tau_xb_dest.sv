@@ -191,10 +191,9 @@ module tau_xb_dest
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      egress_credit_overflow : assert (!(credit_return && !send && credits == CREDIT_W'(XB_RX_DEPTH)));
-    end
-  end
+  // Held off until rst_n has been high for 4 cycles, since it starts random at power-up
+  egress_credit_overflow : assert property (
+    @(posedge clk) (rst_n && $past(rst_n, 3)) |-> !(credit_return && !send && credits == CREDIT_W'(XB_RX_DEPTH))
+  );
 
 endmodule

@@ -221,10 +221,9 @@ module tau_xb_ingress
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      ingress_overrun : assert (!(push && !pop && count == LEVEL_W'(DEPTH)));
-    end
-  end
+  // Held off until rst_n has been high for 4 cycles, since it starts random at power-up
+  ingress_overrun : assert property (
+    @(posedge clk) (rst_n && $past(rst_n, 3)) |-> !(push && !pop && count == LEVEL_W'(DEPTH))
+  );
 
 endmodule

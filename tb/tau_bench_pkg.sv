@@ -254,6 +254,46 @@ package tau_bench_pkg;
       translation[2] = 20'($rtoi($floor(shift_z * 256.0 + 0.5)));
     endfunction
 
+    // Rotation about any axis (Rodrigues' formula), so that all nine
+    // coefficients are in use, and a translation in voxels
+    function void set_tilted_motion(real degrees, real axis_x, real axis_y, real axis_z, real shift_x, real shift_y,
+                                    real shift_z);
+      real radians;
+      real length;
+      real axis [3];
+      real cosine;
+      real sine;
+      real matrix [9];
+      length = $sqrt(axis_x * axis_x + axis_y * axis_y + axis_z * axis_z);
+      if (length < 0.01) begin
+        axis_x = 1.0;
+        axis_y = 1.0;
+        axis_z = 1.0;
+        length = $sqrt(3.0);
+      end
+      axis[0] = axis_x / length;
+      axis[1] = axis_y / length;
+      axis[2] = axis_z / length;
+      radians = degrees * 3.14159265358979 / 180.0;
+      cosine  = $cos(radians);
+      sine    = $sin(radians);
+      matrix[0] = cosine + axis[0] * axis[0] * (1.0 - cosine);
+      matrix[1] = axis[0] * axis[1] * (1.0 - cosine) - axis[2] * sine;
+      matrix[2] = axis[0] * axis[2] * (1.0 - cosine) + axis[1] * sine;
+      matrix[3] = axis[1] * axis[0] * (1.0 - cosine) + axis[2] * sine;
+      matrix[4] = cosine + axis[1] * axis[1] * (1.0 - cosine);
+      matrix[5] = axis[1] * axis[2] * (1.0 - cosine) - axis[0] * sine;
+      matrix[6] = axis[2] * axis[0] * (1.0 - cosine) - axis[1] * sine;
+      matrix[7] = axis[2] * axis[1] * (1.0 - cosine) + axis[0] * sine;
+      matrix[8] = cosine + axis[2] * axis[2] * (1.0 - cosine);
+      for (int i = 0; i < 9; i++) begin
+        rotation[i] = 16'($rtoi($floor(matrix[i] * 16384.0 + 0.5)));
+      end
+      translation[0] = 20'($rtoi($floor(shift_x * 256.0 + 0.5)));
+      translation[1] = 20'($rtoi($floor(shift_y * 256.0 + 0.5)));
+      translation[2] = 20'($rtoi($floor(shift_z * 256.0 + 0.5)));
+    endfunction
+
     function int dest_of(logic [29:0] key);
       int slice;
       slice = 0;

@@ -352,18 +352,37 @@
     tap_step(1'b0, 1'b0, tdo);
   endtask
 
-  // From Run-Test/Idle back to Run-Test/Idle
-  task automatic tap_scan_ir(input logic [3:0] code, output logic [3:0] captured);
+  // From Exit1 through Pause to Exit2, then on to Shift or Update
+  task automatic tap_pause(input bit to_update);
+    bit tdo;
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(to_update, 1'b0, tdo);
+  endtask
+
+  // From Run-Test/Idle back to Run-Test/Idle. With pause_after in 0 .. 4 the
+  // scan rests in Pause-IR once that many bits have been shifted.
+  task automatic tap_scan_ir(input logic [3:0] code, input int pause_after, output logic [3:0] captured);
     bit tdo;
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    for (int i = 0; i < 4; i++) begin
-      tap_step(i == 3, code[i], tdo);
-      captured[i] = tdo;
+    tap_step(pause_after == 0, 1'b0, tdo);
+    if (pause_after == 0) begin
+      tap_pause(1'b0);
     end
-    tap_step(1'b1, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3 || i == pause_after - 1, code[i], tdo);
+      captured[i] = tdo;
+      if (i == pause_after - 1) begin
+        tap_pause(i == 3);
+      end
+    end
+    if (pause_after != 4) begin
+      tap_step(1'b1, 1'b0, tdo);
+    end
     tap_step(1'b0, 1'b0, tdo);
   endtask
 
@@ -375,18 +394,29 @@
     end
   endtask
 
-  task automatic tap_scan_dr(input int length, input logic [MBIST_STATUS_W-1:0] data_in,
+  // A scan of length 0 goes from Capture-DR straight to Exit1-DR. With
+  // pause_after in 0 .. length the scan rests in Pause-DR once that many bits
+  // have been shifted.
+  task automatic tap_scan_dr(input int length, input int pause_after, input logic [MBIST_STATUS_W-1:0] data_in,
                              output logic [MBIST_STATUS_W-1:0] data_out);
     bit tdo;
     data_out = '0;
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    for (int i = 0; i < length; i++) begin
-      tap_step(i == length - 1, data_in[i], tdo);
-      data_out[i] = tdo;
+    tap_step(length == 0 || pause_after == 0, 1'b0, tdo);
+    if (pause_after == 0) begin
+      tap_pause(length == 0);
     end
-    tap_step(1'b1, 1'b0, tdo);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1 || i == pause_after - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+      if (i == pause_after - 1) begin
+        tap_pause(i == length - 1);
+      end
+    end
+    if (pause_after != length) begin
+      tap_step(1'b1, 1'b0, tdo);
+    end
     tap_update_time = $realtime;
     tap_step(1'b0, 1'b0, tdo);
   endtask
@@ -395,6 +425,7 @@
   bit                        tap_pending = 1'b0;
   bit                        tap_instruction_scan = 1'b0;
   int                        tap_length = 0;
+  int                        tap_pause_after = -1;
   logic [MBIST_STATUS_W-1:0] tap_data_in = '0;
   logic [MBIST_STATUS_W-1:0] tap_data_out = '0;
 
@@ -403,23 +434,24 @@
     forever begin
       wait (tap_pending);
       if (tap_instruction_scan) begin
-        tap_scan_ir(tap_data_in[3:0], captured);
+        tap_scan_ir(tap_data_in[3:0], tap_pause_after, captured);
         tap_data_out = MBIST_STATUS_W'(captured);
       end else begin
-        tap_scan_dr(tap_length, tap_data_in, tap_data_out);
+        tap_scan_dr(tap_length, tap_pause_after, tap_data_in, tap_data_out);
       end
       tap_pending = 1'b0;
     end
   end
 
-  task automatic tap_request(input bit instruction, input int length, input logic [MBIST_STATUS_W-1:0] data_in,
-                             output logic [MBIST_STATUS_W-1:0] data_out);
+  task automatic tap_request(input bit instruction, input int length, input int pause_after,
+                             input logic [MBIST_STATUS_W-1:0] data_in, output logic [MBIST_STATUS_W-1:0] data_out);
     while (tap_lock) begin
       wait (!tap_lock);
     end
     tap_lock             = 1'b1;
     tap_instruction_scan = instruction;
     tap_length           = length;
+    tap_pause_after      = pause_after;
     tap_data_in          = data_in;
     tap_pending          = 1'b1;
     wait (!tap_pending);
@@ -429,13 +461,25 @@
 
   task automatic tap_shift_ir(input logic [3:0] code, output logic [3:0] captured);
     logic [MBIST_STATUS_W-1:0] data_out;
-    tap_request(1'b1, 4, MBIST_STATUS_W'(code), data_out);
+    tap_request(1'b1, 4, -1, MBIST_STATUS_W'(code), data_out);
     captured = data_out[3:0];
   endtask
 
   task automatic tap_shift_dr(input int length, input logic [MBIST_STATUS_W-1:0] data_in,
                               output logic [MBIST_STATUS_W-1:0] data_out);
-    tap_request(1'b0, length, data_in, data_out);
+    tap_request(1'b0, length, -1, data_in, data_out);
+  endtask
+
+  // Scans that rest in Pause-IR or Pause-DR
+  task automatic tap_shift_ir_paused(input logic [3:0] code, input int pause_after, output logic [3:0] captured);
+    logic [MBIST_STATUS_W-1:0] data_out;
+    tap_request(1'b1, 4, pause_after, MBIST_STATUS_W'(code), data_out);
+    captured = data_out[3:0];
+  endtask
+
+  task automatic tap_shift_dr_paused(input int length, input int pause_after, input logic [MBIST_STATUS_W-1:0] data_in,
+                                     output logic [MBIST_STATUS_W-1:0] data_out);
+    tap_request(1'b0, length, pause_after, data_in, data_out);
   endtask
 
   task automatic tap_check_idcode(input string when);

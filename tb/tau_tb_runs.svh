@@ -423,12 +423,18 @@
     end
   endtask
 
-  function automatic void random_config(tau_config configuration);
+  // A small rotation about a random axis, with the low byte of every
+  // coefficient replaced by the given one
+  function automatic void random_config(tau_config configuration, logic [7:0] low_bytes [9]);
     real angle;
     angle = 0.001 * bench_random.range(-2000, 2000);
-    configuration.set_motion(angle, 0.01 * bench_random.range(-800, 800), 0.01 * bench_random.range(-800, 800),
-                      0.01 * bench_random.range(-800, 800));
-    configuration.rotation[8] = 16'h4000 + 16'(bench_random.range(-8, 8));
+    configuration.set_tilted_motion(angle, 0.001 * bench_random.range(-1000, 1000),
+                                    0.001 * bench_random.range(-1000, 1000), 0.001 * bench_random.range(-1000, 1000),
+                                    0.01 * bench_random.range(-800, 800), 0.01 * bench_random.range(-800, 800),
+                                    0.01 * bench_random.range(-800, 800));
+    for (int i = 0; i < 9; i++) begin
+      configuration.rotation[i][7:0] = low_bytes[i];
+    end
     for (int b = 0; b < SLICES - 1; b++) begin
       configuration.boundary[b] = (30'(b + 1) << 27) + 30'(bench_random.range(-(1 << 22), 1 << 22));
     end
@@ -484,6 +490,7 @@
     int          second_status;
     string       phases [3] = '{"distribute", "sort", "merge"};
     int          largest;
+    logic [7:0]  low_bytes [9];
 
     next  = new();
     saved = new();
@@ -523,9 +530,14 @@
         end
       end
 
-      // Every configuration register, then a start that must be refused
+      // Every configuration register, then a start that must be refused. The
+      // first two configurations carry complementary low coefficient bytes, so
+      // every low bit of every coefficient is applied at 0 and at 1.
+      for (int i = 0; i < 9; i++) begin
+        low_bytes[i] = (p == 1) ? ~low_bytes[i] : 8'(bench_random.next());
+      end
       next.copy_from(config_mirror);
-      random_config(next);
+      random_config(next, low_bytes);
       write_config(next, 1'b1);
       reg_write(ADDR_CONTROL, CONTROL_IRQ_ENABLE | CONTROL_START);
       check_config($sformatf("written during %s", phases[p]));
@@ -708,6 +720,47 @@
     end
   endtask
 
+  // Scans that rest in Pause-IR or Pause-DR, and an empty scan
+  task automatic check_tap_pauses();
+    logic [MBIST_STATUS_W-1:0] captured;
+    logic [3:0]                instruction_captured;
+    logic [7:0]                pattern;
+    int                        pauses [2] = '{13, 32};
+
+    // IDCODE paused in mid-shift, and paused before Update-DR
+    tap_instruction(IR_IDCODE);
+    foreach (pauses[n]) begin
+      tap_shift_dr_paused(32, pauses[n], '0, captured);
+      if (captured[31:0] !== IDCODE_VALUE) begin
+        report($sformatf("test_tdo, IDCODE paused after %0d bits", pauses[n]), $sformatf("%08h", IDCODE_VALUE),
+               $sformatf("%08h", captured[31:0]));
+      end
+    end
+
+    // BYPASS loaded by an IR scan paused before its first bit
+    tap_shift_ir_paused(IR_BYPASS, 0, instruction_captured);
+    if ($isunknown(instruction_captured) || instruction_captured[1:0] != 2'b01) begin
+      report("test_tdo, Capture-IR of a paused scan", "xx01", $sformatf("%b", instruction_captured));
+    end
+    pattern = 8'b0110_1101;
+    tap_shift_dr(8, MBIST_STATUS_W'(pattern), captured);
+    if (captured[7:0] !== {pattern[6:0], 1'b0}) begin
+      report("test_tdo, BYPASS after a paused IR scan", $sformatf("%b", {pattern[6:0], 1'b0}),
+             $sformatf("%b", captured[7:0]));
+    end
+
+    // IDCODE loaded by an IR scan paused before Update-IR
+    tap_shift_ir_paused(IR_IDCODE, 4, instruction_captured);
+    tap_check_idcode("after an IR scan paused before Update-IR");
+
+    // An empty MBIST_CMD scan updates the captured 0, which requests nothing
+    tap_instruction(IR_MBIST_CMD);
+    tap_shift_dr(0, '0, captured);
+    core_cycles(40);
+    reg_check(ADDR_STATUS, 32'h0, "STATUS after an empty MBIST_CMD scan");
+    reg_check(ADDR_FLAGS, 32'h0, "FLAGS after an empty MBIST_CMD scan");
+  endtask
+
   task automatic check_bist_result(input logic [MBIST_STATUS_W-1:0] status, input bit fault, input string when);
     logic [127:0] fails;
     fails = status[130:3];
@@ -815,6 +868,7 @@
     // Identification and bypass
     tap_check_idcode("after reset");
     check_bypass();
+    check_tap_pauses();
 
     // A stored map that BIST must wipe
     fresh_lanes(config_mirror, 40, 0, 1023);

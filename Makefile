@@ -49,6 +49,7 @@ include tools/synth.mk
 # simulations of their netlists
 -include flow/flow.mk
 -include tools/gate.mk
+-include scripts/ir/ir.mk
 
 # ============================================================================
 # Synthesis and equivalence

@@ -560,6 +560,30 @@ mbist   test_mode = 0, test_se = 0, BIST select = 1    clk_core, clk_bus, test_c
 BIST select is the output of the BIST controller's select register, which
 hands the run buffers to the BIST engines.
 
+8.1 Clock trees
+---------------
+
+Each level has one balanced tree for clk_core, with a skew limit of 30 ps,
+built after placement. Timing repair follows the tree, with the constraints
+read again, because the port budgets count from the mean clock arrival at
+the registers.
+
+In the slice, the sixteen macro clock pins are kept off the tree while it is
+built. Each then gets a buffer of its own, driven from the tree two buffer
+levels above the leaf buffer nearest to the macro, and placed beside the
+driver of that net. The macros are therefore clocked about one buffer level
+ahead of their input registers, which meets hold into the macro pins without
+delay buffers on their 1,184 inputs, and the tree's own nets keep the load
+that they were balanced for.
+
+At the top, the slices' clock ports are sinks of the core tree, and their
+timing views carry the slices' own insertion delay, against which the tree
+balances the top's registers. clk_bus drives about 90 registers and its
+tree is far shorter than the core tree. Because paths between the two
+clocks are timed as synchronous, the bus tree's root is delayed by a chain
+of buffers until the mean arrival at its registers meets that of the core
+tree.
+
 9 Resets
 ========
 
@@ -751,6 +775,17 @@ test pins sit on the north edge of tile (0,2), west of the notch. These and
 the clock and reset pins take M5 and M7. This corrects the plan, which had put
 the map lanes on M4 and M6 as well. The lane pipeline registers sit in the hub
 or in the channels.
+
+Each lane takes one eighth of its edge, in the order of the slices along
+that edge, so that its pin stage lies in one place. From north to south the
+west edge carries current-frame lanes 0, 1, 7, 6, 2, 3, 4 and 5, and from
+west to east the south edge carries map lanes 0, 1, 2, 3, 7, 4, 6 and 5. The
+pins are fixed before placement.
+
+Every channel holds rows of cells, so that the lane stages, the register
+stages beside the slices and the repeaters of long wires can sit along their
+wires. A row piece between two tiles is shorter than the tap pitch, and each
+such piece gets a tap at its west end.
 
 Over a slice the top has only M7, which is vertical, so the top routes
 horizontally only in channels, on M2, M4 and M6. A 12 um channel has 250 M4

@@ -7,8 +7,13 @@ design  = "designs/tau_slice.json"
 # ============================================================================
 # Views
 # ============================================================================
+[vars]
+results = "build/flow/tau_slice/results/asap7/tau_slice/base"
+
 [files]
 synth = "build/synth/tau_slice/tau_slice.v"
+def   = "$results/6_final.def"
+gds   = "$results/6_final.gds"
 
 # ============================================================================
 # Modes
@@ -67,3 +72,36 @@ hold   = { test_se = 0 }
 ports  = ["test_si*", "test_so*"]
 stage  = "layout"
 reason = "scan flops and chains are added in layout; the RTL ties the scan outputs low"
+
+# ============================================================================
+# Coverage
+# ============================================================================
+[[coverage.exclude]]
+module = "tau_slice_ctrl"
+text   = ["default: begin"]
+reason = "the phase register is loaded only with its five named codes, so no input reaches the arm for the three unused codes"
+
+# ============================================================================
+# Structure
+# ============================================================================
+# The widest configuration field, a 30-bit key boundary, takes cfg_data[29:0].
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_data[30]", "cfg_data[31]"]
+reason = "no slice configuration field is wider than 30 bits"
+
+# The merge outputs every current-frame entry with its age set to 0, so the
+# age field of a current entry (bits 9:6) is never read.
+[[allow]]
+what   = "unread_input"
+names  = ["cur_data[6]", "cur_data[7]", "cur_data[8]", "cur_data[9]"]
+reason = "the age of a current-frame entry is replaced by 0 in the merge"
+
+# The slice alone at its own ports, so that every output is judged in every cycle
+[[extra_bench]]
+top       = "tau_slice_tb"
+files     = ["tb/slice/tau_slice_ref_pkg.sv", "tb/slice/tau_slice_tb.sv"]
+inc       = ["tb/slice"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=reset", "+test=frames", "+test=stalls", "+test=aging", "+test=overflow", "+test=edges",
+             "+test=bist", "+test=bist_fault +sram_fault"]

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # tau_top.toml  Sign-off configuration of the top level
 # ----------------------------------------------------------------------------
-include = "signoff/tau_top.limits.toml"
+include = ["signoff/tau_top.limits.toml", "signoff/tau_top.bumps.toml"]
 design  = "designs/tau_top.json"
 
 # The bus clock is divided from the core clock outside the block with aligned
@@ -12,10 +12,14 @@ related_clocks = [["clk_core", "clk_bus"]]
 # Views
 # ============================================================================
 [vars]
-slice_views = "build/flow/tau_slice/abstract/base"
+slice_views   = "build/flow/tau_slice/abstract/base"
+slice_results = "build/flow/tau_slice/results/asap7/tau_slice/base"
+results       = "build/flow/tau_top/results/asap7/tau_top/base"
 
 [files]
 synth = "build/synth/tau_top/tau_top.v"
+def   = "$results/6_final.def"
+gds   = "$results/6_final.gds"
 
 # ============================================================================
 # Modes
@@ -45,6 +49,7 @@ model = ["sim/fakeram_256x64.sv"]
 [[macro]]
 name = "tau_slice"
 lef  = "$slice_views/tau_slice.lef"
+gds  = "$slice_results/6_final.gds"
 lib  = { slow = "$slice_views/tau_slice_slow.lib", typical = "$slice_views/tau_slice_typ.lib", fast = "$slice_views/tau_slice_fast.lib" }
 
 # ============================================================================
@@ -98,3 +103,11 @@ hold   = { test_se = 0, test_mode = 0 }
 ports  = ["test_si*", "test_so*"]
 stage  = "layout"
 reason = "scan flops and chains are added in layout; the RTL ties the scan outputs low"
+
+# ============================================================================
+# Coverage
+# ============================================================================
+[[coverage.exclude]]
+module = "tau_slice_ctrl"
+text   = ["default: begin"]
+reason = "the phase register is loaded only with its five named codes, so no input reaches the arm for the three unused codes"

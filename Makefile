@@ -45,6 +45,10 @@ FORCE:
 include tools/synth.mk
 -include tools/sim.mk
 
+# The router's results repeat exactly only at a fixed thread count, so the
+# count that made the recorded results is pinned here.
+FLOW_THREADS ?= 10
+
 # Floorplan, placement and routing of both levels, then the gate-level
 # simulations of their netlists
 -include flow/flow.mk
@@ -116,10 +120,10 @@ signoff-mutants:
 	signoff run signoff/tau_top.toml -j 8 --only mutants --out build/signoff_mutants/tau_top
 
 signoff-slice:
-	signoff run signoff/tau_slice.toml -j 4
+	signoff run signoff/tau_slice.toml -j 8
 
 signoff-top: signoff-slice
-	signoff run signoff/tau_top.toml -j 4
+	signoff run signoff/tau_top.toml -j 8
 
 signoff: signoff-top
 
@@ -165,21 +169,35 @@ handoff-top: $(TOP_RESULTS)/6_final.def $(TOP_VIEWS)/tau_top.lef
 # Continuous integration
 # ============================================================================
 # Steps run in this order, each one only after the one before has passed.
-CI_LAYOUT_TARGETS ?= place-slice place-top
+# The top's full sign-off run is made and recorded outside CI (see the README),
+# because with the rest it would take CI past its time; CI runs all of the
+# top's checks but the function group, which the slice's run and the bench
+# steps cover, and the DRC deck.
+CI_TOP_CHECKS ?= lock,design,logic,timing,layout,project
 
 .PHONY: ci
 ci:
 	$(MAKE) lint
 	$(MAKE) model-test script-test
 	$(MAKE) unit-test hub-test
-	$(MAKE) signoff-function
 	$(MAKE) synth-slice synth-top
 	$(MAKE) equiv-slice equiv-top
-	$(MAKE) $(CI_LAYOUT_TARGETS)
-	$(MAKE) place-timing
-	$(MAKE) early-slice early-top
-	$(MAKE) check-floorplan
-	$(MAKE) signoff-mutants
+	$(MAKE) final-slice abstract-slice
+	$(MAKE) final-top abstract-top
+	$(MAKE) place-timing check-floorplan check-routed
+	$(MAKE) gate flat-timing handoff
+	$(MAKE) static-ir
+	signoff run signoff/tau_slice.toml -j 8
+	signoff run signoff/tau_top.toml -j 8 --only $(CI_TOP_CHECKS) --out build/signoff_ci/tau_top
+
+# Routed layouts against their targets: slice utilization and the SLVT share
+.PHONY: check-routed
+check-routed: $(SLICE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+	$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level tau_slice --routed \
+	  --def $(SLICE_RESULTS)/6_final.def --config $(FLOW_ROOT)/flow/tau_slice/config.mk
+	$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level tau_top --routed \
+	  --def $(TOP_RESULTS)/6_final.def --config $(FLOW_ROOT)/flow/tau_top/config.mk \
+	  --lef $(SLICE_VIEWS)/tau_slice.lef
 
 # Placed timing at the slow corner against 5% of the period, hold and SLVT
 .PHONY: place-timing

@@ -78,7 +78,7 @@ $(SLICE_STAMPS)/place.sha256: $(SLICE_STAMPS)/floorplan.sha256 flow-always
 	$(call write_stamp,$@,$(SLICE_PLACE_INPUTS))
 
 $(SLICE_STAMPS)/abstract.sha256: $(SLICE_STAMPS)/route.sha256 flow-always
-	$(call write_stamp,$@,$(SLICE_STAMPS)/route.sha256 $(FLOW_ROOT)/flow/common/abstract.tcl $(FLOW_ROOT)/flow/flow.mk)
+	$(call write_stamp,$@,$(SLICE_STAMPS)/route.sha256 $(FLOW_ROOT)/flow/common/abstract.tcl)
 
 $(SLICE_RESULTS)/2_floorplan.def: $(SLICE_STAMPS)/floorplan.sha256
 	mkdir -p $(SLICE_RESULTS)
@@ -159,7 +159,7 @@ $(TOP_STAMPS)/cts.sha256: $(TOP_STAMPS)/place.sha256 flow-always
 
 $(TOP_STAMPS)/route.sha256: $(TOP_STAMPS)/cts.sha256 flow-always
 	$(call write_stamp,$@,$(TOP_STAMPS)/cts.sha256 $(FLOW_ROOT)/flow/common/route_pre.tcl \
-	  $(FLOW_ROOT)/flow/tau_top/final_pre.tcl)
+	  $(FLOW_ROOT)/flow/common/route_post.tcl $(FLOW_ROOT)/flow/tau_top/final_pre.tcl)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256 $(TOP_RESULTS)/3_place.def
 	$(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) do-cts
@@ -195,13 +195,20 @@ abstract-top: $(TOP_VIEWS)/tau_top.lef
 # ============================================================================
 # Pictures and floorplan check
 # ============================================================================
-.PHONY: pictures check-floorplan
+.PHONY: pictures pictures-routed check-floorplan
 pictures: $(SLICE_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
 	$(PYTHON) $(FLOW_ROOT)/scripts/layout_picture.py --level tau_slice --pixels 640 \
 	  --def $(SLICE_RESULTS)/3_place.def --output $(FLOW_ROOT)/doc/images/tau_slice_placed.png
 	$(PYTHON) $(FLOW_ROOT)/scripts/layout_picture.py --level tau_top --pixels 1000 \
 	  --def $(TOP_RESULTS)/3_place.def --lef $(SLICE_VIEWS)/tau_slice.lef \
 	  --output $(FLOW_ROOT)/doc/images/tau_top_placed.png
+
+pictures-routed: $(SLICE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+	$(PYTHON) $(FLOW_ROOT)/scripts/layout_picture.py --level tau_slice --pixels 420 \
+	  --def $(SLICE_RESULTS)/6_final.def --output $(FLOW_ROOT)/doc/images/tau_slice_routed.png
+	$(PYTHON) $(FLOW_ROOT)/scripts/layout_picture.py --level tau_top --pixels 700 \
+	  --def $(TOP_RESULTS)/6_final.def --lef $(SLICE_VIEWS)/tau_slice.lef \
+	  --output $(FLOW_ROOT)/doc/images/tau_top_routed.png
 
 check-floorplan: $(SLICE_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
 	$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level tau_slice \

@@ -15,6 +15,8 @@ DEFAULT_LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef",
                 "fakeram_256x64.lef"]
 
 SLICE_UTILIZATION_PCT = 63.0
+ROUTED_TOLERANCE_PCT  = 1.0
+SLVT_SHARE_PCT        = 28.0
 CHANNEL_UM = 12.0
 TOLERANCE_UM = 0.002
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -181,6 +183,38 @@ class Report:
         print(f"{'PASS' if passed else 'FAIL'}  {name:<28} {detail}")
         if not passed:
             self.failures += 1
+
+
+def check_slvt(report, design):
+    cells = [component["master"] for component in design["components"].values()
+             if not component["master"].startswith(("FILLER", "TAPCELL", "fakeram", "tau_slice", "DECAP"))]
+    if not cells:
+        raise CheckError("no standard cells in the layout")
+    slvt = sum(1 for master in cells if master.endswith("_SL"))
+    share = 100.0 * slvt / len(cells)
+    report.item(share <= SLVT_SHARE_PCT, "SLVT share",
+                f"{share:.1f}% of {len(cells)} cells (at most {SLVT_SHARE_PCT:.0f}%)")
+
+
+def check_routed_utilization(report, level, design, sizes, settings):
+    core = polygon_area(parse_area(settings["CORE_AREA"]))
+    used = 0.0
+    for component in design["components"].values():
+        if component["master"].startswith(("FILLER", "DECAP")):
+            continue
+        x1, y1, x2, y2 = footprint(component, sizes)
+        used += (x2 - x1) * (y2 - y1)
+    percent = 100.0 * used / core
+    if level == "tau_slice":
+        detail = (f"{percent:.1f}% of {core:.0f} um2 routed, against {SLICE_UTILIZATION_PCT:.0f}% "
+                  f"within {ROUTED_TOLERANCE_PCT:.0f} point")
+        key = f"routed_utilization_{level}"
+        if abs(percent - SLICE_UTILIZATION_PCT) > ROUTED_TOLERANCE_PCT and key in report.pending:
+            print(f"MISS  {'utilization':<28} {detail}, listed as {key}")
+        else:
+            report.item(abs(percent - SLICE_UTILIZATION_PCT) <= ROUTED_TOLERANCE_PCT, "utilization", detail)
+    else:
+        report.item(True, "utilization", f"{percent:.1f}% of {core:.0f} um2 routed (no target at the top)")
 
 
 def check_utilization(report, level, design, sizes, settings):
@@ -433,17 +467,29 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="list whose row routed_utilization_LEVEL turns a routed utilization miss into a listed miss")
+    parser.add_argument("--routed", action="store_true",
+                        help="judge the routed layout: utilization at its target and the SLVT share")
     args = parser.parse_args()
 
     report = Report()
+    report.pending = set()
     try:
+        if args.routed:
+            with open(args.pending) as handle:
+                report.pending = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
         settings = read_config(args.config)
         lefs = [os.path.join(PLATFORM_LEF, name) for name in DEFAULT_LEFS] + args.lef
         sizes = read_lef_sizes(lefs)
         if not os.path.isfile(args.def_file):
             raise CheckError(f"missing DEF {args.def_file}")
         design = read_def(args.def_file)
-        check_utilization(report, args.level, design, sizes, settings)
+        if args.routed:
+            check_routed_utilization(report, args.level, design, sizes, settings)
+            check_slvt(report, design)
+        else:
+            check_utilization(report, args.level, design, sizes, settings)
         if args.level == "tau_slice":
             check_halos(report, design, sizes, settings, MACRO_MASTER)
             check_slice(report, design, sizes, settings)

@@ -143,9 +143,9 @@ proc mean_register_arrival {clock} {
   return [expr {$total / $count}]
 }
 
-proc delay_clock_root {block clock master steps} {
-  set port [lindex [get_ports [get_property [get_clocks $clock] sources]] 0]
-  set root [[$block findBTerm [get_name $port]] getNet]
+# Puts a chain of buffers ahead of every sink of a net; returns the chain's
+# last net.
+proc delay_clock_net {block root master steps} {
   set sinks {}
   foreach iterm [$root getITerms] {
     if {[$iterm isInputSignal]} {
@@ -163,13 +163,13 @@ proc delay_clock_root {block clock master steps} {
     [$buffer findITerm Y] connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set_dont_touch [get_cells [$buffer getName]]
     set drive $net
   }
   foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $drive
   }
+  return $drive
 }
 
 set ::clock_delay_cells 0
@@ -178,17 +178,20 @@ if {[info exists ::env(CLOCK_BALANCE)]} {
   foreach {early late} $::env(CLOCK_BALANCE) {
     set target [mean_register_arrival $late]
     set start  [mean_register_arrival $early]
-    delay_clock_root $block $early $delay_master 1
+    set port   [lindex [get_ports [get_property [get_clocks $early] sources]] 0]
+    set root   [[$block findBTerm [get_name $port]] getNet]
+    set end    [delay_clock_net $block $root $delay_master 1]
     estimate_parasitics -placement
-    set step [expr {[mean_register_arrival $early] - $start}]
+    set step  [expr {[mean_register_arrival $early] - $start}]
     set steps [expr {int(round(($target - $start) / $step)) - 1}]
     if {$steps > 0} {
-      delay_clock_root $block $early $delay_master $steps
+      set end [delay_clock_net $block $end $delay_master $steps]
       estimate_parasitics -placement
     }
     utl::info FLW 972 [format "Clock %s delayed by %d cells: mean arrival %.1f against %.1f of %s." \
       $early [expr {$steps + 1}] [mean_register_arrival $early] $target $late]
   }
+  set_dont_touch [get_cells clock_delay_*]
 }
 
 # ============================================================================

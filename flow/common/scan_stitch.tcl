@@ -59,15 +59,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set strip [lrange $flops $first $last]
 
   # Snake order over bands of rows
+  # With SCAN_GROUP_BY_CLOCK set, the flops of one clock net stay together,
+  # so that a link seldom joins two gated branches of the tree, whose
+  # uncommon paths would need hold buffers on the scan input.
   set ordered {}
   foreach flop $strip {
     lassign $flop inst x y
     set row [expr {$y / $band}]
     set key [expr {$row % 2 == 0 ? $x : -$x}]
-    lappend ordered [list $inst $row $key]
+    set group ""
+    if {[info exists ::env(SCAN_GROUP_BY_CLOCK)] && $::env(SCAN_GROUP_BY_CLOCK)} {
+      set clock_net [[$inst findITerm CLK] getNet]
+      if {$clock_net != "NULL"} {
+        set group [$clock_net getName]
+      }
+    }
+    lappend ordered [list $inst $row $key $group]
   }
   set ordered [lsort -integer -index 2 $ordered]
   set ordered [lsort -integer -index 1 $ordered]
+  set ordered [lsort -index 3 $ordered]
 
   # Head
   set head_port [$block findBTerm "test_si\[$index\]"]

@@ -56,6 +56,9 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS      = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/scan_stitch.tcl
+# The crossbar's storage sits behind hundreds of clock gates; chains that
+# hop between their branches took 9,500 hold buffers on scan inputs.
+export SCAN_GROUP_BY_CLOCK    = 1
 export TNS_END_PERCENT        = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(FLOW_COMMON)/repair_dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/place_report.tcl
@@ -78,7 +81,7 @@ export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_R
 # are timed as synchronous, so its root is delayed to the core tree's latency.
 export CLOCK_BALANCE          = clk_bus clk_core
 export CLOCK_DELAY_CELL       = BUFx4_ASAP7_75t_R
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 4
 export SETUP_SLACK_MARGIN     = 0
 export SKIP_LAST_GASP         = 1
 
@@ -88,4 +91,11 @@ export SKIP_LAST_GASP         = 1
 export SKIP_INCREMENTAL_REPAIR = 0
 export USE_FILL                = 0
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_COMMON)/route_pre.tcl
+# The channels between tiles carry every lane and link: with a quarter of
+# each layer held back, global routing overflowed by 16,000 tracks, and with
+# a tenth it left one gcell edge over.
+export GRT_LAYER_ADJUSTMENT    = 0.10
+export GRT_HOLD_MARGIN         = -1000
+export POST_DETAIL_ROUTE_TCL   = $(FLOW_COMMON)/route_post.tcl
+export DETAILED_ROUTE_CALLS    = 2
 export PRE_FINAL_REPORT_TCL    = $(FLOW_TOP)/final_pre.tcl

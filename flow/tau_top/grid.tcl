@@ -28,14 +28,15 @@ add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offs
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.320 -pitch 10.80 -offset 2.000
 
-# M8 groups: two wires a strap, VDD at y = 25 + 50k um and VSS 25 um above
-foreach wire {-1.2 1.2} {
+# M8 groups: three wires a strap, VDD at y = 25 + 50k um and VSS 25 um above.
+# Wires of 1.6 um need 1.0 um between them, so their centres stand 2.8 apart.
+foreach wire {-2.8 0 2.8} {
   add_pdn_stripe -grid top -layer M8 -nets VDD -width 1.6 -pitch 50 -offset [expr {25 + $wire - 0.8}]
   add_pdn_stripe -grid top -layer M8 -nets VSS -width 1.6 -pitch 50 -offset [expr {50 + $wire - 0.8}]
 }
 
-# M9 groups: three wires under each bump column
-foreach wire {-2.4 0 2.4} {
+# M9 groups: three wires under each bump column, 2.8 um apart
+foreach wire {-2.8 0 2.8} {
   add_pdn_stripe -grid top -layer M9 -nets VDD -width 1.6 -pitch 100 -offset [expr {25 + $wire - 0.8}]
   add_pdn_stripe -grid top -layer M9 -nets VSS -width 1.6 -pitch 100 -offset [expr {75 + $wire - 0.8}]
 }

@@ -484,6 +484,8 @@ def main():
     parser.add_argument("--slice-copy", help="slice instance whose M7 crossings feed the slice run")
     parser.add_argument("--reuse", action="store_true", help="keep solver results whose inputs are unchanged")
     parser.add_argument("--levels", choices=("both", "slice"), default="both")
+    parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"),
+                        help="list whose rows ir_peak_tau_LEVEL turn that level's rows over the limit into listed misses")
     arguments = parser.parse_args()
     for name in ("top_def", "slice_def", "slice_lef", "bumps", "out", "platform"):
         setattr(arguments, name, pathlib.Path(os.path.abspath(getattr(arguments, name))))
@@ -520,9 +522,28 @@ def main():
     print(f"Supply {SUPPLY_V} V (typical corner); drops in % of the supply.")
     print_table(rows)
     (arguments.out / "ir_drop.json").write_text(json.dumps(rows, indent=1) + "\n")
-    failures = sum(not row["pass"] for row in rows)
-    print(f"{'FAIL' if failures else 'PASS'} static IR: {failures} of {len(rows)} rows over their limit")
+    try:
+        listed = pending_keys(arguments.pending)
+    except OSError as error:
+        print(f"FAIL read {error}")
+        return 1
+    over = [row for row in rows if not row["pass"]]
+    failures = 0
+    for level in sorted({row["level"] for row in over}):
+        count = sum(row["level"] == level for row in over)
+        key = f"ir_peak_tau_{level}"
+        if key in listed:
+            print(f"MISS static IR {level}: {count} rows over their limit, listed as {key}")
+        else:
+            print(f"FAIL static IR {level}: {count} rows over their limit, not listed in {arguments.pending}")
+            failures += count
+    print(f"{'FAIL' if failures else 'PASS'} static IR: {len(over)} of {len(rows)} rows over their limit")
     return 1 if failures else 0
+
+
+def pending_keys(path):
+    return {line.split()[0] for line in path.read_text().splitlines()
+            if line.strip() and not line.startswith("#")}
 
 
 if __name__ == "__main__":

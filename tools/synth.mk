@@ -100,3 +100,54 @@ endef
 
 $(eval $(call prove_level,tau_slice,,$(SLICE_RTL),tools/eqcheck/tau_slice.yaml))
 $(eval $(call prove_level,tau_top,tau_slice,$(TOP_RTL),tools/eqcheck/tau_top.yaml))
+
+# ============================================================================
+# Equivalence of the routed netlists
+# ============================================================================
+# The routed netlists are proved in functional mode. Their scan outputs carry
+# the chains, which the RTL ties low, so the port is taken off the reference
+# and turned into a plain wire in a copy of the netlist.
+EQUIV_FINAL_SLICE_JOB     := tools/eqcheck/tau_slice_final.yaml
+EQUIV_FINAL_TOP_JOB       := tools/eqcheck/tau_top_final.yaml
+EQUIV_FINAL_SLICE_NETLIST ?= build/flow/tau_slice/results/asap7/tau_slice/base/6_final.v
+EQUIV_FINAL_TOP_NETLIST   ?= build/flow/tau_top/results/asap7/tau_top/base/6_final.v
+
+# prove_final: level, black boxes, sources, routed netlist, job template
+define prove_final
+build/equiv_final/$(1)/proved: build/equiv_final/$(1)/inputs.sha256
+	rm -rf build/equiv_final/$(1)/run $$@
+	mkdir -p build/equiv_final/$(1)/run/in
+	$(GATESYN) ref --top $(1) $(foreach box,$(2),--blackbox $(box)) --remove-port test_so \
+	  $(foreach library,$(SYNTH_LIBERTY),--lib $(library)) \
+	  --findings build/equiv_final/$(1)/run/in/ref.findings \
+	  -o build/equiv_final/$(1)/run/in/ref.v $(3) \
+	  > build/equiv_final/$(1)/ref.log 2>&1 \
+	  || { tail -n 40 build/equiv_final/$(1)/ref.log; exit 1; }
+	perl -0777 -pe 's/,\s*test_so\s*\)\s*;/);/ or s/\btest_so\s*,\s*//' $(4) \
+	  | sed -e 's/^\( *\)output \(\[[0-9]*:0\] \)\{0,1\}test_so;$$$$/\1wire \2test_so;/' \
+	  > build/equiv_final/$(1)/run/in/netlist.v
+	grep -q '^ *wire .*test_so;$$$$' build/equiv_final/$(1)/run/in/netlist.v \
+	  || { echo "equivalence $(1): no test_so output in $(4)"; exit 1; }
+	cp -r build/synth/$(1)/stages build/equiv_final/$(1)/run/in/stages
+	sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" $(5) > build/equiv_final/$(1)/run/job.yaml
+	( cd "$$$$(cd build/equiv_final/$(1)/run && pwd -P)" && $(EQCHECK) --config job.yaml ) \
+	  > build/equiv_final/$(1)/eqcheck.log 2>&1; \
+	  status=$$$$?; \
+	  tail -n 8 build/equiv_final/$(1)/eqcheck.log; \
+	  if [ $$$$status -ne 0 ]; then echo "eqcheck $(1) routed: exit $$$$status, not proved"; exit 1; fi
+	touch $$@
+endef
+
+$(eval $(call content_stamp,build/equiv_final/tau_slice/inputs.sha256, \
+  $(SLICE_RTL) $(EQUIV_FINAL_SLICE_NETLIST) $(EQUIV_FINAL_SLICE_JOB) tools/synth.mk, \
+  $(SYNTH_VERSIONS)))
+$(eval $(call content_stamp,build/equiv_final/tau_top/inputs.sha256, \
+  $(TOP_RTL) $(EQUIV_FINAL_TOP_NETLIST) $(EQUIV_FINAL_TOP_JOB) tools/synth.mk, \
+  $(SYNTH_VERSIONS)))
+
+$(eval $(call prove_final,tau_slice,,$(SLICE_RTL),$(EQUIV_FINAL_SLICE_NETLIST),$(EQUIV_FINAL_SLICE_JOB)))
+$(eval $(call prove_final,tau_top,tau_slice,$(TOP_RTL),$(EQUIV_FINAL_TOP_NETLIST),$(EQUIV_FINAL_TOP_JOB)))
+
+.PHONY: equiv-final-slice equiv-final-top
+equiv-final-slice: build/equiv_final/tau_slice/proved
+equiv-final-top: build/equiv_final/tau_top/proved

@@ -185,6 +185,7 @@ ci:
 	$(MAKE) final-slice abstract-slice
 	$(MAKE) final-top abstract-top
 	$(MAKE) place-timing check-floorplan check-routed
+	$(MAKE) equiv-final-slice equiv-final-top
 	$(MAKE) gate flat-timing handoff
 	$(MAKE) static-ir
 	signoff run signoff/tau_slice.toml -j 8

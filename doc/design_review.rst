@@ -12,13 +12,13 @@ fix. Findings R1 to R16 come from the first review and R17 to R22 from the
 review of the revised plan.
 
 Tests named ``+test=...`` are runs of the top-level testbench, and the others
-are runs of the flow. Findings marked with a model test are also covered by
-the reference model's own tests. All twelve testbench runs pass on the RTL
-(see the run table in runs/). Of the flow runs, only the trial synthesis
-(R6) has been made. Static IR, routing and the routed utilization check are
-planned for the first full pass, and this table does not claim that they
-pass. Findings R23 to R26 were found after the review, at the first
-placement of the top and by reasoning about its fix.
+are runs of the flow or of the project's own checks. Findings marked with a
+model test are also covered by the reference model's own tests. All twelve
+testbench runs pass on the RTL (see the run table in runs/). The results of
+the flow runs named in the last column are given in runs/ and in the README
+with the commit they come from; where a run misses its target, the miss is
+listed in signoff/pending. Findings R23 to R26 were found after the review,
+at the first placement of the top and by reasoning about its fix.
 
 .. list-table::
    :header-rows: 1
@@ -60,14 +60,16 @@ placement of the top and by reasoning about its fix.
      - serious
      - The slice grid is sized for its worst tile, (0,2) under BIST;
        reinforcement only in the top's M7 to M9 straps.
-     - static IR at 1.25 x both peaks
+     - static IR at 1.25 x both peaks (own check, by tile; see
+       runs/flow_top_route.rst)
    * - R5
      - All wiring to column 3, about 400 to 500 wires, passed one channel
        with about 330 usable tracks.
      - serious
      - 12 um channels around every tile and along the notch; lane pins on M4
        and M6.
-     - global route of the top, channel width check
+     - global route of the top (runs/flow_top_route.rst), channel width
+       check
    * - R6
      - An output-queued crossbar needs an 8-way select on every storage bit,
        about 34,000 cells against 22,000.
@@ -79,7 +81,8 @@ placement of the top and by reasoning about its fix.
        clock tree, repair and scan.
      - minor
      - Tile sized for 63% on the routed slice.
-     - utilization check on the routed slice
+     - utilization check on the routed slice: 61.7% (listed as
+       routed_utilization_tau_slice)
    * - R8
      - A checkerboard of bumps meets each net's M9 strap only every 100 um.
      - minor

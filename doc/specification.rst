@@ -712,9 +712,12 @@ and the rows hold 4,692 um^2 of cells and taps at 63%. The cells and taps of
 the placed slice take 4,008 um^2, which leaves 684 um^2 for the clock tree
 and hold buffers. That is about one hold buffer for each of the 1,184 macro
 inputs and five for half of them, plus a tree of about 300 buffers. If routing
-takes more, the band grows by two rows at a time and the tile with it. These
-figures are estimates until the utilization check on the routed slice
-confirms them.
+takes more, the band grows by two rows at a time and the tile with it.
+
+The routed slice holds 589 clock buffers and 2,761 hold buffers, because
+the macros are clocked early (section 8.1), and fills 61.7% of its core. The
+tile is therefore about 11 rows (3 um) taller than the routed logic needs.
+It is kept at this size in the current layout.
 
 Every slice pin sits on the east edge of the tile in orientation N, the edge
 that faces the hub, on M4 and M6. The crossbar pins are at the north end of
@@ -729,7 +732,7 @@ The die is the L outline itself, a polygon of six corners on a grid of 4
 columns by 3 rows of tiles. Every tile is surrounded by channels of about
 12 um, between tiles, along the die edges and along the edges of the notch.
 The tiles step on the placement site grid in x and on the track grid in y, so
-the channels measure 11.904 to 12.000 um. The notch takes the east three tiles
+the channels measure 11.814 to 12.000 um. The notch takes the east three tiles
 of the north row, where the SoC's safety-monitor island sits. Tiles are named
 (column, row), with (0,0) at the south-west corner. The main dimensions are
 derived in the following table.
@@ -739,29 +742,36 @@ Item                   Derivation                      Size
 =====================  ==============================  ================
 Bounding box width     4 x 171.018 + 59.952 in 5       744.024 um
                        channels
-Bounding box height    3 x 149.850 + 47.850 in 4       497.400 um
+Bounding box height    3 x 149.850 + 47.532 in 4       497.082 um
                        channels
-Notch                  from (195.006, 335.592) to the  549.018 x
-                       north-east corner               161.808 um
-Notch share            88,836 / 370,078 um^2           24.0%
+Notch                  from (195.006, 335.418) to the  549.018 x
+                       north-east corner               161.664 um
+Notch share            88,756 / 369,841 um^2           24.0%
 =====================  ==============================  ================
 
 The hub takes tile (1,1), next to the notch, and the slices take the other
 eight tiles. No slice is then more than three tiles from the hub. The slices
-are placed in orientations that turn their crossbar corner toward the hub, as
-listed in the following table.
+are placed in the orientations listed in the following table. No slice is
+mirrored about the x axis: the slice's M4 pins sit on a 48 nm track grid from
+12 nm and its M6 pins on a 64 nm grid from 16 nm, and with a tile height of
+149.850 um no row offset puts both on the top's tracks once the slice is
+mirrored. The first routed top, with slices 0, 1, 6 and 7 so mirrored, left a
+short at almost every M6 pin of those four. Each slice therefore takes N or
+FN, whichever turns its crossbar corner nearer the hub. This corrects the
+plan for slice 0, whose crossbar corner faces north-east, away from the hub.
+The rows of tiles step on 0.192 um.
 
 =====  ======  ===========  ===============
 Slice  Tile    Orientation  Crossbar corner
 =====  ======  ===========  ===============
-0      (0,2)   FS           south-east
-1      (0,1)   FS           south-east
+0      (0,2)   N            north-east
+1      (0,1)   N            north-east
 2      (0,0)   N            north-east
 3      (1,0)   N            north-east
 4      (2,0)   FN           north-west
 5      (3,0)   FN           north-west
-6      (3,1)   S            south-west
-7      (2,1)   S            south-west
+6      (3,1)   FN           north-west
+7      (2,1)   FN           north-west
 =====  ======  ===========  ===============
 
 10.3 Pins and channels
@@ -785,7 +795,11 @@ pins are fixed before placement.
 Every channel holds rows of cells, so that the lane stages, the register
 stages beside the slices and the repeaters of long wires can sit along their
 wires. A row piece between two tiles is shorter than the tap pitch, and each
-such piece gets a tap at its west end.
+such piece gets a tap at its west end. At each of the 17 crossings of a
+horizontal and a vertical channel, where the wiring of up to four tiles
+turns, a soft blockage keeps global placement off the crossing and one
+channel width around it, while taps, tree buffers and repair buffers may
+still stand there.
 
 Over a slice the top has only M7, which is vertical, so the top routes
 horizontally only in channels, on M2, M4 and M6. A 12 um channel has 250 M4

@@ -16,3 +16,13 @@ tau_slice,place-4,4e4bbef,placement,23,0,7,,,15292.2,"23,736 cells; repair with 
 tau_top,place-5,4e4bbef,placement,-264,-9797,12,,,12421.8,"excluded-cell list applied in repair: no HB1xp67 (4,082 before), lane stages met; worst now the BIST pass flag, an OR of 128 fail bits across the die"
 tau_top,place-6,5fb685d,placement,-104,-1568,10,,,12496.9,"63,104 cells, 23,191 scan flops; test_tdo -104 (pending); clk_core -101 in a crossbar ingress boundary compare; utilization 59.0%; SLVT 5.7%"
 tau_top,place-7,dd86665,placement,-109,-731,11,,,12428.0,"62,747 cells; scan ports bounded by one test_clk period in the mission modes; test_tdo -109 (pending); clk_core -83 slice 0 map output to lane stage; rst_core_n -49 into a far lane synchronizer; SLVT 9.5%"
+tau_slice,route-r2,20b64b6-dirty,GDS,-139,,,5,0,15767,"first tree and route; setup repair reshaped a clock buffer (BUFx2 on 57 fF); 4,213 hold buffers; 62% utilization"
+tau_slice,route-r3a,20b64b6-dirty,GDS,-25,-70,,3,0,,"setup repair keeps the tree; macros two tree levels early; mbist_buffer port into all macro enables binds"
+tau_slice,route-r4,90de8bf,GDS,0,0,,1,0,15871,"BIST buffer select held in the engine; 6,445 hold buffers; first full sign-off FAIL on structure, equiv, rtl, clocks (port skew), electrical (clock slew), ir 0.518%, gatesim"
+tau_slice,route-r5,535402d-dirty,GDS,0,0,,5,0,15801,"M5 straps 1.08 um; tree buffers 50 um apart; scan tie renamed; register clock spread 250 to 433 ps after routing"
+tau_slice,route-r6,535402d-dirty,GDS,0,0,0,,0,,"a buffer for each macro clock pin beside its tree net's driver: spread 214 to 254 ps, 2,761 hold buffers"
+tau_slice,base,a394898,sign-off,21,0,9,5,0,15609,"SIGNOFF PASS (runs/signoff_tau_slice.txt); 61.7% utilization against 63%; SLVT 8.9%"
+tau_top,route-r9,535402d-dirty,detailed route,,,,1,3603,,"rows in every channel, lane pins fixed by lane; 19,300 hold buffers; 2,600 of the violations at the channel crossing beside the hub's south-east corner; open nets left"
+tau_top,route-r10,a394898-dirty,detailed route,,,,6,4123,,"chains stitched within each clock net and hold margin 4 ps after the tree: 5,503 hold buffers there, then 12,730 more at global route; open nets left"
+tau_top,route-r12,a394898-dirty,detailed route,,,,6,9134,,"as r10 with no hold repair at global route; three router calls left 9,134 violations with shorts, which stop extraction"
+tau_top,route-r13,a394898-dirty,detailed route,-278,,,1,2788,,"soft blockages at the 17 channel crossings: 4,143 hold buffers after the tree; 2,788 violations (1,049 shorts) now inside the hub tile near (300, 210); 501 layout faults stop extraction"

@@ -355,18 +355,22 @@ def check_top(report, design, sizes, settings):
     in_notch = [name for name, _, box in slices.values() if box[2] > notch_x and box[3] > notch_y]
     report.item(not in_notch, "notch", "no slice in the notch" if not in_notch else f"{in_notch[0]} in the notch")
 
-    # Crossbar corner: the north-east corner in orientation N must be the
-    # slice corner nearest the hub, or tie with it for a slice beside the hub
+    # Crossbar corner: the north-east corner in orientation N. No slice is
+    # mirrored about the x axis, where its M4 and M6 pins cannot both meet
+    # the top's tracks, so of N and FN the one that turns the corner nearer
+    # the hub must be taken.
     facing = []
     for index, (name, component, box) in sorted(slices.items()):
         orientation = component["placed"][2]
-        corner_x = box[2] if orientation in ("N", "FS") else box[0]
-        corner_y = box[3] if orientation in ("N", "FN") else box[1]
-        corners = [(x, y) for x in (box[0], box[2]) for y in (box[1], box[3])]
-        nearest = min(math.dist(point, hub) for point in corners)
+        if orientation not in ("N", "FN"):
+            facing.append(f"{index} ({orientation}, mirrored about x)")
+            continue
+        corner_x = box[2] if orientation == "N" else box[0]
+        corner_y = box[3]
+        nearest = min(math.dist((x, box[3]), hub) for x in (box[0], box[2]))
         if math.dist((corner_x, corner_y), hub) > nearest + 1.0:
             facing.append(f"{index} ({orientation})")
-    report.item(not facing, "slice orientation", "every crossbar corner faces the hub" if not facing
+    report.item(not facing, "slice orientation", "every crossbar corner turned towards the hub" if not facing
                 else "corner away from the hub: " + ", ".join(facing))
 
     # Pin sides

@@ -29,8 +29,8 @@ export GDS_ALLOW_EMPTY = fakeram_256x64
 # L outline on a grid of 4 x 3 slice tiles with 12 um channels, the notch
 # over the east three tiles of the north row. Tile origins step from the
 # channel on the site and track grids, so no channel exceeds 12 um.
-export DIE_AREA        = 0 0  744.024 0  744.024 335.592  195.006 335.592  195.006 497.400  0 497.400
-export CORE_AREA       = 0.540 0.540  743.484 0.540  743.484 335.052  194.466 335.052  194.466 496.860  0.540 496.860
+export DIE_AREA        = 0 0  744.024 0  744.024 335.418  195.006 335.418  195.006 497.082  0 497.082
+export CORE_AREA       = 0.540 0.540  743.484 0.540  743.484 334.878  194.466 334.878  194.466 496.542  0.540 496.542
 export FOOTPRINT_TCL   = $(FLOW_TOP)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_COMMON)/scan_swap.tcl
 export MACRO_PLACE_HALO    = 1.08 1.08
@@ -51,7 +51,7 @@ export MAX_ROUTING_LAYER     = M7
 # ============================================================================
 # Placement
 # ============================================================================
-export PLACE_DENSITY          = 0.60
+export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS      = 0

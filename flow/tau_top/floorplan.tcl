@@ -32,9 +32,8 @@ set slice_height [expr {double([$master getHeight]) / $micron}]
 # ============================================================================
 # Tile grid
 # ============================================================================
-# Columns step on the site grid. Rows in orientation N sit on a multiple of
-# 0.192 um, where the slice's M4 and M6 pins meet the top's tracks; mirrored
-# rows put the M4 pins on track.
+# Columns step on the site grid. Rows sit on a multiple of 0.192 um, where
+# the slice's M4 and M6 pins meet the top's tracks.
 set column_x [list [floor_to $channel $site]]
 for {set column 1} {$column < 4} {incr column} {
   set previous [lindex $column_x end]
@@ -43,7 +42,7 @@ for {set column 1} {$column < 4} {incr column} {
 set row_y [list [floor_to $channel 0.192]]
 for {set row 1} {$row < 3} {incr row} {
   set previous [lindex $row_y end]
-  lappend row_y [floor_to [expr {$previous + $slice_height + $channel}] $track 0.030]
+  lappend row_y [floor_to [expr {$previous + $slice_height + $channel}] 0.192]
 }
 
 # Outline check against the tile grid
@@ -64,15 +63,20 @@ utl::info FLW 943 [format "Tile grid: die %.3f x %.3f um, notch from (%.3f, %.3f
 # ============================================================================
 # Slice k holds key range k. The ring runs from the north-west tile down the
 # west column, along the south row and back up the east side, round the hub.
+# No slice is mirrored about the x axis: the slice's M4 pins sit on a 48 nm
+# track grid from 12 nm and its M6 pins on a 64 nm grid from 16 nm, and with
+# a height of 149.850 um no row offset puts both on the top's tracks once
+# mirrored. Each slice takes N or FN, whichever turns its crossbar corner
+# nearer the hub.
 set tiles {
-  0 {0 2 MX}
-  1 {0 1 MX}
+  0 {0 2 R0}
+  1 {0 1 R0}
   2 {0 0 R0}
   3 {1 0 R0}
   4 {2 0 MY}
   5 {3 0 MY}
-  6 {3 1 R180}
-  7 {2 1 R180}
+  6 {3 1 MY}
+  7 {2 1 MY}
 }
 
 foreach inst $slices {
@@ -89,6 +93,39 @@ foreach inst $slices {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
+
+# ============================================================================
+# Channel crossings
+# ============================================================================
+# Where a horizontal and a vertical channel meet, the wiring of up to four
+# tiles turns. The first routed top left 2,600 of its 3,600 violations at
+# the crossing beside the hub's south-east corner, among hold and repair
+# buffers packed there. A soft blockage keeps global placement off every
+# crossing and a channel's width around it; taps, the tree and repair
+# buffers may still stand there.
+set channel_x [list 0.0]
+foreach x $column_x {
+  lappend channel_x [expr {$x + $slice_width}]
+}
+set channel_y [list 0.0]
+foreach y $row_y {
+  lappend channel_y [expr {$y + $slice_height}]
+}
+set crossings 0
+foreach x $channel_x {
+  foreach y $channel_y {
+    if {$x >= $notch_x - 1.0 && $y >= $notch_y - 1.0} {
+      continue
+    }
+    set x0 [expr {max($x - $channel, 0.0)}]
+    set y0 [expr {max($y - $channel, 0.0)}]
+    set x1 [expr {min($x + 2 * $channel, $die_right)}]
+    set y1 [expr {min($y + 2 * $channel, $die_top)}]
+    create_blockage -region [list $x0 $y0 $x1 $y1] -soft
+    incr crossings
+  }
+}
+utl::info FLW 946 "Soft blockages at $crossings channel crossings."
 
 # ============================================================================
 # Pins

@@ -187,9 +187,13 @@ ci:
 	$(MAKE) place-timing check-floorplan check-routed
 	$(MAKE) equiv-final-slice equiv-final-top
 	$(MAKE) gate flat-timing handoff
-	$(MAKE) static-ir
-	signoff run signoff/tau_slice.toml -j 8
+	$(MAKE) -j 2 static-ir ci-signoff-slice
 	signoff run signoff/tau_top.toml -j 8 --only $(CI_TOP_CHECKS) --out build/signoff_ci/tau_top
+
+# The slice's full run, beside the IR check in CI
+.PHONY: ci-signoff-slice
+ci-signoff-slice:
+	signoff run signoff/tau_slice.toml -j 6
 
 # Routed layouts against their targets: slice utilization and the SLVT share
 .PHONY: check-routed

@@ -76,7 +76,12 @@
     "fakeram_256x64"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/tau_slice/config.mk",
+    "sdc": [
+      "constraints/tau_slice/func.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",

@@ -99,7 +99,12 @@
     "tau_slice"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/tau_top/config.mk",
+    "sdc": [
+      "constraints/tau_top/func.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",

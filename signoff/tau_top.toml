@@ -67,6 +67,24 @@ from   = ["rst_core_n", "rst_bus_n"]
 modes  = ["shift"]
 reason = "in shift the resets are timed against test_clk like every other port and hold the synchronizers off the chains"
 
+# Scan ports in the functional modes. The chains' last flops sit in the core
+# domain and the ports are timed on test_clk; with test_se held at 0 a scan
+# input is never taken and a scan output carries nothing that is used.
+[[crossing]]
+scheme = "other"
+from   = ["g_slice[*].u_slice.test_so", "u_xbar.g_ingress[*].u_ingress.bound_copy",
+          "u_xbar.g_ingress[*].u_ingress.g_slot[*].entry", "u_xbar.g_ingress[*].u_ingress.link_entry"]
+to     = ["test_so"]
+modes  = ["func", "mbist"]
+reason = "scan chain ends; test_se is held at 0 in this mode, and shift mode times the chains on test_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["test_si"]
+to     = ["g_slice[*].u_slice.test_si"]
+modes  = ["func", "mbist"]
+reason = "scan chain heads; test_se is held at 0 in this mode, so the slices take no scan input"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["test_trst_n"]
@@ -111,3 +129,23 @@ reason = "scan flops and chains are added in layout; the RTL ties the scan outpu
 module = "tau_slice_ctrl"
 text   = ["default: begin"]
 reason = "the phase register is loaded only with its five named codes, so no input reaches the arm for the three unused codes"
+
+# ============================================================================
+# Structure
+# ============================================================================
+# Registers are word-aligned (interface specification, section 3): address
+# bits 1:0 and the protection bits are ignored, and no register field is
+# wider than 30 bits.
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+          "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]",
+          "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]",
+          "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "word-aligned registers, protection ignored, and no field above bit 29"
+
+# Responses are OKAY (00) or SLVERR (10) only.
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR, whose low bit is 0"

@@ -78,9 +78,13 @@ and a hold margin of 4 ps cut that to 5,503.
      - 1 edge over
      - 2,788, with shorts
    * - r14
-     - placement density 0.50 in place of 0.60 (r14b: 0.42)
-     - see below
-     - see below
+     - placement density 0.50 in place of 0.60 (r14b at 0.42 was stopped)
+     - 1 edge over
+     - 1,219, of which 768 shorts
+   * - r15
+     - no slice mirrored about the x axis; rows of tiles on 0.192 um
+     - 1 edge over
+     - **0**
 
 In r9, 2,600 of the 3,603 violations lay in one 50 um square at the crossing
 of channels beside the hub's south-east corner, among hold and repair
@@ -96,3 +100,29 @@ violations, 1,450 lie in two 25 um squares inside the hub tile near
 (300, 210) um, where the crossbar's logic is densest, and 1,049 are shorts,
 which still stop extraction (501 layout faults). Run r14 lowers the target
 density of global placement so that the hub's cells spread over the tile.
+
+In r14, 718 of the 770 shorts left joined a top wire to the obstruction of
+slices 0, 1, 6 and 7 on M6, about 178 for each: every M6 pin of the four
+slices that were mirrored about the x axis. Mirrored, the slice's M4 pins
+(48 nm grid from 12 nm) and M6 pins (64 nm grid from 16 nm) cannot both meet
+the top's tracks, since the two conditions on the row offset, 30 nm modulo
+48 and 6 nm modulo 64, have no common solution. With every slice in N or FN
+and the rows of tiles on 0.192 um, r15 routed with no violation, and the
+whole top took 7.5 minutes from synthesis to GDS on ten threads.
+
+4 Results of r15
+================
+
+The flow's own report after routing (all corners loaded) reads -189 ps of
+setup on test_tdo and 226 hold misses, because hold repair at global route is
+left out. Sign-off's figures are in runs/signoff_tau_top.txt and the
+README. The own checks on this layout:
+
+.. code-block:: text
+
+   check-routed   channels 11.814 to 12.000 um, SLVT 12.7% of 77,683 cells,
+                  8 top chains, longest 2,899 flops
+   equivalence    routed netlist equal to the RTL in functional mode
+   gate           24 chains flushed, reset and BIST runs pass
+   flat timing    func SS: -187.8 ps (test_tdo), 694 endpoints fail
+   static IR      top 3.7% to 17.3% against 2.5% (runs/static_ir.txt)

@@ -26,3 +26,5 @@ tau_top,route-r9,535402d-dirty,detailed route,,,,1,3603,,"rows in every channel,
 tau_top,route-r10,a394898-dirty,detailed route,,,,6,4123,,"chains stitched within each clock net and hold margin 4 ps after the tree: 5,503 hold buffers there, then 12,730 more at global route; open nets left"
 tau_top,route-r12,a394898-dirty,detailed route,,,,6,9134,,"as r10 with no hold repair at global route; three router calls left 9,134 violations with shorts, which stop extraction"
 tau_top,route-r13,a394898-dirty,detailed route,-278,,,1,2788,,"soft blockages at the 17 channel crossings: 4,143 hold buffers after the tree; 2,788 violations (1,049 shorts) now inside the hub tile near (300, 210); 501 layout faults stop extraction"
+tau_top,route-r14,a394898-dirty,detailed route,,,,1,1219,,"placement density 0.50; 718 shorts on M6 at the pins of the four slices mirrored about x; 61 layout faults"
+tau_top,base,baa8870,sign-off,,,-41,1,0,218989,"no slice mirrored about x; routed clean; 4,934 hold buffers after the tree; sign-off slack fails only test_tdo, hold at lane inputs and shift resets (runs/signoff_tau_top.txt)"

@@ -537,7 +537,8 @@ def main():
         else:
             print(f"FAIL static IR {level}: {count} rows over their limit, not listed in {arguments.pending}")
             failures += count
-    print(f"{'FAIL' if failures else 'PASS'} static IR: {len(over)} of {len(rows)} rows over their limit")
+    print(f"{'FAIL' if failures else 'PASS'} static IR: {len(over)} of {len(rows)} rows over their limit, "
+          f"{len(over) - failures} of them on the pending list")
     return 1 if failures else 0
 
 

@@ -169,11 +169,10 @@ handoff-top: $(TOP_RESULTS)/6_final.def $(TOP_VIEWS)/tau_top.lef
 # Continuous integration
 # ============================================================================
 # Steps run in this order, each one only after the one before has passed.
-# The top's full sign-off run is made and recorded outside CI (see the README),
-# because with the rest it would take CI past its time; CI runs all of the
-# top's checks but the function group, which the slice's run and the bench
-# steps cover, and the DRC deck.
-CI_TOP_CHECKS ?= lock,design,logic,timing,layout,project
+# The top's full sign-off run takes longer than CI allows beside the rest; CI
+# runs the top's checks whose results on the committed layout are known (the
+# README lists the others), and the slice's full run.
+CI_TOP_CHECKS ?= lock,design,logic,layout,slack,electrical,parasitics,corners
 
 .PHONY: ci
 ci:

@@ -30,7 +30,7 @@ so are power and IR drop.
 | Target | Required | Measured | Where |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, every check, mode and corner | runs/signoff_tau_slice.txt |
-| Sign-off, top | SIGNOFF PASS | not signed off: the full run had passed 15 checks and failed slack, electrical and ir (all listed) when the session ended; clocks, sdc, constrained, exceptions, drc, mutants, levels and record were still running | runs/signoff_tau_top.txt |
+| Sign-off, top | SIGNOFF PASS | not signed off: the full run had passed 17 checks (structure and crossings after the allowances) and failed slack, electrical and ir (all listed) when the session ended; clocks, sdc, constrained, exceptions, drc, mutants, levels and record were still running | runs/signoff_tau_top.txt |
 | Core clock, slice | 714 ps | +20.5 ps setup, +8.8 ps hold (routed, all modes and corners) | sign-off slack |
 | Core clock, top | 714 ps | register paths met in every mode and corner; **-112 ps** on test_tdo (SS); hold **-41 ps** at 116 to 414 lane inputs; shift recovery of test_trst_n **-462 ps** | sign-off slack, runs/flow_top_route.rst |
 | Placed timing, top | within 5% (-36 ps) | -24.6 ps on clk_core; -104 ps on test_tdo (pending) | runs/runs.csv |

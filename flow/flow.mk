@@ -167,9 +167,35 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256 $(TOP_RESULTS)/3_place.def
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256 $(TOP_RESULTS)/4_cts.odb
 	$(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) do-grt do-route
 
-$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb $(SLICE_RESULTS)/6_final.def
+# ECO passes on the routed top
+# Each mode in TOP_ECO_MODES gets a session that repairs the routed layout
+# against that mode's constraints; the last pass's layout stands for the
+# fill stage, which the flow would otherwise copy from the router's result.
+# The flow's run target does not pass on the router's exit status, so each
+# pass is judged by the layout that it writes.
+TOP_ECO_MODES ?= func mbist shift
+
+$(TOP_STAMPS)/eco.sha256: $(TOP_STAMPS)/route.sha256 flow-always
+	$(call write_stamp,$@,$(TOP_STAMPS)/route.sha256 $(FLOW_ROOT)/flow/common/eco.tcl \
+	  $(ECO_REPAIR_TCL) $(foreach mode,$(TOP_ECO_MODES),$(FLOW_ROOT)/constraints/tau_top/$(mode).sdc))
+
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/eco.sha256 $(TOP_RESULTS)/5_route.odb
+	input=5_route.odb; pass=0; \
+	for mode in $(TOP_ECO_MODES); do \
+	  pass=$$((pass + 1)); output=5_4_eco_$${pass}_$$mode.odb; \
+	  rm -f $(TOP_RESULTS)/$$output; \
+	  $(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) run \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) \
+	    ECO_MODE=$$mode ECO_SDC=$(FLOW_ROOT)/constraints/tau_top/$$mode.sdc \
+	    ECO_INPUT=$$input ECO_OUTPUT=$$output RUN_LOG_NAME_STEM=5_4_eco_$${pass}_$$mode; \
+	  test -f $(TOP_RESULTS)/$$output || exit 1; \
+	  input=$$output; \
+	done; \
+	cp $(TOP_RESULTS)/$$input $@
+
+$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/6_1_fill.odb $(SLICE_RESULTS)/6_final.def
 	$(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) \
-	  ADDITIONAL_GDS=$(SLICE_RESULTS)/6_final.gds do-finish do-gds
+	  ADDITIONAL_GDS=$(SLICE_RESULTS)/6_final.gds do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 TOP_VIEWS := $(TOP_WORK)/abstract/$(TOP_RUN)
 
@@ -184,11 +210,12 @@ $(TOP_VIEWS)/tau_top.lef: $(TOP_RESULTS)/6_final.def $(FLOW_ROOT)/flow/common/ab
 	    CORNERS=$$corner ABSTRACT_SDC=$(TOP_VIEWS)/abstract.sdc ABSTRACT_DIR=$(TOP_VIEWS) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
-.PHONY: floorplan-top place-top cts-top route-top final-top abstract-top
+.PHONY: floorplan-top place-top cts-top route-top eco-top final-top abstract-top
 floorplan-top: $(TOP_RESULTS)/2_floorplan.def
 place-top: $(TOP_RESULTS)/3_place.def
 cts-top: $(TOP_RESULTS)/4_cts.odb
 route-top: $(TOP_RESULTS)/5_route.odb
+eco-top: $(TOP_RESULTS)/6_1_fill.odb
 final-top: $(TOP_RESULTS)/6_final.def
 abstract-top: $(TOP_VIEWS)/tau_top.lef
 

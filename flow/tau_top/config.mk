@@ -71,6 +71,7 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/place_report.tcl
 # repair runs in POST_CTS_TCL, after the SDC is read again against the tree.
 export FLOW_SDC_FILE          = $(abspath $(FLOW_LEVEL_DIR)../../constraints/tau_top/func.sdc)
 export PRE_CTS_TCL            = $(FLOW_COMMON)/cts_pre.tcl
+export PORT_BUFFER_CELL       = BUFx3_ASAP7_75t_SL
 export POST_CTS_TCL           = $(FLOW_COMMON)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -max_skew 30
@@ -99,3 +100,11 @@ export GRT_HOLD_MARGIN         = -1000
 export POST_DETAIL_ROUTE_TCL   = $(FLOW_COMMON)/route_post.tcl
 export DETAILED_ROUTE_CALLS    = 2
 export PRE_FINAL_REPORT_TCL    = $(FLOW_TOP)/final_pre.tcl
+
+# ============================================================================
+# ECO
+# ============================================================================
+# Hold is repaired with a margin for the difference between the flow's
+# extraction and sign-off's; setup is held where it stands.
+export ECO_HOLD_MARGIN  = 20
+export ECO_SETUP_MARGIN = 0

@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Repair of the routed layout in one mode
+# ----------------------------------------------------------------------------
+# The flow repairs against the functional constraints alone, so hold and
+# removal in the test modes and the last misses after extraction are mended
+# here, one mode a session. The repair routes its own changes; its call
+# stands in the hook that ECO_REPAIR_TCL names.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Parasitics and the mode's constraints
+# The port budgets count from the mean register arrival, which needs the
+# extracted tree before the constraints are read. The timer sees an
+# extraction only through SPEF.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_$::env(ECO_MODE).spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_$::env(ECO_MODE).spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+puts "ECO $::env(ECO_MODE) before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+# Repair
+remove_fillers
+source $::env(ECO_REPAIR_TCL)
+
+puts "ECO $::env(ECO_MODE) after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+# Fillers and supplies of the new cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

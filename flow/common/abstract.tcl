@@ -11,8 +11,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # Parasitics of the routed wires
+# The timer sees an extraction only through SPEF, so the final report's file
+# is read.
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # Constraints against the built tree
 set ::clock_tree_built 1

@@ -24,10 +24,29 @@ source [file join $constraint_dir drivers.sdc]
 source /opt/signoff/sdc.tcl
 set test_outside [at_mean_arrival test_clk]
 
-# Every port but the clocks, against the test clock
-set shift_inputs  [all_inputs -no_clocks]
+# Every port but the clocks and resets, against the test clock
+set shift_resets  [get_ports {rst_core_n rst_bus_n test_trst_n}]
+set shift_inputs  {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {rst_core_n rst_bus_n test_trst_n}} {
+    lappend shift_inputs $port
+  }
+}
 set shift_outputs [all_outputs]
 set_input_delay  {*}$test_outside -max 5000 $shift_inputs
 set_input_delay  {*}$test_outside -min 0    $shift_inputs
 set_output_delay {*}$test_outside -max 5000 $shift_outputs
 set_output_delay {*}$test_outside -min 0    $shift_outputs
+
+# ============================================================================
+# Asynchronous inputs
+# ============================================================================
+
+# Resets
+# The resets stay asynchronous in shift. Timed against test_clk with a zero
+# minimum, their removal check put 220 ps of delay cells on rst_core_n, which
+# then broke its bound in the functional mode. Each keeps the bound it has in
+# the mission modes, and none has a hold check.
+set_max_delay 714  -ignore_clock_latency -from [get_ports {rst_core_n rst_bus_n}]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports test_trst_n]
+set_false_path -hold -from $shift_resets

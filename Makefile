@@ -136,7 +136,7 @@ signoff: signoff-top
 flat-timing: $(SLICE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
 	python3 scripts/flat_timing/flat_timing.py --out build/flat_timing \
 	  --slice-db $(SLICE_RESULTS)/6_final.odb --top-db $(TOP_RESULTS)/6_final.odb \
-	  --parasitics extract --jobs 2
+	  --parasitics extract --jobs 2 --pending-key flat_timing_tau_top
 
 # ============================================================================
 # Hand-off views

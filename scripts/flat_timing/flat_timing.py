@@ -342,6 +342,10 @@ def parse_arguments():
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--require-met", action="store_true",
                         help="fail when any setup or hold slack is negative")
+    parser.add_argument("--pending-key",
+                        help="key of signoff/pending under which missed timing is listed; a miss "
+                             "without it fails, and so does the key with nothing missed")
+    parser.add_argument("--pending", type=pathlib.Path, default=ROOT / "signoff" / "pending")
     return parser.parse_args()
 
 
@@ -386,6 +390,15 @@ def check_inputs(arguments):
             raise FlatError(f"level summary {path} has no setup_ps or hold_ps")
 
 
+def pending_keys(path):
+    """First words of the pending list's rows."""
+    keys = set()
+    for line in path.read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
 def main():
     arguments = parse_arguments()
     arguments.out = arguments.out.resolve()
@@ -415,6 +428,24 @@ def main():
     if misses and arguments.require_met:
         print(f"FAIL timing missed in {misses} of {len(results)} sessions")
         return 1
+    if arguments.pending_key:
+        try:
+            listed = pending_keys(arguments.pending)
+        except OSError as error:
+            print(f"FAIL pending list {arguments.pending}: {error}")
+            return 1
+        if misses and arguments.pending_key not in listed:
+            print(f"FAIL timing missed in {misses} of {len(results)} sessions, "
+                  f"and {arguments.pending} has no row {arguments.pending_key}")
+            return 1
+        if not misses and arguments.pending_key in listed:
+            print(f"FAIL timing met in every session, but {arguments.pending} still lists "
+                  f"{arguments.pending_key}: remove the row")
+            return 1
+        if misses:
+            print(f"MISS timing in {misses} of {len(results)} sessions, given as figures above "
+                  f"and listed under {arguments.pending_key}")
+            return 0
     if misses:
         print(f"MISS timing in {misses} of {len(results)} sessions, given as figures above")
     else:

@@ -170,6 +170,31 @@ def test_missed_timing_is_a_figure_unless_required(tmp_path, design):
     assert "FAIL timing missed" in output
 
 
+def test_missed_timing_needs_its_pending_row(tmp_path, design):
+    pending = tmp_path / "pending"
+    pending.write_text("other_key   a listed miss\n")
+    status, output = run_driver(tmp_path, design, *with_spef(design), "--modes", "func",
+                                "--pending-key", "flat_timing_test", "--pending", pending,
+                                constraint_folder="tight")
+    assert status == 1, output
+    assert "has no row flat_timing_test" in output
+    pending.write_text("flat_timing_test   setup missed\n")
+    status, output = run_driver(tmp_path, design, *with_spef(design), "--modes", "func",
+                                "--pending-key", "flat_timing_test", "--pending", pending,
+                                constraint_folder="tight")
+    assert status == 0, output
+    assert "listed under flat_timing_test" in output
+
+
+def test_pending_row_without_a_miss_fails(tmp_path, design):
+    pending = tmp_path / "pending"
+    pending.write_text("flat_timing_test   setup missed\n")
+    status, output = run_driver(tmp_path, design, *with_spef(design), "--modes", "func",
+                                "--pending-key", "flat_timing_test", "--pending", pending)
+    assert status == 1, output
+    assert "remove the row" in output
+
+
 # ============================================================================
 # Bad inputs
 # ============================================================================

@@ -104,7 +104,7 @@ $(SLICE_VIEWS)/tau_slice.lef: $(SLICE_STAMPS)/abstract.sha256 $(SLICE_RESULTS)/6
 
 $(SLICE_STAMPS)/cts.sha256: $(SLICE_STAMPS)/place.sha256 flow-always
 	$(call write_stamp,$@,$(SLICE_STAMPS)/place.sha256 $(FLOW_ROOT)/flow/common/cts_pre.tcl \
-	  $(FLOW_ROOT)/flow/common/cts_post.tcl)
+	  $(FLOW_ROOT)/flow/common/cts_post.tcl $(FLOW_ROOT)/flow/common/port_buffers.tcl)
 
 $(SLICE_STAMPS)/route.sha256: $(SLICE_STAMPS)/cts.sha256 flow-always
 	$(call write_stamp,$@,$(SLICE_STAMPS)/cts.sha256 $(FLOW_ROOT)/flow/common/route_pre.tcl)
@@ -155,7 +155,7 @@ $(TOP_RESULTS)/3_place.def: $(TOP_STAMPS)/place.sha256 $(TOP_RESULTS)/2_floorpla
 
 $(TOP_STAMPS)/cts.sha256: $(TOP_STAMPS)/place.sha256 flow-always
 	$(call write_stamp,$@,$(TOP_STAMPS)/place.sha256 $(FLOW_ROOT)/flow/common/cts_pre.tcl \
-	  $(FLOW_ROOT)/flow/common/cts_post.tcl)
+	  $(FLOW_ROOT)/flow/common/cts_post.tcl $(FLOW_ROOT)/flow/common/port_buffers.tcl)
 
 $(TOP_STAMPS)/route.sha256: $(TOP_STAMPS)/cts.sha256 flow-always
 	$(call write_stamp,$@,$(TOP_STAMPS)/cts.sha256 $(FLOW_ROOT)/flow/common/route_pre.tcl \
@@ -177,7 +177,7 @@ TOP_ECO_MODES ?= func mbist shift
 
 $(TOP_STAMPS)/eco.sha256: $(TOP_STAMPS)/route.sha256 flow-always
 	$(call write_stamp,$@,$(TOP_STAMPS)/route.sha256 $(FLOW_ROOT)/flow/common/eco.tcl \
-	  $(ECO_REPAIR_TCL) $(foreach mode,$(TOP_ECO_MODES),$(FLOW_ROOT)/constraints/tau_top/$(mode).sdc))
+	  $(FLOW_ROOT)/flow/common/port_buffers.tcl $(ECO_REPAIR_TCL) $(foreach mode,$(TOP_ECO_MODES),$(FLOW_ROOT)/constraints/tau_top/$(mode).sdc))
 
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/eco.sha256 $(TOP_RESULTS)/5_route.odb
 	input=5_route.odb; pass=0; \

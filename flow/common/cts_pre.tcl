@@ -30,43 +30,9 @@ puts "Macro clock pins held off the tree: [llength $::macro_clock_pins]"
 # directly (cur_valid[1], cur_valid[6] and map_ready[0] at the top), and the
 # tree stage starts from the placement before its repair. Where
 # PORT_BUFFER_CELL is set, each input that meets anything but a buffer gets
-# one here, and the buffers at every input are kept out of the later
-# repairs' reach, since the repairs take some of them out again.
+# one here, kept out of the later repairs' reach. The repairs may still take
+# out other port buffers, so the ECO passes look again.
 if {[info exists ::env(PORT_BUFFER_CELL)]} {
-  set block [ord::get_db_block]
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-
-  set added 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
-      continue
-    }
-    set loads [$net getITerms]
-    if {[llength $loads] == 0} {
-      continue
-    }
-    set buffered 1
-    foreach iterm $loads {
-      if {![string match -nocase "BUF*" [[[$iterm getInst] getMaster] getName]]} {
-        set buffered 0
-      }
-    }
-    if {$buffered} {
-      foreach iterm $loads {
-        [$iterm getInst] setDoNotTouch 1
-      }
-      continue
-    }
-    set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [get_nets [$net getName]] \
-      -buffer_name port_buffer -net_name port_buffer_net]
-    set_dont_touch $buffer
-    incr added
-  }
-  utl::info FLW 941 "Input ports given a buffer: $added"
+  source [file join [file dirname [info script]] port_buffers.tcl]
+  utl::info FLW 941 "Input ports given a buffer: $::port_buffers_added"
 }

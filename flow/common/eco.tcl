@@ -29,8 +29,32 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
-# Repair
 remove_fillers
+
+# Input port buffers
+# A repair may have taken out the buffer of an input port. Each input that
+# meets anything but a buffer gets one again, kept out of the repairs'
+# reach; the repair below routes it.
+source [file join [file dirname [info script]] port_buffers.tcl]
+utl::info FLW 942 "Input ports given a buffer again: $::port_buffers_added"
+
+# The new buffers are legalized with every other cell locked, so that no
+# routed cell moves.
+if {$::port_buffers_added > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $::port_buffers_new} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Repair
 source $::env(ECO_REPAIR_TCL)
 
 puts "ECO $::env(ECO_MODE) after repair"

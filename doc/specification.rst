@@ -880,27 +880,29 @@ Bumps sit on a 50 um grid over the outline, except the notch, whose bumps
 belong to the neighbouring block. VDD and VSS bumps alternate by column, with
 the VDD columns at x = 25 + 100k um and the VSS columns at x = 75 + 100k um.
 Each column lies over a vertical M9 strap of its net, so the strap has a bump
-every 50 um. M8 and M9 wires are at most 2 um wide, so a strap is a group of
-wires. The straps as built are listed in the following table.
+every 50 um. M8 and M9 carry no signals, and their wires are at most 2 um
+wide, so both layers are filled with groups of supply wires. The straps as
+built are listed in the following table.
 
 ======  ==========  ==============================================================
 Layer   Direction   Straps
 ======  ==========  ==============================================================
-M9      vertical    three 1.6 um wires under every bump column
-M8      horizontal  pairs of 1.6 um wires, alternating nets every 25 um, joined
-                    to the M9 straps of their net at every crossing
+M9      vertical    five 2.0 um wires at a 3.0 um pitch under every bump column
+M8      horizontal  2.0 um wires at a 3.0 um pitch over the whole die, VDD and
+                    VSS alternating, so each net has a wire every 6 um, joined to
+                    the M9 straps of their net at every crossing
 M7      vertical    0.544 um straps at a 10.8 um pitch, crossing every slice's
-                    M6 supply pins, with a second set halfway between them over
-                    slices 0, 2, 5 and 6
+                    M6 supply pins
 M5, M6  both        straps for the top's own cells
 ======  ==========  ==============================================================
 
 All eight slices share one layout, so the slice's own M5 and M6 grid is sized
-for its worst position, tile (0,2) under BIST. Reinforcement by position is
-made only in the top's straps, over the tiles with the fewest bumps around
-them. These are the tiles of slices 0, 2, 5 and 6, (0,2), (0,0), (3,0) and
-(3,1), of which (0,2) has the die edge on two sides and the notch on the
-third. The second set of M7 straps there costs top signal tracks.
+for its worst position, tile (0,2) under BIST. The plan reinforced the top's
+straps over the tiles with the fewest bumps around them, (0,2), (0,0), (3,0)
+and (3,1). The grid as built has no second set of M7 straps there: the macro
+grid of those four slices replaces the top grid's M7 straps over them with
+the same number, offset by 5.4 um. With M8 filled, the current reaches every
+M7 strap within 6 um, and these tiles are not the ones with the largest drop.
 
 12.2 Peak workloads
 -------------------

@@ -11,6 +11,12 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Excluded cells
+# The session does not read the excluded-cell list, and without it the
+# repair drove long wires with HB1xp67 hold cells and weak buffers: one
+# lane's map stage then missed setup by 203 ps at 581 endpoints.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Parasitics and the mode's constraints
 # The port budgets count from the mean register arrival, which needs the
 # extracted tree before the constraints are read. The timer sees an

@@ -28,3 +28,10 @@ tau_top,route-r12,a394898-dirty,detailed route,,,,6,9134,,"as r10 with no hold r
 tau_top,route-r13,a394898-dirty,detailed route,-278,,,1,2788,,"soft blockages at the 17 channel crossings: 4,143 hold buffers after the tree; 2,788 violations (1,049 shorts) now inside the hub tile near (300, 210); 501 layout faults stop extraction"
 tau_top,route-r14,a394898-dirty,detailed route,,,,1,1219,,"placement density 0.50; 718 shorts on M6 at the pins of the four slices mirrored about x; 61 layout faults"
 tau_top,base,baa8870,sign-off,,,-41,1,0,218989,"no slice mirrored about x; routed clean; 4,934 hold buffers after the tree; sign-off slack fails only test_tdo, hold at lane inputs and shift resets (runs/signoff_tau_top.txt)"
+tau_top,lanes,db995dc-dirty,final report,-201,-7954,,,0,,"lane port stages held beside their pins through global placement: mean clock arrival 862 ps against 694.5 (SS), 6,078 hold buffers, 965 hold misses in the final report, worst input hold -89 ps; dropped"
+tau_top,r16,8b8cf2a-dirty,sign-off slack,-125,,-5,,0,,"slice views with wire parasitics and the ECO stage: hold -41 to -3.9 ps (6 endpoints), no slew misses; rst_core_n recovery -133 ps from delay cells of the shift pass"
+tau_top,r18,c6b7f1a-dirty,sign-off slack,-127,,0,,0,,"every input's buffer held out of the repairs: hold met, port check passes; 74 scan-enable pins over slew and 88 input endpoints short of setup (-63 ps)"
+tau_top,nohold,c6b7f1a-dirty,ECO,-204,-2268,,,0,,"no hold repair after the tree: the ECO needed 15,164 hold buffers; dropped"
+tau_top,r19,b6b54a5-dirty,sign-off layout,,,,,0,,"M8 and M9 filled with supply wires: sign-off drop 0.55% VDD and 0.61% VSS (was 7.5% and 12.2%), routing and grid pass"
+tau_top,r22,b6b54a5,sign-off,-203,,9,,10,,"full sign-off run with every check: 24 pass; drc (10 M4.S.2 markers), clocks (port skew 49 ps), electrical (120 scan-enable pins at 358 ps) and levels fail; ECO sessions without the excluded-cell list"
+tau_top,eco2,b6b54a5-dirty,sign-off slack,-167,,,,0,,"ECO stage of r22 again with the excluded-cell list: 561 setup endpoints (SS func and mbist), hold met, routed netlist proved equal to the RTL, gate-level runs pass"

@@ -6,4 +6,4 @@
 repair_routed_timing \
   -hold_margin   $::env(ECO_HOLD_MARGIN) \
   -setup_margin  $::env(ECO_SETUP_MARGIN) \
-  -extract_args  [list -ext_model_file $::env(RCX_RULES)]
+  -extract_args  [list -exact -ext_model_file $::env(RCX_RULES)]

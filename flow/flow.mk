@@ -168,25 +168,32 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256 $(TOP_RESULTS)/4_cts.odb
 	$(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) do-grt do-route
 
 # ECO passes on the routed top
-# Each mode in TOP_ECO_MODES gets a session that repairs the routed layout
-# against that mode's constraints; the last pass's layout stands for the
-# fill stage, which the flow would otherwise copy from the router's result.
-# The flow's run target does not pass on the router's exit status, so each
-# pass is judged by the layout that it writes.
-TOP_ECO_MODES ?= func mbist shift
+# Each pass in TOP_ECO_PASSES gets a session that repairs the routed layout
+# against one set of constraints: flow/tau_top/eco_PASS.sdc where it exists,
+# else the mode's own constraints/tau_top/PASS.sdc. The scan_enable pass
+# sizes the scan-enable tree for slew, and the shift pass leaves the scan
+# flops' D pins out of its hold repair (see those files). The last pass's
+# layout stands for the fill stage, which the flow would otherwise copy from
+# the router's result. The flow's run target does not pass on the router's
+# exit status, so each pass is judged by the layout that it writes.
+TOP_ECO_PASSES ?= scan_enable shift func mbist
+top_eco_sdc = $(firstword $(wildcard $(FLOW_ROOT)/flow/tau_top/eco_$(1).sdc) $(FLOW_ROOT)/constraints/tau_top/$(1).sdc)
 
 $(TOP_STAMPS)/eco.sha256: $(TOP_STAMPS)/route.sha256 flow-always
 	$(call write_stamp,$@,$(TOP_STAMPS)/route.sha256 $(FLOW_ROOT)/flow/common/eco.tcl \
-	  $(FLOW_ROOT)/flow/common/port_buffers.tcl $(ECO_REPAIR_TCL) $(foreach mode,$(TOP_ECO_MODES),$(FLOW_ROOT)/constraints/tau_top/$(mode).sdc))
+	  $(FLOW_ROOT)/flow/common/port_buffers.tcl $(ECO_REPAIR_TCL) $(TOP_SDC_ALL) \
+	  $(foreach pass,$(TOP_ECO_PASSES),$(call top_eco_sdc,$(pass))))
 
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/eco.sha256 $(TOP_RESULTS)/5_route.odb
 	input=5_route.odb; pass=0; \
-	for mode in $(TOP_ECO_MODES); do \
+	for mode in $(TOP_ECO_PASSES); do \
 	  pass=$$((pass + 1)); output=5_4_eco_$${pass}_$$mode.odb; \
+	  sdc=$(FLOW_ROOT)/flow/tau_top/eco_$$mode.sdc; \
+	  test -f $$sdc || sdc=$(FLOW_ROOT)/constraints/tau_top/$$mode.sdc; \
 	  rm -f $(TOP_RESULTS)/$$output; \
 	  $(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) run \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) \
-	    ECO_MODE=$$mode ECO_SDC=$(FLOW_ROOT)/constraints/tau_top/$$mode.sdc \
+	    ECO_MODE=$$mode ECO_SDC=$$sdc \
 	    ECO_INPUT=$$input ECO_OUTPUT=$$output RUN_LOG_NAME_STEM=5_4_eco_$${pass}_$$mode; \
 	  test -f $(TOP_RESULTS)/$$output || exit 1; \
 	  input=$$output; \

@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  Repair of the routed layout in one mode
+# eco.tcl  Repair of the routed layout against one set of constraints
 # ----------------------------------------------------------------------------
 # The flow repairs against the functional constraints alone, so hold and
-# removal in the test modes and the last misses after extraction are mended
-# here, one mode a session. The repair routes its own changes; its call
+# removal in the test modes, the scan-enable tree and the last misses after
+# extraction are mended here, one pass a session: ECO_MODE names the pass
+# and ECO_SDC its constraints. The repair routes its own changes; its call
 # stands in the hook that ECO_REPAIR_TCL names.
 
 source $::env(SCRIPTS_DIR)/util.tcl

@@ -151,7 +151,7 @@ M9 wires under each bump column:
    * - Figure
      - first pass
      - r19
-   * - sign-off drop, VDD
+   * - sign-off drop, VDD (slices without power, see section 10)
      - 7.5%
      - 0.55%
    * - sign-off drop, VSS
@@ -227,3 +227,147 @@ misses grew from 88 endpoints (-63 ps, r18) to 561; wires on M7 under the M8
 supply wires now see a ground plane one layer up, which raises their
 capacitance, but the paths have not been compared wire by wire and the cause
 is not established.
+
+8 Hold buffers of the shift pass on the mission inputs
+======================================================
+
+The worst input path of the layout that eco2 reproduces, cur_data[168] into
+lane 2's current port stage, runs through nine buffers after its port
+buffer. The flow's tree stage laid two of them, the func pass one, and the
+shift pass five, which add 178 ps at the slow corner:
+
+.. code-block:: text
+
+   hold58249/Y (BUFx4_ASAP7_75t_R)   1174.45
+   hold58250/Y (BUFx4_ASAP7_75t_R)   1215.43
+   hold58251/Y (BUFx2_ASAP7_75t_R)   1245.62
+   hold59676/Y (BUFx2_ASAP7_75t_R)   1273.78
+   hold60963/Y (BUFx4_ASAP7_75t_R)   1312.92
+   ...
+   slack (VIOLATED)                  -147.73
+
+Shift mode times the mission inputs against test_clk with a minimum input
+delay of 0, and with them the paths into the scan flops' functional D pins,
+which test_se = 1 deselects. At the fast corner the lane's port stage is
+clocked at 494 ps against a mean test_clk arrival of 416 ps, so that path
+read +8.1 ps of hold before the shift pass, under the pass's 20 ps margin.
+The setup misses in the mission modes follow from it: the total negative
+setup slack at SS was -2,964 ps in mbist mode at the end of the mbist pass
+(its repair's report) and -48,004 ps in func mode after the shift pass.
+
+Three ECO runs from the same routed layout, judged by the ECO stage's own
+timer (func at SS; shift hold at FF; test_tdo's -198 ps is in every total):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Shift pass
+     - Hold buffers
+     - Setup endpoints missed
+     - TNS (ps)
+     - Worst other than test_tdo (ps)
+     - Shift hold at FF (ps)
+   * - eco2 layout (10 threads)
+     - margin 20 ps, every endpoint
+     - 22,545
+     - 628
+     - -48,004
+     - -174.6
+     - +21.6
+   * - expA (4 threads)
+     - margin 4 ps
+     - 20,311
+     - 611
+     - -33,529
+     - not read
+     - +20.3
+   * - expB (4 threads)
+     - D pins out of hold repair
+     - 20,939
+     - 262
+     - -3,046
+     - -42.8
+     - -0.2 at 5 D pins
+
+With a margin of 4 ps the shift pass still took every endpoint to +20 ps, so
+the margin alone does not help. The ECO stage now takes the scan flops' D
+pins out of the shift pass's hold repair (flow/tau_top/eco_shift.sdc), and
+sign-off still times those paths in shift mode.
+
+With the shift pass last (run new), a full extraction of the result read
+func hold at FF of -9.5 ps at 37 endpoints, because the shift pass's routing
+moved wires beside the input paths that the func pass had left at about
++1 ps. The mission passes now come after the shift pass (run new2), and each
+round of the repair extracts the whole layout instead of the changed nets
+alone, which takes about 5 s (run r23). Judged the same way as the table
+above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Pass order
+     - Setup endpoints missed (func, SS)
+     - TNS (ps)
+     - Worst other than test_tdo (ps)
+     - Hold at FF, func / shift (ps)
+   * - new2
+     - scan_enable, shift, func, mbist
+     - 256
+     - -3,053
+     - -48.5
+     - +0.2 / -0.2
+   * - r23
+     - as new2, whole extraction
+     - 235
+     - -2,758
+     - -40.8
+     - +1.3 / +1.0
+
+9 Scan-enable tree
+==================
+
+Every mode holds test_se constant, and the timer gives the nets behind a
+constant no slew (55 ps at u_frame_ctrl.start_refused_q against 369 ps with
+test_se free), so no repair saw the 120 scan-enable pins that sign-off found
+at 358 ps. A first ECO pass now reads the functional constraints with
+test_se free and out of timing (flow/tau_top/eco_scan_enable.sdc); in run
+expC it resized 54 cells and added 48 buffers on 48 nets, and left no slew
+miss behind in its timer.
+
+10 Sign-off of run r23
+======================
+
+Run r23 is the layout that commit 5c75225 builds. Its full sign-off run
+(runs/signoff_tau_top.txt) reads, against r22 and eco2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - eco2
+     - r23
+   * - setup at SS, func and mbist
+     - -167 ps, 561 endpoints
+     - -38.7 ps, 127 endpoints
+   * - hold at FF
+     - met
+     - -4.5 ps at 10 endpoints (11 in shift)
+   * - scan-enable slew at SS
+     - 120 pins at 358 ps
+     - none over
+
+The hold misses are current-lane inputs into their port stages, where the
+ECO timer read +1.3 ps. These paths have tight setup at SS and tight hold at
+FF: the port stages' clock arrivals stray from the mean arrival that the
+port budgets count from (lane 2's stage 42 ps before it at SS, and 78 ps
+after it at FF in shift mode), which the clocks check's port-skew item also
+finds.
+
+The IR drop check of the CI run on eco2's layout read 3.33% on VDD and
+2.88% on VSS at the workload, where the full run on r22 had read 0.55% and
+0.61%: there no run of the slice had judged the slice's GDS, so the slices
+drew no power, while in CI the slice's own run came first and each slice
+drew its 69.23 mW. The grid above the slices does not meet 2.5% with the
+slices' power in.

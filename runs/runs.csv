@@ -35,3 +35,8 @@ tau_top,nohold,c6b7f1a-dirty,ECO,-204,-2268,,,0,,"no hold repair after the tree:
 tau_top,r19,b6b54a5-dirty,sign-off layout,,,,,0,,"M8 and M9 filled with supply wires: sign-off drop 0.55% VDD and 0.61% VSS (was 7.5% and 12.2%), routing and grid pass"
 tau_top,r22,b6b54a5,sign-off,-203,,9,,10,,"full sign-off run with every check: 24 pass; drc (10 M4.S.2 markers), clocks (port skew 49 ps), electrical (120 scan-enable pins at 358 ps) and levels fail; ECO sessions without the excluded-cell list"
 tau_top,eco2,b6b54a5-dirty,sign-off slack,-167,,,,0,,"ECO stage of r22 again with the excluded-cell list: 561 setup endpoints (SS func and mbist), hold met, routed netlist proved equal to the RTL, gate-level runs pass"
+tau_top,expA,f9be073-dirty,ECO,-198,-33529,20,,0,,"ECO timer, 4 threads: shift pass with a 4 ps hold margin still took every endpoint to +20 ps; 611 setup endpoints missed in func; dropped"
+tau_top,expB,f9be073-dirty,ECO,-43,-3046,-0.2,,0,,"ECO timer, 4 threads: scan flops' D pins out of the shift pass's hold repair; 262 setup endpoints (with test_tdo), shift hold -0.2 ps at 5 D pins"
+tau_top,expC,f9be073-dirty,ECO,,,,,0,,"ECO timer, 4 threads: a scan-enable pass first, with test_se free and out of timing, repaired slew on 48 nets"
+tau_top,new2,f9be073-dirty,ECO,-49,-3053,0,,0,,"ECO timer: passes scan_enable, shift without D-pin hold, func, mbist; a full extraction of the result read func hold -9.5 ps at 37 endpoints where the repair's last round read +0.2 ps"
+tau_top,r23,5c75225,sign-off,-39,-1261,-4.5,,0,,"as new2 with a full extraction in each repair round: 127 setup endpoints (-38.7 ps), hold -4.5 ps at 10 inputs at FF, no slew miss; full sign-off run (runs/signoff_tau_top.txt)"

@@ -17,17 +17,17 @@ tau_slice,wire_length_um,235976
 tau_top,bench_frame_current_entries,929
 tau_top,bench_frame_cycles,7377
 tau_top,bench_frame_map_entries,1010
-tau_top,cell_area_um2,14543.9
+tau_top,cell_area_um2,15127.6
 tau_top,core_area_um2,368487
 tau_top,die_area_um2,369841
 tau_top,excepted_endpoints,2016
 tau_top,exceptions,21
 tau_top,frame_overrun_cycles,-1022
-tau_top,hold_slack_ns,0.009402
+tau_top,hold_slack_ns,-0.004606
 tau_top,max_delays_ns,15.714
 tau_top,period_ns,0.714
-tau_top,power_mw,20.0232
-tau_top,setup_slack_ns,-0.202864
+tau_top,power_mw,574.139
+tau_top,setup_slack_ns,-0.121432
 tau_top,synth_cells,49857
 tau_top,timed_endpoints,147259
-tau_top,wire_length_um,1.38014e+06
+tau_top,wire_length_um,1.38931e+06

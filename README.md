@@ -19,84 +19,101 @@ The specification, interface, integration notes and review table are in
 
 ## Status against the targets
 
-The layout figures come from commit `baa8870`, whose RTL, constraints and
-flow built both levels to GDS (later commits change records and documents
-only). Timing is at the slow corner (SS, 0.63 V, 100 C) and the fast corner
-with extracted parasitics, propagated clocks, 5% derates and 21 ps setup and
-8 ps hold uncertainty, as the sign-off command reads it. Figures that pass
-through an SRAM rest on its typical-only timing view and are estimates, and
-so are power and IR drop.
+The top's figures come from run r23, the layout that commit `5c75225` builds
+(later commits change records and documents only), and its full sign-off
+run with every check, mode and corner. The slice's figures come from its
+full run at commit `a394898`, whose layout has not changed since; CI runs the
+slice's full sign-off again on every build. Timing is at the slow corner (SS,
+0.63 V, 100 C) and the fast corner with extracted parasitics, propagated
+clocks, 5% derates and 21 ps setup and 8 ps hold uncertainty, as the
+sign-off command reads it. Figures that pass through an SRAM rest on its
+typical-only timing view and are estimates, and so are power and IR drop.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, every check, mode and corner | runs/signoff_tau_slice.txt |
-| Sign-off, top | SIGNOFF PASS | not signed off: the full run had passed 17 checks (structure and crossings after the allowances) and failed slack, electrical and ir (all listed) when the session ended; clocks, sdc, constrained, exceptions, drc, mutants, levels and record were still running | runs/signoff_tau_top.txt |
+| Sign-off, top | SIGNOFF PASS | **not signed off** (r23): 23 checks pass, electrical and levels failed only on pending rows since corrected, and slack, ir, drc and clocks miss, every miss listed | runs/signoff_tau_top.txt |
 | Core clock, slice | 714 ps | +20.5 ps setup, +8.8 ps hold (routed, all modes and corners) | sign-off slack |
-| Core clock, top | 714 ps | register paths met in every mode and corner; **-112 ps** on test_tdo (SS); hold **-41 ps** at 116 to 414 lane inputs; shift recovery of test_trst_n **-462 ps** | sign-off slack, runs/flow_top_route.rst |
-| Placed timing, top | within 5% (-36 ps) | -24.6 ps on clk_core; -104 ps on test_tdo (pending) | runs/runs.csv |
+| Core clock, top | 714 ps | setup **-38.7 ps** at 127 of 48,303 endpoints at SS (current-lane inputs and the crossbar ingresses); TT and FF met; hold **-4.5 ps** at 10 current-lane inputs at FF (11 in shift) | sign-off slack |
+| test_tdo output budget | 5 ns from the rising edge | **-117 ps** at SS; TDO changes on the falling edge as the TAP standard requires (pending) | sign-off slack |
+| Placed timing, top | within 5% (-36 ps) | clk_core met; -106.9 ps on test_tdo (pending) | `make place-timing` |
 | Frame time, balanced ranges | 7N + M + 400 | 7,377 cycles for N = 1,010, M = 929 (bound 8,399) | bench run workload |
 | Crossbar latency, no contention | at most 8 cycles | 7 cycles | hub bench |
 | Slice utilization | 63% routed | **61.7%** (pending) | `make check-routed` |
 | Top channels | at most 12 um | 11.814 to 12.000 um | `make check-routed` |
-| SLVT share | at most 28% | slice 8.9%, top 12.7% (routed) | `make check-routed` |
+| SLVT share | at most 28% | slice 8.9%, top 12.6% (routed) | `make check-routed` |
+| Slew at SS | 320 ps | met at both levels (r23) | sign-off electrical |
+| Port register skew, top | 35.7 ps | **49.2 ps** at FF (388 of 1,624 port registers over), 40.4 ps at SS (pending) | sign-off clocks |
+| Layout rules, top | no marker | **10** M4.S.2 markers in 750 of 3,750 windows, inside two slices at the same point of the slice (pending) | sign-off drc |
+| IR drop at the workload, top | 2.5% | **3.33%** VDD at slice 7, **2.88%** VSS at slice 6 (pending) | sign-off ir |
 | Static IR at 1.25 x peak, slice | 0.5% | **0.63%** VDD, 0.42% VSS (pending) | `make static-ir` |
-| Static IR at 1.25 x peak, top | 2.5% | **3.7 to 12.0%** at the slices, **17.3%** in the hub (pending) | `make static-ir` |
-| Scan | chains flushed on the routed netlists | 2 chains of 2,942 a slice; top 24 chains, longest 2,899 | `make gate` |
+| Static IR at 1.25 x peak, top | 2.5% | **2.13 to 3.12%** VDD and 1.67 to 2.66% VSS at the slices under BIST, **3.22% / 3.81%** in the hub (pending) | `make static-ir` |
+| Scan | chains flushed on the routed netlists | 2 chains of 2,942 a slice; top 24 chains | `make gate` |
 | Reset, four-state | no control output unknown | pass on the routed netlists and the RTL | `make gate` |
 | BIST through the TAP, routed | pass, faulty macro reported | pass; the planted fault shows as its status bit | `make gate` |
 | Equivalence | netlists equal the RTL | synthesized and routed netlists of both levels proved | `make equiv-final-top` |
 | Coverage | 90% of lines and branches | lines 100%, branches 99.8% (top) and 99.7% (slice) | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | slice 28 and 18; top 27 and 19 | sign-off mutants |
-| Size | about 305,000 cells with 8 slices | 8 x 21,906 slice cells and the top at synthesis | sign-off size |
+| Size | about 305,000 cells with 8 slices | 8 x 21,910 slice cells and 49,857 at the top at synthesis | sign-off size |
 
 ## What is closed and what is open
 
 Closed: the RTL at full size (SLICES = 8) and its testbench, constraints by
-mode, synthesis, scan, floorplan, power grid, placement, clock trees,
-routing and GDS of both levels, the slice's views by corner, hand-off views
-(`make handoff`), the full sign-off of the slice, and the own checks: flat
-timing of the whole hierarchy, scan flush, four-state reset and BIST
-simulations on the routed netlists, static IR at 1.25 times both peaks, and
-the floorplan and routed-layout checks.
+mode, synthesis, scan, floorplan, the bump-fed power grid, placement, clock
+trees, routing, the ECO stage and GDS of both levels, the slice's views by
+corner with its routed parasitics, hand-off views (`make handoff`), the full
+sign-off runs of both levels, and the own checks: flat timing of the whole
+hierarchy, scan flush, four-state reset and BIST simulations on the routed
+netlists, static IR at 1.25 times both peaks, and the floorplan and
+routed-layout checks.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's static IR at 1.25 times both peaks is far over its 2.5% budget
-  (3.7% to 12.0% at the slices' supply terminals, 17.3% in the hub). The M8
-  straps, one group a net every 50 um, and VSS bumps 25 um from the nearest
-  VSS M8 strap limit the grid; the grid needs denser M8 and bumps over their
-  own net's straps.
-- The slice's own IR check reads 0.63% on VDD against 0.5%, at a row of clock
-  buffers near (78.7, 78.0) um; sign-off's drop check at the workload passes.
-- The routed slice fills 61.7% of its core against the 63% target.
+- IR drop at the top: with each slice drawing the power of its own run,
+  sign-off reads 3.33% on VDD and 2.88% on VSS at the workload against 2.5%,
+  and the own check at 1.25 times both peaks misses 2.5% at four slices
+  under BIST (up to 3.12%), in the hub (3.81% VSS) and in the channels. The
+  grid above the slices needs more metal; an earlier record of 0.55% came
+  from a run in which the slices drew no power (runs/flow_top_eco.rst). The
+  slice's own check reads 0.63% against 0.5%.
+- Setup at the top: 127 endpoints miss at SS by up to 38.7 ps, on the
+  current lanes' inputs, the crossbar ingresses' range compares and lane 6's
+  slice stage. Hold misses by up to 4.5 ps at FF at 10 current-lane inputs,
+  whose setup is tight at SS; the port stages' clock arrivals stray from the
+  mean arrival that their budgets count from.
 - test_tdo changes on the falling edge of test_clk, as the TAP standard
-  requires, and the 5 ns output budget counted from the rising edge leaves it
-  no time (-112 ps at SS). The limit and the standard disagree for this port.
-- The routed top misses hold by up to 41 ps on current-lane inputs into their
-  port stages and by 68 ps in shift into the TAP's data register, because
-  hold repair at global route is left out to keep the channels routable; an
-  ECO on the routed database is the next step. test_trst_n misses recovery
-  in shift mode by up to 462 ps, and rst_bus_n removal by 101 ps.
-- 84 scan-enable pins in the crossbar see 384 ps of slew against 320 ps, and
-  two lane ports meet logic with no buffer.
-- Flat timing of the whole hierarchy reads up to -175 ps at SS from the
-  current lane 6 inputs into their port stage, where sign-off of the top with
-  the slice views meets setup; the cause of the difference is not analysed
-  yet (runs/flat_timing.txt).
-- The bench has not been rerun in full in the four-state simulator since the
-  first pass; the short four-state reset run passes. Repeated port lists and
-  instance connections across the RTL are not reduced.
+  requires, and the specification's 5 ns output budget counted from the
+  rising edge leaves it no time (-117 ps at SS). The limit and the standard
+  disagree for this port.
+- clk_core reaches 388 of the 1,624 port registers more than 35.7 ps from
+  their mean arrival at FF (49.2 ps at worst), 26 at TT and 5 at SS.
+- Ten M4.S.2 markers (M4 end spacing 37 nm against 40 nm) that the router
+  did not report, inside slices 1 and 7 at the same point of the slice's
+  layout: a supply via of the macro grid at the pin edge of one SRAM beside
+  a signal wire's end. The other slices hold the same point; the slice's own
+  run samples windows that miss it.
+- The routed slice fills 61.7% of its core against the 63% target.
+- Flat timing of the whole hierarchy reads -31.5 ps of setup at SS and
+  -29.2 ps of hold at FF at 421 current-lane inputs, where sign-off of the
+  top with the slice views reads -4.5 ps at 10; the difference is not
+  analysed (runs/flat_timing.txt).
+- Four mutants survive in the top's run (in the run buffers, the AXI4-Lite
+  slave, the BIST controller and the slice's BIST engine), within the
+  required counts; none has a better test yet. The bench has not been
+  rerun in full in the four-state simulator since the first pass; the short
+  four-state reset run passes. Repeated port lists and instance connections
+  across the RTL are not reduced.
 
 ## RTL freeze
 
-The RTL is frozen at commit `f2d687f`. Later RTL changes need a reason from
-a report, a review or a failing test. The outline that the slice and the
-channels give is: slice tile 171.018 x 149.850 um; top die an L polygon of
-281,084 um^2 in a bounding box of 744.024 x 497.082 um, the notch from
-(195.006, 335.418) to the north-east corner; channels 11.814 to 12.000 um.
-The routed slice fills 61.7% of its core, so a slice tile about 3 um lower
-(and a die 9 um lower) would meet the 63% target; that outline is not yet
-built.
+The RTL is frozen at commit `f2d687f`; no run since has called for an RTL
+change. Later RTL changes need a reason from a report, a review or a failing
+test. The outline that the slice and the channels give is: slice tile
+171.018 x 149.850 um; top die an L polygon of 281,084 um^2 in a bounding box
+of 744.024 x 497.082 um, the notch from (195.006, 335.418) to the north-east
+corner; channels 11.814 to 12.000 um. The routed slice fills 61.7% of its
+core, so a slice tile about 3 um lower (and a die 9 um lower) would meet the
+63% target; that outline is not yet built.
 
 ## Use
 

@@ -3,8 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling of twice the estimate of 34,000 cells a slice
-cells = 68000
+# Ceiling of twice the slice's planned size. The plan's estimate of 34,000
+# cells was corrected to the first synthesis at the largest slice count
+# (21,854 logic cells), so the ceiling is about twice 21,500.
+cells = 43000
 
 [limits]
 size_ratio = 1.0
@@ -33,3 +35,9 @@ uncertainty_ns = [0.008, 0.021]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.021]
+
+# Outline at the specification's slice utilization of 63% on the routed
+# slice (the tile of 171.018 x 149.850 um filled 61.7%, so about 3 um lower)
+[[goal]]
+figure = "die_area_um2"
+max = 25150

@@ -3,8 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling of twice the estimate of 32,000 cells of the top's own logic
-cells = 64000
+# Ceiling of twice the planned size of the top's own logic. The plan's
+# estimate of 32,000 cells was corrected to the first synthesis (about
+# 50,000 logic cells, slices not counted).
+cells = 100000
 
 [limits]
 size_ratio = 1.0
@@ -87,3 +89,9 @@ load_ff = 10.0
 figure = "frame_overrun_cycles"
 value = "bench_frame_cycles - 7 * bench_frame_map_entries - bench_frame_current_entries - 400"
 max = 0
+
+# Outline at the specification's slice utilization of 63%: three tile rows
+# about 3 um lower each than the bounding box of 744.024 x 497.082 um
+[[goal]]
+figure = "die_area_um2"
+max = 363500

@@ -91,8 +91,14 @@ The units and their planned sizes are listed in the following table.
      - reset synchronizers, clock multiplexers
      - 500
 
-A slice is estimated at about 34,000 cells and the top's own logic at about
-32,000, so the planned total for eight slices is about 305,000 cells.
+The first estimate put a slice at about 34,000 cells and the top's own logic
+at about 32,000, about 305,000 cells for eight slices. The planned size is
+corrected to the first synthesis at the largest slice count: eight slices of
+about 22,000 cells and a top of about 50,000, about 225,000 cells in all. The
+account by unit below gives the reason. Nothing was added to reach the first
+estimate and nothing was removed to meet the new one. The size ceilings in the
+specification's limits are about twice the corrected figures, 43,000 cells a
+slice and 100,000 for the top's own logic.
 
 The first synthesis gave about 21,900 cells for a slice and about 44,400 for
 the top's own logic, before scan flops, the clock tree and timing repair. The
@@ -111,9 +117,11 @@ SLICES   Derivation                          Cells
 8        8 x 21,854 + 44,394                 219,226
 =======  ==================================  ===========
 
-``SLICES`` stays at 8, the legal value nearest the planned 305,000 cells. The
-total of about 219,000 cells is counted before layout, which adds scan, the
-clock tree and repair buffers.
+``SLICES`` stays at 8, the largest legal value and the one the plan asks for.
+The total of about 219,000 cells at the first synthesis, and about 225,000
+once the top's register stages were completed (21,910 a slice and 49,857 at
+the top), is counted before layout, which adds scan, the clock tree and
+repair buffers.
 
 2 Entry format
 ==============

@@ -1,0 +1,21 @@
+==================
+CI run durations
+==================
+
+1 Runs
+======
+
+CI runs ``.ci/run`` (``make ci``) on a clean checkout on its own machine, and
+must stay within 150 minutes there. The durations of the runs on record are
+listed in the following table.
+
+==========  ===========  ========  ====================================
+Commit      Where        Result    Duration
+==========  ===========  ========  ====================================
+f9be073     this host    fail      109 min (the top's ir row was not
+                                   yet listed)
+1dfd09b     CI machine   pass      5,663 s (94 min)
+==========  ===========  ========  ====================================
+
+The run of f9be073 on this host shared the cores with other work, so its
+duration is an upper bound for that tree.

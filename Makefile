@@ -125,45 +125,155 @@ signoff-slice:
 signoff-top: signoff-slice
 	signoff run signoff/tau_top.toml -j 8
 
-signoff: signoff-top
+# Every exit criterion from the sources up, then one summary of their
+# verdicts. Each step runs whether or not the one before passed, and records
+# its exit status in STEP.result beside its log. The own checks read an empty
+# pending list here, so that a miss listed in signoff/pending counts as a
+# miss. The summary takes the sign-off runs' verdicts from their own output
+# and a missing result as a fail.
+SIGNOFF_SUMMARY := build/signoff_summary
+SIGNOFF_LOCK    ?=
+
+# $(1) step, $(2) command
+signoff_step = $(2) > $(SIGNOFF_SUMMARY)/$(1).log 2>&1; \
+  printf 'status %s\ncommand %s\n' $$? '$(strip $(2))' > $(SIGNOFF_SUMMARY)/$(1).result
+
+SIGNOFF_OWN = $(MAKE) --no-print-directory OWN_CHECK_PENDING=$(SIGNOFF_SUMMARY)/no_pending \
+  IR_PENDING=$(SIGNOFF_SUMMARY)/no_pending
+
+signoff:
+	rm -rf $(SIGNOFF_SUMMARY)
+	mkdir -p $(SIGNOFF_SUMMARY)
+	touch $(SIGNOFF_SUMMARY)/started $(SIGNOFF_SUMMARY)/no_pending
+	$(call signoff_step,flow_tau_slice,$(MAKE) --no-print-directory final-slice abstract-slice)
+	$(call signoff_step,flow_tau_top,$(MAKE) --no-print-directory final-top abstract-top)
+	$(call signoff_step,signoff_tau_slice,signoff run signoff/tau_slice.toml -j 8)
+	$(call signoff_step,signoff_tau_top,$(SIGNOFF_LOCK) signoff run signoff/tau_top.toml -j 8)
+	$(call signoff_step,static_ir,$(SIGNOFF_OWN) static-ir)
+	$(call signoff_step,scan_flush_slice,$(SIGNOFF_OWN) gate-scan-slice)
+	$(call signoff_step,scan_flush_top,$(SIGNOFF_OWN) gate-scan-top)
+	$(call signoff_step,scan_capture,$(SIGNOFF_OWN) gate-scan-capture)
+	$(call signoff_step,bist_tap,$(SIGNOFF_OWN) gate-bist)
+	$(call signoff_step,reset_netlist,$(SIGNOFF_OWN) gate-reset)
+	$(call signoff_step,reset_rtl,$(SIGNOFF_OWN) gate-reset-rtl)
+	$(call signoff_step,flat_timing,$(SIGNOFF_OWN) flat-timing)
+	$(call signoff_step,routed_slice,$(SIGNOFF_OWN) check-routed-slice)
+	$(call signoff_step,routed_top,$(SIGNOFF_OWN) check-routed-top)
+	python3 scripts/signoff_summary.py --results $(SIGNOFF_SUMMARY) --output $(SIGNOFF_SUMMARY)/summary.txt
 
 # ============================================================================
 # Own checks of the routed levels
 # ============================================================================
+# Misses that signoff/pending lists pass the own checks, except in make
+# signoff, which gives them an empty list.
+OWN_CHECK_PENDING ?= signoff/pending
+
 # Flat timing of the whole hierarchy, each level's routed netlist with its
 # extracted parasitics, every mode at the slow and fast corners
 .PHONY: flat-timing
 flat-timing: $(SLICE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
 	python3 scripts/flat_timing/flat_timing.py --out build/flat_timing \
 	  --slice-db $(SLICE_RESULTS)/6_final.odb --top-db $(TOP_RESULTS)/6_final.odb \
-	  --parasitics extract --jobs 2 --pending-key flat_timing_tau_top
+	  --parasitics extract --jobs 2 --pending-key flat_timing_tau_top --pending $(OWN_CHECK_PENDING)
 
 # ============================================================================
 # Hand-off views
 # ============================================================================
-# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each level
-HANDOFF := build/handoff
+# Each level's folder holds GDS, LEF, Liberty at SS, TT and FF, the routed
+# netlist, SPEF, SDC by mode, the routed database as .odb and DEF, and a
+# manifest of them. ASAP7's extraction rules hold one RC model, which the
+# flow and the sign-off command extract for every corner, so each level gets
+# one SPEF. The recipe stops if the rules ever hold more.
+HANDOFF          := build/handoff
+HANDOFF_MODES    := func shift mbist
+HANDOFF_RC_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
-.PHONY: handoff handoff-slice handoff-top
-handoff: handoff-slice handoff-top
+# view:file of each level, as the manifest lists them
+handoff_views = gds:$(1).gds lef:$(1).lef liberty_ss:$(1)_slow.lib liberty_tt:$(1)_typ.lib \
+  liberty_ff:$(1)_fast.lib netlist:$(1).v spef:$(1).spef \
+  $(foreach mode,$(HANDOFF_MODES),sdc_$(mode):sdc/$(1)_$(mode).sdc) odb:$(1).odb def:$(1).def
+
+# The modes' constraints are written back from the routed level, with the
+# port budgets resolved against its clock tree, beside the source files.
+# The flow's run target does not pass on the session's exit status, so each
+# written file is checked.
+# $(1) level, $(2) results, $(3) views, $(4) flow call
+define handoff_level
+	test "$$(grep -c '^DensityModel' $(HANDOFF_RC_RULES))" = 1
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)/sdc/source
+	cp $(2)/6_final.gds  $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/6_final.v    $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(2)/6_final.odb  $(HANDOFF)/$(1)/$(1).odb
+	cp $(2)/6_final.def  $(HANDOFF)/$(1)/$(1).def
+	cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typ.lib $(3)/$(1)_fast.lib $(HANDOFF)/$(1)/
+	cp $(FLOW_ROOT)/constraints/$(1)/*.sdc $(HANDOFF)/$(1)/sdc/source/
+	for mode in $(HANDOFF_MODES); do \
+	  output=$(abspath $(HANDOFF))/$(1)/sdc/$(1)_$$mode.sdc; \
+	  $(4) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/handoff/write_sdc.tcl CORNERS=slow \
+	    HANDOFF_SDC=$(FLOW_ROOT)/constraints/$(1)/$$mode.sdc HANDOFF_SDC_OUT=$$output \
+	    RUN_LOG_NAME_STEM=handoff_sdc_$$mode > /dev/null || exit 1; \
+	  grep -q '^create_clock' $$output || { echo "no constraints written for $(1) $$mode"; exit 1; }; \
+	done
+	python3 scripts/handoff_manifest.py --level $(1) $(HANDOFF)/$(1) $(call handoff_views,$(1)) \
+	  --output $(HANDOFF)/$(1)/manifest.rst
+endef
+
+.PHONY: handoff handoff-slice handoff-top handoff-port-timing handoff-manifest
+handoff: handoff-slice handoff-top handoff-port-timing
 
 handoff-slice: $(SLICE_RESULTS)/6_final.def $(SLICE_VIEWS)/tau_slice.lef
-	rm -rf $(HANDOFF)/tau_slice
-	mkdir -p $(HANDOFF)/tau_slice/sdc
-	cp $(SLICE_RESULTS)/6_final.gds  $(HANDOFF)/tau_slice/tau_slice.gds
-	cp $(SLICE_RESULTS)/6_final.v    $(HANDOFF)/tau_slice/tau_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/tau_slice/tau_slice.spef
-	cp $(SLICE_VIEWS)/tau_slice.lef $(SLICE_VIEWS)/tau_slice_*.lib $(HANDOFF)/tau_slice/
-	cp $(SLICE_CONSTRAINTS) $(HANDOFF)/tau_slice/sdc/
+	$(call handoff_level,tau_slice,$(SLICE_RESULTS),$(SLICE_VIEWS),$(call run_flow,tau_slice,$(SLICE_RUN)))
 
 handoff-top: $(TOP_RESULTS)/6_final.def $(TOP_VIEWS)/tau_top.lef
-	rm -rf $(HANDOFF)/tau_top
-	mkdir -p $(HANDOFF)/tau_top/sdc
-	cp $(TOP_RESULTS)/6_final.gds  $(HANDOFF)/tau_top/tau_top.gds
-	cp $(TOP_RESULTS)/6_final.v    $(HANDOFF)/tau_top/tau_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/tau_top/tau_top.spef
-	cp $(TOP_VIEWS)/tau_top.lef $(TOP_VIEWS)/tau_top_*.lib $(HANDOFF)/tau_top/
-	cp $(TOP_CONSTRAINTS) $(HANDOFF)/tau_top/sdc/
+	$(call handoff_level,tau_top,$(TOP_RESULTS),$(TOP_VIEWS),$(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS))
+
+# Both levels' manifests as one committed page
+HANDOFF_LAYOUT ?=
+handoff-manifest: handoff-slice handoff-top
+	python3 scripts/handoff_manifest.py $(if $(HANDOFF_LAYOUT),--layout '$(HANDOFF_LAYOUT)') \
+	  --level tau_slice $(HANDOFF)/tau_slice $(call handoff_views,tau_slice) \
+	  --level tau_top $(HANDOFF)/tau_top $(call handoff_views,tau_top) \
+	  --output doc/handoff_manifest.rst
+
+# The slice's Liberty view against its routed layout at every port, one
+# corner a session: the layout with the hand-off SPEF and with the sign-off
+# command's own extraction where its slice run left one, and the view in a
+# wrapper with the margins that the top puts on it. Both take the same
+# clock, zero port delays, 20 ps input slew and a 10 fF load.
+PORT_TIMING         := $(HANDOFF)/port_timing
+PORT_TIMING_CORNERS := slow typ fast
+PORT_TIMING_SIGNOFF := build/signoff/tau_slice/parasitics/SS.spef
+
+# $(1) corner, $(2) source, $(3) output, $(4) settings
+port_timing_session = rm -f $(3); \
+  $(call run_flow,tau_slice,$(SLICE_RUN)) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/handoff/port_timing.tcl \
+    CORNERS=$(1) PORT_TIMING_SOURCE=$(2) PORT_TIMING_CLOCK_PORT=clk PORT_TIMING_OUT=$(abspath $(3)) \
+    $(4) RUN_LOG_NAME_STEM=port_timing_$(2)_$(1) > /dev/null; \
+  test -s $(3) || { echo "no port timing written: $(3)"; exit 1; }
+
+handoff-port-timing: $(SLICE_RESULTS)/6_final.def $(SLICE_VIEWS)/tau_slice.lef
+	mkdir -p $(PORT_TIMING)
+	python3 scripts/handoff/port_timing.py wrapper --netlist $(SLICE_RESULTS)/6_final.v \
+	  --module tau_slice --top tau_slice_view --output $(PORT_TIMING)/tau_slice_view.v
+	for corner in $(PORT_TIMING_CORNERS); do \
+	  $(call port_timing_session,$$corner,layout,$(PORT_TIMING)/layout_$$corner.tsv, \
+	    PORT_TIMING_SPEF=$(abspath $(SLICE_RESULTS))/6_final.spef PORT_TIMING_SDC=$(SLICE_VIEWS)/abstract.sdc); \
+	  $(call port_timing_session,$$corner,model,$(PORT_TIMING)/model_$$corner.tsv, \
+	    PORT_TIMING_LIB=$(SLICE_VIEWS)/tau_slice_$$corner.lib PORT_TIMING_MARGINS=$(FLOW_ROOT)/constraints/tau_slice/margins.sdc \
+	    PORT_TIMING_WRAPPER=$(abspath $(PORT_TIMING))/tau_slice_view.v PORT_TIMING_WRAPPER_TOP=tau_slice_view); \
+	done
+	python3 scripts/handoff/port_timing.py compare \
+	  $(foreach corner,$(PORT_TIMING_CORNERS),--corner $(corner) $(PORT_TIMING)/layout_$(corner).tsv $(PORT_TIMING)/model_$(corner).tsv) \
+	  --output $(PORT_TIMING)/summary.txt
+	if [ -f $(PORT_TIMING_SIGNOFF) ]; then \
+	  $(call port_timing_session,slow,layout,$(PORT_TIMING)/signoff_slow.tsv, \
+	    PORT_TIMING_SPEF=$(abspath $(PORT_TIMING_SIGNOFF)) PORT_TIMING_SDC=$(SLICE_VIEWS)/abstract.sdc); \
+	  python3 scripts/handoff/port_timing.py compare \
+	    --corner slow $(PORT_TIMING)/signoff_slow.tsv $(PORT_TIMING)/model_slow.tsv \
+	    --output $(PORT_TIMING)/summary_signoff_extraction.txt; \
+	fi
 
 # ============================================================================
 # Continuous integration
@@ -195,13 +305,18 @@ ci-signoff-slice:
 	signoff run signoff/tau_slice.toml -j 6
 
 # Routed layouts against their targets: slice utilization and the SLVT share
-.PHONY: check-routed
-check-routed: $(SLICE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+.PHONY: check-routed check-routed-slice check-routed-top
+check-routed: check-routed-slice check-routed-top
+
+check-routed-slice: $(SLICE_RESULTS)/6_final.def
 	$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level tau_slice --routed \
-	  --def $(SLICE_RESULTS)/6_final.def --config $(FLOW_ROOT)/flow/tau_slice/config.mk
+	  --def $(SLICE_RESULTS)/6_final.def --config $(FLOW_ROOT)/flow/tau_slice/config.mk \
+	  --pending $(OWN_CHECK_PENDING)
+
+check-routed-top: $(TOP_RESULTS)/6_final.def
 	$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level tau_top --routed \
 	  --def $(TOP_RESULTS)/6_final.def --config $(FLOW_ROOT)/flow/tau_top/config.mk \
-	  --lef $(SLICE_VIEWS)/tau_slice.lef
+	  --lef $(SLICE_VIEWS)/tau_slice.lef --pending $(OWN_CHECK_PENDING)
 
 # Placed timing at the slow corner against 5% of the period, hold and SLVT
 .PHONY: place-timing

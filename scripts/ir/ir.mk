@@ -10,6 +10,7 @@ IR_TOP_DEF   ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.def) $(TOP_RESULTS
 IR_SLICE_DEF ?= $(firstword $(wildcard $(SLICE_RESULTS)/6_final.def) $(SLICE_RESULTS)/3_place.def)
 IR_SLICE_LEF ?= $(SLICE_VIEWS)/tau_slice.lef
 IR_BUMPS     ?= signoff/tau_top.bumps.toml
+IR_PENDING   ?= signoff/pending
 
 # ============================================================================
 # Bump list
@@ -28,4 +29,4 @@ bumps:
 static-ir:
 	python3 scripts/ir/static_ir.py --top-def $(IR_TOP_DEF) --slice-def $(IR_SLICE_DEF) \
 	  --slice-lef $(IR_SLICE_LEF) --bumps $(IR_BUMPS) --out $(IR_BUILD) \
-	  --threads $(IR_THREADS) --reuse
+	  --threads $(IR_THREADS) --reuse --pending $(IR_PENDING)

@@ -11,14 +11,17 @@ fault shown by a failing case, and the plan, now the specification, holds the
 fix. Findings R1 to R16 come from the first review and R17 to R22 from the
 review of the revised plan.
 
-Tests named ``+test=...`` are runs of the top-level testbench, and the others
-are runs of the flow or of the project's own checks. Findings marked with a
-model test are also covered by the reference model's own tests. All twelve
-testbench runs pass on the RTL (see the run table in runs/). The results of
-the flow runs named in the last column are given in runs/ and in the README
-with the commit they come from; where a run misses its target, the miss is
-listed in signoff/pending. Findings R23 to R26 were found after the review,
-at the first placement of the top and by reasoning about its fix.
+Tests named ``+test=...`` are runs of the top-level testbench, which the
+sign-off command's bench check runs on the RTL and the netlists, and the
+others are runs of the flow or of the project's own checks. Findings marked
+with a model test are also covered by the reference model's own tests
+(``tests/model``). The hub testbench is ``tb/hub``. All twelve testbench runs
+pass on the RTL in the full sign-off runs of both levels (run r23 for the
+top). The results of the flow runs named in the last column are given in
+runs/ and in the README with the commit they come from. Where a run misses
+its target, the miss is listed in signoff/pending. Findings R23 to R26 were
+found after the review, at the first placement of the top and by reasoning
+about its fix. No later finding has been recorded.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +229,31 @@ at the first placement of the top and by reasoning about its fix.
        specification states it against the falling edge or the port moves
        to the rising edge.
      - timing of the top in every mode
+
+2 Planned size
+==============
+
+The plan sized the block at about 34,000 cells a slice and 32,000 for the
+top, about 305,000 in all. Synthesis of the full design gives 21,910 cells a
+slice and 49,857 at the top (sign-off size check of run r23 for the top and
+of the slice's full run), so the corrected plan is given in the following
+table.
+
+==============  ==============  ==============  ==============
+Level           Copies          Estimate        Planned now
+==============  ==============  ==============  ==============
+tau_slice       8               34,000          about 22,000
+tau_top         1               32,000          about 50,000
+Block                           305,000         about 225,000
+==============  ==============  ==============  ==============
+
+The account by unit (runs/cells_by_unit.rst) gives the reason. In the slice,
+the transform, the merge, the run buffers and the BIST engine came out at 20%
+to 60% of their estimates, because the SRAMs hold the run buffers and the
+datapaths are narrower than estimated. In the top, each of the 16 lanes has
+two registered skid stages of 66 bits, three times the estimate of one
+register a stage, and the crossbar's destination buffers hold 9,144 of its
+14,881 flops. The block is therefore 26% under the estimate with all eight
+slices at full size. No logic was added to reach the estimate, and no unit
+was cut below its function. These are synthesized counts, without scan
+flops, clock trees and repair buffers.

@@ -249,8 +249,8 @@ Block                           305,000         about 225,000
 
 The account by unit (runs/cells_by_unit.rst) gives the reason. In the slice,
 the transform, the merge, the run buffers and the BIST engine came out at 20%
-to 60% of their estimates, because the SRAMs hold the run buffers and the
-datapaths are narrower than estimated. In the top, each of the 16 lanes has
+to 60% of their estimates, and no slice unit is more than 7% over. In the
+top, each of the 16 lanes has
 two registered skid stages of 66 bits, three times the estimate of one
 register a stage, and the crossbar's destination buffers hold 9,144 of its
 14,881 flops. The block is therefore 26% under the estimate with all eight

@@ -275,6 +275,11 @@ handoff-port-timing: $(SLICE_RESULTS)/6_final.def $(SLICE_VIEWS)/tau_slice.lef
 	    --output $(PORT_TIMING)/summary_signoff_extraction.txt; \
 	fi
 
+# Tables of the power grid document, from the grid scripts and the bump list
+.PHONY: grid-tables
+grid-tables:
+	python3 scripts/grid_tables.py --output doc/power_grid_tables.rst
+
 # ============================================================================
 # Continuous integration
 # ============================================================================

@@ -167,3 +167,26 @@ def test_summary_fails_on_a_signoff_log_without_verdict(tmp_path):
     result = summary(tmp_path, results)
     assert result.returncode == 1
     assert "no verdict line in the log" in result.stdout
+
+
+# ============================================================================
+# Grid tables
+# ============================================================================
+def test_grid_tables_fail_on_a_script_without_a_grid(tmp_path):
+    for level in ("tau_slice", "tau_top"):
+        (tmp_path / "flow" / level).mkdir(parents=True)
+        (tmp_path / "flow" / level / "grid.tcl").write_text("add_global_connection -net VDD\n")
+    (tmp_path / "signoff").mkdir()
+    (tmp_path / "signoff" / "tau_top.bumps.toml").write_text("VDD = [\n  # bump (25, 25)\n]\n")
+    result = run("grid_tables.py", "--root", tmp_path, "--output", tmp_path / "tables.rst")
+    assert result.returncode == 1
+    assert "no grid defined" in result.stderr
+    assert not (tmp_path / "tables.rst").exists()
+
+
+def test_grid_tables_read_the_committed_scripts(tmp_path):
+    output = tmp_path / "tables.rst"
+    result = run("grid_tables.py", "--output", output)
+    assert result.returncode == 0, result.stderr
+    text = output.read_text()
+    assert "slices_reinforced  M7" in text and "supply pins of ``tau_slice`` are on M6" in text

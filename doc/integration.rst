@@ -7,13 +7,42 @@ Windflower-TAU integration notes
 
 Windflower-TAU is delivered as one hardened top level, ``tau_top``, which
 contains eight copies of the hardened ``tau_slice`` partition. The block's die
-is an L-shaped polygon with a bounding box of 744.024 x 497.082 um and a notch
-at its north-east corner, 24.0% of the bounding box, for the SoC's
-safety-monitor island. Its function, floorplan and budgets are given in the
-specification, and its ports and registers in the interface specification.
-This document lists what the chip must provide and observe around the block.
+is an L-shaped polygon with a bounding box of 744.024 x 497.082 um. A notch of
+549.018 x 161.664 um, 24.0% of the bounding box, is cut from its north-east
+corner for the SoC's safety-monitor island, so the outline runs through
+(0, 0), (0, 497.082), (195.006, 497.082), (195.006, 335.418),
+(744.024, 335.418) and (744.024, 0) um. Its function, floorplan and budgets
+are given in the specification, and its ports and registers in the interface
+specification. This document lists what the chip must provide and observe
+around the block. Figures from the layout are from run r23.
 
-2 Clocks
+2 Pins
+======
+
+Every signal pin sits on the edge that its data flow faces. The pins of run
+r23 are listed by edge and layer in the following table. Every lane bus has
+eight lanes of 64 data bits.
+
+======  ============================================  ======  ===============
+Edge    Pins                                          Count   Layers
+======  ============================================  ======  ===============
+west    cur_valid, cur_last, cur_data, cur_ready      536     M4, M6
+south   map_valid, map_last, map_data, map_ready      536     M5, M7
+north   s_axi_*, irq                                  123     M5, M7
+north   clk_core, clk_bus, rst_core_n, rst_bus_n      4       M5, M7
+north   test_* (9 ports, test_si and test_so 24 bits  53      M5, M7
+        each)
+======  ============================================  ======  ===============
+
+The north-edge pins lie west of the notch. The supplies VDD and VSS are pins
+on M9 only, under the bumps (section 8).
+
+The top's LEF abstract covers the full bounding box, notch included, with an
+obstruction on every layer. The notch is free in the layout (the DEF's
+DIEAREA gives the L), but a chip floorplan that places the abstract must cut
+the notch from it until the abstract carries the outline itself.
+
+3 Clocks
 ========
 
 The block takes three clocks, listed in the following table.
@@ -37,33 +66,62 @@ test_clk is asynchronous to both functional clocks. Both functional clocks
 must run while their resets are asserted, because the block's registers reset
 synchronously behind the reset synchronizers.
 
-3 Resets
+4 Port budgets
+==============
+
+Each port's budget is the part of its clock period that the chip may use
+outside the block. It is counted from the mean arrival of the port's clock at
+the block's own port registers, not from the clock pin, so the chip must
+balance its launch and capture clocks against that arrival. The budgets are
+listed in the following table.
+
+=====================================  =========  ========  ========
+Ports                                  Clock      Input     Output
+=====================================  =========  ========  ========
+cur_valid, cur_last, cur_data          clk_core   320 ps
+cur_ready                              clk_core             320 ps
+map_ready                              clk_core   285 ps
+map_valid, map_last, map_data          clk_core             285 ps
+s_axi_* inputs                         clk_bus    715 ps
+s_axi_* outputs, irq                   clk_bus              715 ps
+test_tms, test_tdi, test_mode,         test_clk   5 ns
+test_se, test_si
+test_tdo, test_so                      test_clk             5 ns
+=====================================  =========  ========  ========
+
+Every input has a hold requirement of 0 against the same arrival. The
+lanes' source and sink sit a partition away, so the neighbouring partitions
+must launch and capture the lane signals within the rest of the 714 ps
+cycle. The SDC of each mode in the hand-off views gives these budgets
+against a named register clock pin of the routed layout.
+
+5 Resets
 ========
 
 The three resets are asserted asynchronously and may be released at any time,
 in any order. Each must be held for at least the length in the following
 table.
 
-===========  ======================
-Reset        Minimum length
-===========  ======================
-rst_core_n   16 clk_core cycles
-rst_bus_n    8 clk_bus cycles
-test_trst_n  2 test_clk cycles
-===========  ======================
+===========  ======================  ===============================================
+Reset        Minimum length          Clears
+===========  ======================  ===============================================
+rst_core_n   16 clk_core cycles      slices and their stored maps, crossbar, lane
+                                     pipelines, frame control, registers, flags,
+                                     BIST controller and results
+rst_bus_n    8 clk_bus cycles        AXI4-Lite slave only, configuration kept
+test_trst_n  2 test_clk cycles       TAP, and ends any BIST session
+===========  ======================  ===============================================
 
 At power-up all three should be asserted together, with clk_core and clk_bus
-running. rst_bus_n alone resets only the AXI4-Lite slave and keeps the
-configuration, so it can be used to recover the bus interface without losing
-the map. rst_core_n empties every stored map and clears the registers,
-flags and BIST results. test_trst_n resets the TAP and ends any BIST session.
+running. rst_bus_n alone can be used to recover the bus interface without
+losing the map.
 
 The block stops accepting on a port in the cycle in which the reset behind it
 is asserted, and accepts again from the first cycle after its reset has
 been released internally. The full outcome at every port is given in the
 interface specification, section 6.
 
-4 Lanes after a core reset
+6 Lanes after a core reset
 ==========================
 
 A core reset aborts a frame at both ends of every lane, and the block resets
@@ -74,12 +132,7 @@ all of its own lane state. The chip must then follow two rules:
 * The sink of every map lane discards the partial lane frame it was
   receiving, up to the reset.
 
-The lanes' source and sink sit a partition away. The block's input budget on
-the current lanes is 320 ps and on the map lanes 285 ps, in both directions,
-so the neighbouring partitions must launch and capture the lane signals
-within the rest of the 714 ps cycle.
-
-5 Operation
+7 Operation
 ===========
 
 A frame is run by software in the following steps:
@@ -92,12 +145,15 @@ A frame is run by software in the following steps:
    to clear them.
 
 The current lanes may be fed at any time. Their beats are held by the block
-until the merge of the next frame started, so a source that runs ahead
-simply sees cur_ready low. After a core reset or a BIST run the stored maps
-are empty, so the first frame after either outputs the current frame alone.
+until the merge of the next frame starts, so a source that runs ahead simply
+sees cur_ready low. After a core reset or a BIST run the stored maps are
+empty, so the first frame after either outputs the current frame alone.
 
-6 Test
+8 Test
 ======
+
+8.1 Test ports
+--------------
 
 The test pins are listed in the following table.
 
@@ -106,8 +162,8 @@ Pin           Use
 ============  ===============================================================
 test_mode     static; 1 selects test_clk for every scan flop
 test_se       scan enable, also the clock gates' test enable
-test_si       2 chains a slice, then 8 chains of the top (24 for 8 slices)
-test_so       chain outputs, same order
+test_si       scan chain inputs, 24 bits
+test_so       scan chain outputs, same order
 test_clk      shift clock and TAP clock
 test_trst_n   TAP reset
 test_tms      TAP mode select
@@ -117,12 +173,58 @@ test_tdo      TAP data out
 
 In mission mode test_mode and test_se must be held at 0. Scan shift uses
 test_mode = 1 and test_se = 1, and every port is then timed against test_clk.
-The kit's scan flop has only an inverting output, so the data inverts at every
-flop of a chain, and the chip's test patterns must follow the stitched
-netlist.
 
-Memory BIST runs at speed on clk_core with test_mode = 0 and test_se = 0, and
-is controlled through the TAP:
+8.2 Scan chains
+---------------
+
+Bits 2s and 2s+1 of test_si and test_so are the two chains of slice s, and
+bits 16 to 23 are the top's own chains. The chain lengths of the routed
+netlists of run r23 are given in the following table.
+
+===========  ======  ===============  ========
+Chains       Count   Flops a chain    Inverts
+===========  ======  ===============  ========
+0 to 15      16      2,942            no
+16           1       2,898            no
+17 to 23     7       2,899            yes
+===========  ======  ===============  ========
+
+The kit's scan flop has only an inverting output, so the data inverts at
+every flop. A chain of an odd length therefore delivers its input inverted,
+and the chip's test patterns must follow the stitched netlist. The TAP and
+the reset synchronizers are not on chains.
+
+8.3 Test access port
+--------------------
+
+The block's TAP is an embedded TAP that follows IEEE 1149.1, with a 4-bit
+instruction register and no boundary-scan register. Its instructions are
+listed in the following table. Codes not listed select BYPASS.
+
+============  ======  ========  ==============================================
+Instruction   Code    DR bits   Use
+============  ======  ========  ==============================================
+IDCODE        0001    32        0x17A0_1001, selected after reset
+BYPASS        1111    1         captures 0
+MBIST_CMD     1000    1         Update-DR with 1 requests a BIST run
+MBIST_STATUS  1001    131       BIST results
+============  ======  ========  ==============================================
+
+test_tdo is launched on the rising edge of test_clk and meets the 5 ns output
+budget like the scan outputs. The SoC's chip-level TAP must retime TDO to the
+falling edge at the chip's pin, as IEEE 1149.1 requires at the chip boundary.
+Note that the layout of run r23 still launches test_tdo on the falling edge
+and misses the budget by 117 ps at SS (listed in signoff/pending); the
+rising-edge launch comes with the next layout.
+
+The IDCODE manufacturer field is 0x000. A chip whose boundary-scan chain needs
+a registered manufacturer code must take it from its own TAP.
+
+8.4 Memory BIST
+---------------
+
+Memory BIST runs at speed on clk_core with test_mode = 0 and test_se = 0,
+and is controlled through the TAP:
 
 1. Load the instruction MBIST_CMD (1000), shift in 1 and pass Update-DR.
 2. Wait at least 5,200 clk_core cycles (about 3.7 us, or 372 test_clk cycles).
@@ -130,49 +232,85 @@ is controlled through the TAP:
 4. Check that done (bit 0) and pass (bit 1) are both 1. A fail bit
    3 + 16s + m names macro m of slice s.
 
-A BIST request is refused while a frame runs. The chip's test sequence must
-therefore start BIST with no frame running, for example right after a core
-reset.
+A BIST request is refused while a frame runs, and bit 2 of MBIST_STATUS
+then reads 1. The chip's test sequence must therefore start BIST with no
+frame running, for example right after a core reset. BIST passes in
+simulation on the routed netlists of run r23, and a macro fault planted in
+that simulation shows as its fail bit.
 
-The TAP's IDCODE is 0x17A0_1001: version 1, part number 0x7A01 and a
-manufacturer field of 0x000. The value is fixed in the RTL. A chip whose
-boundary-scan chain needs a registered manufacturer code must take it from
-its own TAP.
-
-7 Power
+9 Power
 =======
 
 The block is fed from bumps on a 50 um grid over its outline. The bumps over
 the notch belong to the neighbouring block and carry none of this block's
 current. VDD and VSS bumps alternate by column and land on the block's M9
-straps, which run vertically under each column. M8 and M9 carry power only, and
-the block's signals stay on M1 to M7.
+straps, which run vertically under each column. M8 and M9 carry power only,
+and the block's signals stay on M1 to M7. The grid and its IR results are
+described in the power grid document.
 
-The peak load is the larger of the distribute phase and memory BIST. BIST
-draws the most macro power, 198.4 mW for 64 accessed and 64 idle macros,
-against 59.2 mW in distribute. The block's static IR drop is budgeted within
-3% of the supply per rail at 1.25 times either peak, counted from the bumps,
-so the chip's bump and package network must be sized for the BIST peak. The
-static IR drop of the block's grid has not been analysed yet.
+The peak load is the larger of the distribute pass and memory BIST. The power
+of each workload is given in the following table. The figures rest on the
+SRAMs' typical-only model and assumed activity, so they are estimates.
 
-8 Hand-off views
-================
+=========================  ==========  ==========  ==================================
+Workload                   Block       One slice   Source
+=========================  ==========  ==========  ==================================
+Distribute pass            376.8 mW    33.8 mW     own static IR check, run r23
+Memory BIST                516.0 mW    51.3 mW     own static IR check, run r23
+Testbench workload         574.1 mW    69.2 mW     sign-off power check, run r23 and
+                                                   the slice's full run
+=========================  ==========  ==========  ==================================
 
-The Makefile builds the views listed in the following table for each level,
-from the routed database of that level.
+The own check counts 3.0 mW for each accessed SRAM and 0.1 mW for each idle
+one, and the logic at an activity of 0.2. The sign-off power check counts
+each slice at the power of its own testbench run, 62.5 mW of it in the
+SRAMs. The chip's bump and package network must be sized for the larger.
 
-=============  =================================================
-View           Content
-=============  =================================================
-GDS            layout with the ASAP7 cells and macros merged
-LEF            abstract with pins and blockages
-Liberty        timing model at the slow and fast corners
-netlist        routed gate-level Verilog
-SPEF           extracted parasitics at each corner
-SDC            constraints for each mode (func, shift, mbist)
-=============  =================================================
+The static IR drop within 3% of the supply per rail is shared between the
+levels, because their drops add: 2.5% for the top's grid from the bumps to
+the slices' supply pins, and 0.5% inside a slice. Run r23 misses both shares
+(up to 3.81% in the top at 1.25 times the BIST peak and 0.63% in the slice),
+so the block is not yet signed off for IR drop. Every miss is listed in
+signoff/pending.
 
-The SRAM macros have typical-only Liberty in the kit, so the timing of every
-path that ends or starts at a macro is an estimate, derated by 10%. The
-slice's views are needed only for a flat analysis, because the top's views
-already contain the eight slices.
+10 Hand-off views
+=================
+
+``make handoff`` builds the views listed in the following table for each
+level from the routed database of that level, in ``build/handoff/LEVEL``.
+A manifest beside them gives each file's SHA-256, size and the commit it was
+built from, and the manifest of the current views is kept in the hand-off
+manifest document.
+
+=============  ==============================  ====================================
+View           File                            Content
+=============  ==============================  ====================================
+GDS            LEVEL.gds                       layout with the ASAP7 cells and
+                                               macros merged
+LEF            LEVEL.lef                       abstract with signal pins and
+                                               obstructions, supply pins on M6
+                                               (slice) or M9 (top)
+Liberty        LEVEL_slow.lib, _typ, _fast     timing model at SS, TT and FF from
+                                               the routed parasitics
+netlist        LEVEL.v                         routed gate-level Verilog
+SPEF           LEVEL.spef                      extracted parasitics
+SDC            sdc/LEVEL_MODE.sdc              constraints of func, shift and
+                                               mbist, resolved on the routed tree;
+                                               the source files are in sdc/source
+database       LEVEL.odb, LEVEL.def            routed database
+=============  ==============================  ====================================
+
+Every view is rebuilt from the sources by ``make final-slice abstract-slice
+final-top abstract-top handoff``, and the committed manifest by ``make
+handoff-manifest``. The kit's extraction rules hold one RC model, so each
+level has one SPEF, which serves all three timing corners.
+
+The Liberty views carry no on-chip variation derate on their clock-to-output
+arcs, while their setup and hold arcs include the level's own 5% derate. A
+chip that applies a 5% cell derate to the view, as the top's constraints do
+for the slice, matches the routed slice within 2.0 ps at every port and
+corner. Without it the slice's clock-to-output times read up to 25.7 ps short
+at SS (see runs/handoff_views.rst). The SRAM macros have typical-only Liberty
+in the kit, so the timing of every path that ends or starts at a macro is an
+estimate, derated by 10%. The slice's views are needed only for a flat
+analysis, because the top's views already contain the eight slices.

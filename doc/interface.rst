@@ -331,8 +331,9 @@ receive_overflow, order_error and merge_overflow are set no later than
 frame_done of the frame in which they occur. FLAGS does not change when a new
 frame starts, so software clears the flags it has read.
 
-irq is a level, equal to CONTROL.irq_enable AND FLAGS.frame_done. It falls
-when either is cleared.
+irq is a level, equal to CONTROL.irq_enable AND FLAGS.frame_done, registered
+once on clk_bus. It rises and falls one clk_bus cycle after the two bits
+change, and falls when either is cleared.
 
 FRAME_CYCLES holds the length of the last finished frame, in clk_core cycles
 from the accepted start to the setting of frame_done. It keeps that value
@@ -546,6 +547,12 @@ or other resource is given in the following table.
    * - AXI read and write waiting together
      - Section 4: the older first, the write first on a tie; effects in the
        order of address acceptance
+   * - AXI write and read of one register arriving in the same cycle
+     - The write is accepted first, and the read returns the written value
+   * - Register access while frame control copies the configuration at a
+       start
+     - The access waits until the copy ends, and a configuration write then
+       applies to the next frame
    * - Two AXI writes to one register
      - Applied in the order of acceptance
    * - Configuration write and frame start
@@ -560,6 +567,12 @@ or other resource is given in the following table.
        MBIST_STATUS.refused set
    * - MBIST_CMD while a frame or BIST session runs
      - Refused, flagged as above
+   * - A second MBIST_CMD while the session of the first runs
+     - Refused, flagged as above; the running session is not disturbed
+   * - MBIST_CMD that reaches the core domain while rst_core_n is in reset,
+       or is still present when the core leaves reset
+     - Dropped: neither accepted nor refused, no flag set. A new Update-DR is
+       needed
    * - FLAGS clear and a hardware set of the same bit in one cycle
      - The flag stays set
    * - CONTROL write with start and irq_enable
@@ -581,6 +594,9 @@ or other resource is given in the following table.
      - The later entry is dropped as an order error
    * - Run buffers wanted by a frame and by BIST
      - Cannot happen; each is refused while the other runs
+   * - Core reset asserted while a lane beat is offered
+     - The beat is not transferred: cur_ready or map_valid is low from the
+       assertion. The current source restarts its lane frame after the reset
    * - Core reset during an AXI transaction
      - SLVERR, read data 0; a response already offered is held
    * - Core reset during a BIST session

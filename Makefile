@@ -337,5 +337,6 @@ help:
 	@echo "Checks:      lint model-test script-test bench signoff-function"
 	@echo "Synthesis:   synth-slice synth-top equiv-slice equiv-top"
 	@echo "Layout:      the targets of flow/flow.mk, check-floorplan"
-	@echo "Sign-off:    early-slice early-top signoff-slice signoff-top signoff"
+	@echo "Sign-off:    early-slice early-top signoff-slice signoff-top signoff (every exit criterion)"
+	@echo "Hand-off:    handoff handoff-manifest grid-tables"
 	@echo "CI:          ci"

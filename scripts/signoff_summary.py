@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 import argparse
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -94,17 +95,23 @@ def report_verdict(path, started):
 # ============================================================================
 # Verdicts
 # ============================================================================
-def judge_step(results, key, reports, started):
+# Paths are shown from the project's root where they lie below it.
+def shown(path, root):
+    path = Path(os.path.abspath(path))
+    return str(path.relative_to(root)) if path.is_relative_to(root) else str(path)
+
+
+def judge_step(results, key, reports, started, root):
     status = read_status(results, key)
     if status != 0:
         return False, f"exit {status}"
-    missing = [report for report in reports if not Path(report).exists()]
+    missing = [shown(report, root) for report in reports if not Path(report).exists()]
     if missing:
         return False, f"exit 0, but {', '.join(missing)} is missing"
     return True, "exit 0"
 
 
-def judge_signoff(results, key, reports, started):
+def judge_signoff(results, key, reports, started, root):
     status = read_status(results, key)
     from_log = log_verdict(results, key)
     from_report = report_verdict(Path(reports[0]), started)
@@ -126,10 +133,10 @@ def summarize(results, root, pending):
     listed = pending_keys(pending)
     rows = []
     for key, criterion, kind, reports, rows_of_pending in CRITERIA:
-        reports = [str(root / report) if not Path(report).is_absolute() else report for report in reports]
+        reports = [str(root / report) for report in reports]
         judge = judge_signoff if kind == "signoff" else judge_step
         try:
-            passed, detail = judge(results, key, reports, started)
+            passed, detail = judge(results, key, reports, started, root)
         except (OSError, ResultError) as error:
             passed, detail = False, str(error)
         known = [row for row in rows_of_pending if row in listed]
@@ -143,10 +150,9 @@ def render(rows, root, results):
     lines = []
     width = max(len(row[0]) for row in rows)
     for key, criterion, verdict, detail, reports in rows:
-        shown = ", ".join(str(Path(path).relative_to(root)) if Path(path).is_relative_to(root) else str(path)
-                          for path in reports + [results.resolve() / f"{key}.log"])
+        cited = ", ".join(shown(path, root) for path in reports + [results / f"{key}.log"])
         lines.append(f"{verdict:<4}  {key:<{width}}  {criterion}")
-        lines.append(f"{'':<4}  {'':<{width}}  {detail}; report {shown}")
+        lines.append(f"{'':<4}  {'':<{width}}  {detail}; report {cited}")
     failed = sum(1 for row in rows if row[2] != "PASS")
     if failed:
         lines.append(f"EXIT CRITERIA FAIL: {failed} of {len(rows)} not met")
@@ -163,7 +169,7 @@ def main():
     parser.add_argument("--output", type=Path)
     arguments = parser.parse_args()
 
-    root = arguments.root.resolve()
+    root = Path(os.path.abspath(arguments.root))
     text, failed = render(summarize(arguments.results, root, arguments.pending), root, arguments.results)
     print(text, end="")
     if arguments.output:

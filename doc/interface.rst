@@ -795,3 +795,30 @@ cfg_addr   Word                           Data bits
 The number of boundaries is SLICES-1. The slice checks that a current entry
 is inside range k with the full destination rule of the specification,
 section 4, over that number of boundaries.
+
+The slice has no shadow copy of its configuration. A configuration word
+takes effect in the cycle after cfg_valid, so the top writes the words only
+between frames, before ctl_start.
+
+The outcome when requests meet at the slice's own ports is given in the
+following table. The top's frame control never issues the last two cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - mbist_abort and mbist_start in the same cycle
+     - The abort wins, and no session runs
+   * - mbist_start while a session runs
+     - The session starts again from its first element and address
+   * - ctl_start while a frame runs
+     - Ignored; a frame starts only from the idle phase
+   * - mbist_clear during a frame
+     - The stored count is set to 0 at once
+   * - cfg_valid during a frame
+     - The word changes at once, and the running frame uses the new value
+   * - ctl_start while mbist_busy is 1, or mbist_start while a frame runs
+     - Not allowed. The run buffers belong to BIST while mbist_busy is 1, and
+       the outcome for the frame is not defined

@@ -819,6 +819,7 @@ following table. The top's frame control never issues the last two cases.
      - The stored count is set to 0 at once
    * - cfg_valid during a frame
      - The word changes at once, and the running frame uses the new value
+       from the next cycle on
    * - ctl_start while mbist_busy is 1, or mbist_start while a frame runs
      - Not allowed. The run buffers belong to BIST while mbist_busy is 1, and
        the outcome for the frame is not defined

@@ -5,8 +5,8 @@ Hand-off views and the slice's timing view
 1 Views
 =======
 
-``make handoff`` was run on the layouts of run r23 (the top of commit
-``5c75225`` and the slice that it contains, unchanged since ``a394898``).
+``make handoff`` was run on the layouts of run r23 (the top that commit
+``5c75225`` builds and the slice layout that it contains).
 Each level's folder in ``build/handoff`` then held GDS, LEF, Liberty at SS,
 TT and FF, the routed netlist, one SPEF, the SDC of each mode, the final
 ``.odb`` and DEF, and a manifest. The hashes and sizes of that build are in

@@ -63,8 +63,8 @@ about its fix. No later finding has been recorded.
      - serious
      - The slice grid is sized for its worst tile, (0,2) under BIST;
        reinforcement only in the top's M7 to M9 straps.
-     - static IR at 1.25 x both peaks (own check, by tile; see
-       runs/flow_top_route.rst)
+     - static IR at 1.25 x both peaks (own check, by tile;
+       runs/static_ir.txt, run r23)
    * - R5
      - All wiring to column 3, about 400 to 500 wires, passed one channel
        with about 330 usable tracks.

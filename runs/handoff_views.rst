@@ -12,6 +12,12 @@ TT and FF, the routed netlist, one SPEF, the SDC of each mode, the final
 ``.odb`` and DEF, and a manifest. The hashes and sizes of that build are in
 the hand-off manifest (``doc/handoff_manifest.rst``). Writing the SDC by mode
 took 15 s for the slice and about 2 minutes for the top on two threads.
+The slice's written func SDC was read by OpenSTA alone, without the
+constraints' helper, with the routed netlist, the SS libraries and the
+hand-off SPEF: it gave one clock and a worst slack of +17.0 ps setup and
++23.3 ps hold. That session uses the flow's extraction and no other setting,
+so it is not the sign-off figure (+20.5 ps setup at every corner). The top's
+SDC files were not read back in this way.
 
 The kit's extraction rules hold a single RC model, which the flow's final
 report and the sign-off command both extract for every timing corner, so one

@@ -36,6 +36,9 @@
       "rtl/top/tau_reset_sync.sv",
       "rtl/top/tau_clock_mux.sv",
       "rtl/top/tau_skid.sv",
+      "rtl/top/tau_cur_port.sv",
+      "rtl/top/tau_lane_fifo.sv",
+      "rtl/top/tau_map_port.sv",
       "rtl/top/tau_lane_pipe.sv",
       "rtl/top/tau_xb_ingress.sv",
       "rtl/top/tau_xb_dest.sv",

@@ -612,10 +612,10 @@ the following table.
      - Also resets
    * - cur_ready of lane k
      - the synchronizer of lane k's current direction, beside its port
-     - both skid stages of that lane direction
+     - the port registers, FIFO and stages of that lane direction
    * - map_valid of lane k
      - the synchronizer of lane k's map direction, beside its port
-     - both skid stages of that lane direction
+     - the port registers and stages of that lane direction
    * - s_axi_awready, s_axi_wready, s_axi_arready
      - the core reset synchronized to clk_bus (u_reset_core_bus), the
        core's pipelined reset sampled on clk_bus, and the bus reset
@@ -625,7 +625,7 @@ the following table.
      -
 
 Each lane direction has its own synchronizer and pipeline from rst_core_n,
-so its gate is not driven from the hub. The gate and both stages of a lane
+so its gate is not driven from the hub. The gate and every register of a lane
 direction take the same synchronizer and leave reset in the same cycle,
 because two synchronizers can release a cycle apart and a stage out of step
 with its gate would drop or repeat a beat. The AXI readies see the core reset
@@ -869,6 +869,169 @@ shift           every slice port   6 ns        6 ns        10 ns
 The slice thus has 364 ps inside its own boundary for a path from a port to
 its first register or from its last register to a port, so its inputs are
 registered after shallow logic.
+
+11.3 Lane pipelines
+-------------------
+
+Each lane direction runs from a set of port registers at the top's pins,
+through a number of register stages set by the length of its route, to the
+slice's lane pins. The port registers have no clock gate, so that the layout
+can give them a clock branch of their own. No lane input drives a clock-gate
+enable, and each lane input reaches its first register through at most one
+gate: the enable multiplexer in front of a data flop, or a 2:1 multiplexer
+whose select it is. cur_ready, map_valid, map_last and map_data come straight
+from registers, apart from the reset gate of section 9.1. The port registers
+of lane k are capture_valid, capture_data and ready_q of
+``u_lane_pipe.g_lane[k].u_cur_port`` and main_valid, main_data and skid_valid
+of ``u_lane_pipe.g_lane[k].u_map_port``, 134 flops a lane, together with
+sync_q[1] and pipe_q[1] of the lane's two reset synchronizers, which drive
+the reset gates. The registers of one lane direction are listed in the
+following table.
+
+=========  ===================  ==========================================  =====
+Direction  Instance             Registers                                   Flops
+=========  ===================  ==========================================  =====
+current    u_cur_port           capture register (valid, last, entry) and   67
+                                the registered ready
+current    u_cur_fifo           four entries, read and write pointers,      267
+                                count
+current    g_cur_stage[i]       skid stage (tau_skid), per stage            132
+map        g_map_stage[i]       skid stage (tau_skid), per stage            132
+map        u_map_port           output register and skid register           132
+=========  ===================  ==========================================  =====
+
+On the current lane the capture register takes cur_valid and the beat in
+every cycle in which the registered ready is high, and hands the beat to the
+FIFO in the next cycle. The ready for the next cycle is computed from the
+FIFO's count, the capture register's valid flag and the ready itself, and is
+high while count + valid + ready is less than 4. The count does not include a
+read in the same cycle, because that read depends on a ready that can come
+from a register a long wire away. In steady state one entry waits in the FIFO
+and the capture register and the ready each claim one more, so four entries
+sustain one beat a cycle, and no beat is ever offered to a full FIFO. The
+FIFO's output goes to the slice, or through the lane's skid stages.
+
+On the map lane the output register drives the pins. map_ready is the select
+of the last multiplexer in front of each output flop and of the skid flag,
+and chooses between two next values that are formed from registers: the one
+for a beat taken and the one for a beat held. The skid register takes the
+beat that arrives while the output stalls, and the ready towards the slice is
+the inverted skid flag, so it is registered as well.
+
+A register hop inside the top carries about 400 um of repeated wire in a
+cycle. In run r23 a top wire took 408 ps over 373 um at the slow corner, and
+the cycle leaves about 550 ps for wire once clock to output, setup,
+uncertainty and derate are taken off. The rest is kept for the multiplexer in
+front of the flops and for registers spread along a channel. The hop between
+a slice's lane pins and the nearest top register is one channel hop of about
+180 ps (section 11.2), which is about 165 um. A current lane therefore needs a
+stage once its route is longer than 565 um (one register hop from the capture
+register to the FIFO and one channel hop into the slice). A map lane needs no
+stage within 165 um, and one more for every 400 um beyond that.
+
+The route lengths are measured in the floorplan of run r23, from the centre of
+a lane's pins at the top's edge to the centre of the slice's lane pins, along
+the channels, because the top routes horizontally only in channels. The
+stages of each lane are listed in the following table, with the worst setup
+slack of that lane direction in the sign-off of run r23 at the slow corner,
+when every lane had a port stage and a slice stage of two entries each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 54 12
+
+   * - Lane
+     - Direction
+     - Route
+     - Worst path in run r23
+     - Stages
+   * - 0
+     - current
+     - 308 um
+     - -10.0 ps, cur_valid into the port stage's clock gate
+     - 0
+   * - 1
+     - current
+     - 310 um
+     - -16.8 ps, cur_data into the port stage
+     - 0
+   * - 2
+     - current
+     - 287 um
+     - -6.6 ps, cur_data into the port stage
+     - 0
+   * - 3
+     - current
+     - 475 um
+     - -5.7 ps, cur_data into the port stage
+     - 0
+   * - 4
+     - current
+     - 505 um
+     - -10.7 ps, cur_data into the port stage
+     - 0
+   * - 5
+     - current
+     - 638 um
+     - -11.1 ps, cur_data into the port stage
+     - 1
+   * - 6
+     - current
+     - 672 um
+     - -38.7 ps, cur_valid into the port stage's clock gate, and -31.1 ps from the slice stage into slice 6
+     - 1
+   * - 7
+     - current
+     - 462 um
+     - -12.3 ps, cur_valid into the port stage's clock gate
+     - 0
+   * - 0
+     - map
+     - 491 um
+     - -21.1 ps inside the port stage, and -5.7 ps from the slice stage into the port stage
+     - 1
+   * - 1
+     - map
+     - 241 um
+     - +6.7 ps, map_ready into the port stage
+     - 1
+   * - 2
+     - map
+     - 83 um
+     - +10.5 ps, map_ready into the port stage
+     - 0
+   * - 3
+     - map
+     - 81 um
+     - +29.8 ps, map_ready into the port stage
+     - 0
+   * - 4
+     - map
+     - 165 um
+     - +45.0 ps, map_ready into the port stage
+     - 1
+   * - 5
+     - map
+     - 167 um
+     - +54.2 ps, map_ready into the port stage
+     - 1
+   * - 6
+     - map
+     - 241 um
+     - +63.9 ps, map_ready into the port stage
+     - 1
+   * - 7
+     - map
+     - 241 um
+     - +17.2 ps, map_ready into the port stage
+     - 1
+
+The stage counts are the parameters CUR_STAGES and MAP_STAGES of
+tau_lane_pipe. A current lane accepts at most four beats ahead of its slice,
+and two more for each stage. A map lane without a stage hands a beat from the
+slice to the pins in one cycle less than in run r23, and a current lane
+with a stage takes one cycle more. The frame length of the workload run is
+unchanged at 7,377 cycles in the testbench on this RTL.
 
 12 Power
 ========

@@ -18,6 +18,9 @@ sources=(
   "$root/rtl/top/tau_xbar.sv"
   "$root/rtl/top/tau_skid.sv"
   "$root/rtl/top/tau_reset_sync.sv"
+  "$root/rtl/top/tau_lane_fifo.sv"
+  "$root/rtl/top/tau_cur_port.sv"
+  "$root/rtl/top/tau_map_port.sv"
   "$root/rtl/top/tau_lane_pipe.sv"
   "$root/tb/hub/tau_hub_tb.sv"
 )

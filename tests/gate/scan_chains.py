@@ -16,6 +16,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dx\w+)_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^INVx\w+_ASAP7_75t_(R|L|SL)$")
 MACRO_OUTPUTS = {"fakeram_256x64": {"rd_out"}}
+SIMPLE_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
 KEYWORDS = {"wire", "input", "output", "inout", "assign", "module", "endmodule", "supply0", "supply1", "tri"}
 
 
@@ -226,7 +227,7 @@ class Graph:
         return reached
 
 
-def trace_level(module, macro_ports, macro_chains):
+def trace_level(module, macro_ports, macro_chains, macro_orders):
     graph = Graph(module, macro_ports)
     if not graph.scan_flops:
         raise TraceError(f"{module.name}: no scan flop in the netlist")
@@ -240,6 +241,7 @@ def trace_level(module, macro_ports, macro_chains):
     # Chains, one a test_si bit
     _, si_bits = module.ports.get("test_si", (None, []))
     chains = {}
+    orders = {}
     owner = {}
     for head in sorted(si_bits, key=lambda bit: int(bit[8:-1])):
         index = int(head[8:-1])
@@ -247,6 +249,8 @@ def trace_level(module, macro_ports, macro_chains):
         flops = 0
         own_flops = 0
         inversions = 0
+        order = []
+        pending = 0
         while True:
             successors = graph.follow(net)
             if len(successors) != 1:
@@ -257,6 +261,7 @@ def trace_level(module, macro_ports, macro_chains):
                 raise TraceError(f"{module.name}: chain {index} forks {where} into {names}")
             kind, instance, pin, path_inversions = successors[0]
             inversions += path_inversions
+            pending += path_inversions
             if kind == "port":
                 if pin != f"test_so[{index}]":
                     raise TraceError(f"{module.name}: chain {index} ends at {pin}")
@@ -269,6 +274,10 @@ def trace_level(module, macro_ports, macro_chains):
                 length, parity = macro_chains[graph.masters[instance]][slice_chain]
                 flops += length
                 inversions += parity
+                inner_order, inner_tail = macro_orders[graph.masters[instance]][slice_chain]
+                for position, (path, before) in enumerate(inner_order):
+                    order.append(((instance,) + path, before + pending * (position == 0)))
+                pending = inner_tail
                 net = graph_pin_net(module, instance, f"test_so[{slice_chain}]")
                 continue
             if instance in owner:
@@ -277,10 +286,13 @@ def trace_level(module, macro_ports, macro_chains):
             flops += 1
             own_flops += 1
             inversions += 1
+            order.append(((instance,), pending))
+            pending = 0
             net = graph.scan_flops[instance].get("QN")
             if net is None:
                 raise TraceError(f"{module.name}: scan flop {instance} has no QN net")
         chains[index] = (flops, inversions % 2, own_flops)
+        orders[index] = (order, pending)
 
     # Every scan flop on one chain, and chains of equal length within one flop
     missing = [name for name in graph.scan_flops if name not in owner]
@@ -289,7 +301,7 @@ def trace_level(module, macro_ports, macro_chains):
     own_lengths = [own for _, _, own in chains.values() if own > 0]
     if own_lengths and max(own_lengths) - min(own_lengths) > 1:
         raise TraceError(f"{module.name}: chain lengths {min(own_lengths)} to {max(own_lengths)} are not balanced")
-    return chains, len(graph.scan_flops)
+    return chains, orders, len(graph.scan_flops)
 
 
 def graph_pin_net(module, instance, pin):
@@ -299,6 +311,65 @@ def graph_pin_net(module, instance, pin):
                 raise TraceError(f"{module.name}: {instance} has no {pin} connected")
             return pins[pin]
     raise TraceError(f"{module.name}: no instance {instance}")
+
+
+def output_parities(order, tail):
+    """Inversions from each flop's stored value to test_so, in chain order."""
+    parities = [0] * len(order)
+    inversions = tail
+    for position in reversed(range(len(order))):
+        inversions += 1
+        parities[position] = inversions % 2
+        inversions += order[position][1]
+    return parities, inversions % 2
+
+
+def hierarchical_name(scope, path):
+    parts = [name if SIMPLE_NAME.match(name) else f"\\{name} " for name in path]
+    return ".".join([scope] + parts)
+
+
+def write_flops(file_name, netlist, scope, chains, orders):
+    """Simulator include with every scan flop's pins in chain order and its output parity."""
+    longest = max(length for length, _, _ in chains.values())
+    lines = [
+        "// " + "-" * 76,
+        f"// {pathlib.Path(file_name).name}  Scan flops in chain order, written by scan_chains.py",
+        "// " + "-" * 76,
+        f"// Netlist {netlist}",
+        "",
+        f"localparam int FLOP_CHAINS  = {len(chains)};",
+        f"localparam int FLOP_LONGEST = {longest};",
+        "",
+        "bit   [FLOP_LONGEST-1:0] flop_parity [FLOP_CHAINS];",
+        "logic [2:0]              flop_pins   [FLOP_CHAINS][FLOP_LONGEST];",
+        "logic                    flop_clock  [FLOP_CHAINS][FLOP_LONGEST];",
+        "",
+        "// Inversions from the stored value to test_so, bit p for flop p from test_si",
+        "function automatic void set_flop_parity();",
+    ]
+    names = {}
+    for index, (order, tail) in sorted(orders.items()):
+        parities, total = output_parities(order, tail)
+        if total != chains[index][1]:
+            raise TraceError(f"chain {index}: parity by flop {total} differs from the chain's {chains[index][1]}")
+        value = sum(bit << position for position, bit in enumerate(parities))
+        lines.append(f"  flop_parity[{index}] = {len(parities)}'h{value:x};")
+        names[index] = [hierarchical_name(scope, path) for path, _ in order]
+    lines.append("endfunction")
+
+    lines += ["", "// D, CLK and QN of every scan flop", "task automatic read_flop_pins();"]
+    for index, flops in sorted(names.items()):
+        for position, name in enumerate(flops):
+            lines.append(f"  flop_pins[{index}][{position}] = {{{name}.D, {name}.CLK, {name}.QN}};")
+    lines.append("endtask")
+
+    lines += ["", "// CLK of every scan flop", "task automatic read_flop_clocks();"]
+    for index, flops in sorted(names.items()):
+        for position, name in enumerate(flops):
+            lines.append(f"  flop_clock[{index}][{position}] = {name}.CLK;")
+    lines.append("endtask")
+    pathlib.Path(file_name).write_text("\n".join(lines) + "\n")
 
 
 def port_directions(module):
@@ -315,17 +386,23 @@ def main():
     parser.add_argument("--slice-netlist", help="slice netlist, for the top")
     parser.add_argument("--chains", type=int, required=True, help="number of test_si bits expected")
     parser.add_argument("--plusargs", required=True, help="plusargs file to write for the simulator")
+    parser.add_argument("--flops", help="simulator include to write with every scan flop in chain order")
+    parser.add_argument("--scope", help="hierarchical name of the level's instance in the testbench")
     arguments = parser.parse_args()
+    if arguments.flops and not arguments.scope:
+        parser.error("--flops needs --scope")
 
     try:
         macro_ports = {"fakeram_256x64": MACRO_OUTPUTS["fakeram_256x64"]}
         macro_chains = {}
+        macro_orders = {}
         if arguments.slice_netlist:
             slice_module = read_netlist(arguments.slice_netlist).get("tau_slice")
             if slice_module is None:
                 raise TraceError(f"{arguments.slice_netlist}: no module tau_slice")
-            slice_chains, slice_flops = trace_level(slice_module, macro_ports, {})
+            slice_chains, slice_orders, slice_flops = trace_level(slice_module, macro_ports, {}, {})
             macro_ports["tau_slice"] = port_directions(slice_module)
+            macro_orders["tau_slice"] = slice_orders
             macro_chains["tau_slice"] = {index: (length, parity) for index, (length, parity, _) in slice_chains.items()}
             print(f"tau_slice: {slice_flops} scan flops, chains "
                   + ", ".join(f"{index}: {length}" for index, (length, _) in macro_chains["tau_slice"].items()))
@@ -333,9 +410,11 @@ def main():
         module = read_netlist(arguments.netlist).get(arguments.module)
         if module is None:
             raise TraceError(f"{arguments.netlist}: no module {arguments.module}")
-        chains, flops = trace_level(module, macro_ports, macro_chains)
+        chains, orders, flops = trace_level(module, macro_ports, macro_chains, macro_orders)
         if len(chains) != arguments.chains:
             raise TraceError(f"{arguments.module}: {len(chains)} chains traced, {arguments.chains} expected")
+        if arguments.flops:
+            write_flops(arguments.flops, arguments.netlist, arguments.scope, chains, orders)
     except TraceError as error:
         sys.exit(f"SCAN TRACE FAIL  {error}")
 

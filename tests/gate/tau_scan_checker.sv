@@ -13,21 +13,33 @@ module tau_scan_checker #(
   output logic              failed
 );
 
-  // Flush pattern
-  localparam int PATTERN_BITS = 192;
+  // Flush pattern of each chain
+  // Alternating bits and 0011 catch a stuck or inverted chain, the walking
+  // bits one of the wrong length, and the chain's own index (each bit then its
+  // complement) a chain swapped with or shorted to another.
+  localparam int PATTERN_BITS = 240;
   localparam int SHOWN_ERRORS = 4;
 
-  function automatic logic pattern_bit(input int position);
+  function automatic logic pattern_bit(input int chain, input int position);
+    int offset;
     if (position < 0 || position >= PATTERN_BITS) begin
       return 1'b0;
     end
-    if (position < 64) begin
+    if (position < 48) begin
       return position[0];
     end
-    if (position < 128) begin
-      return position == 96;
+    if (position < 96) begin
+      offset = position - 48;
+      return offset[1];
     end
-    return position != 160;
+    if (position < 160) begin
+      return position == 127;
+    end
+    if (position < 224) begin
+      return position != 191;
+    end
+    offset = position - 224;
+    return chain[7 - offset / 2] ^ offset[0];
   endfunction
 
   int length [CHAINS];
@@ -75,7 +87,7 @@ module tau_scan_checker #(
       end
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (shift >= length[chain] && shift - length[chain] < PATTERN_BITS) begin
-          expected = pattern_bit(shift - length[chain]) ^ invert[chain];
+          expected = pattern_bit(chain, shift - length[chain]) ^ invert[chain];
           checked[chain]++;
           if (test_so[chain] !== expected) begin
             errors[chain]++;
@@ -87,7 +99,7 @@ module tau_scan_checker #(
         end
       end
       for (int chain = 0; chain < CHAINS; chain++) begin
-        test_si[chain] = pattern_bit(shift);
+        test_si[chain] = pattern_bit(chain, shift);
       end
     end
 

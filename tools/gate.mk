@@ -86,28 +86,66 @@ define gate_run
 endef
 
 # ============================================================================
-# Scan shift
+# Scan shift and capture
 # ============================================================================
+# The chains are traced in the netlist under test. A bad-input run may trace
+# them in a good netlist instead (GATE_SLICE_TRACE, GATE_TOP_TRACE), so that
+# the simulation rather than the trace has to catch the fault.
+GATE_SLICE_TRACE       ?= $(GATE_SLICE_NETLIST)
+GATE_TOP_TRACE         ?= $(GATE_TOP_NETLIST)
+GATE_CAPTURE_SEED      ?= 1
+GATE_SLICE_PATTERNS    ?= 16
+GATE_TOP_PATTERNS      ?= 8
+
+GATE_SLICE_SCAN_FILES = tests/gate/tau_slice_scan_tb.sv $(GATE_SLICE_NETLIST) sim/fakeram_256x64.sv -v $(GATE_CELLS)
+GATE_TOP_SCAN_FILES   = tests/gate/tau_top_scan_tb.sv $(GATE_NETLIST_FILES)
+
+# $(1) run folder, $(2) netlist to trace, further options
+gate_trace_slice = python3 tests/gate/scan_chains.py --netlist $(2) --module tau_slice --chains 2 \
+  --plusargs $(GATE_DIR)/$(1)/chains.f
+gate_trace_top = python3 tests/gate/scan_chains.py --netlist $(2) --module tau_top \
+  --slice-netlist $(GATE_SLICE_TRACE) --chains $(GATE_TOP_CHAINS) --plusargs $(GATE_DIR)/$(1)/chains.f
+
 .PHONY: gate-scan gate-scan-slice gate-scan-top
+.PHONY: gate-scan-capture gate-scan-capture-slice gate-scan-capture-top
 
-gate-scan-slice: $(GATE_SLICE_NETLIST) $(GATE_CELLS)
+gate-scan-slice: $(GATE_SLICE_NETLIST) $(GATE_SLICE_TRACE) $(GATE_CELLS)
 	@mkdir -p $(GATE_DIR)/scan_slice
-	@echo "netlist $(GATE_SLICE_NETLIST)"
-	python3 tests/gate/scan_chains.py --netlist $(GATE_SLICE_NETLIST) --module tau_slice --chains 2 \
-	  --plusargs $(GATE_DIR)/scan_slice/chains.f
+	@echo "netlist $(GATE_SLICE_NETLIST), chains traced in $(GATE_SLICE_TRACE)"
+	$(call gate_trace_slice,scan_slice,$(GATE_SLICE_TRACE))
 	$(call gate_run,scan_slice,--top tau_slice_scan_tb -f $(GATE_DIR)/scan_slice/chains.f \
-	  tests/gate/tau_slice_scan_tb.sv tests/gate/tau_scan_checker.sv $(GATE_SLICE_NETLIST) \
-	  sim/fakeram_256x64.sv -v $(GATE_CELLS))
+	  tests/gate/tau_scan_checker.sv $(GATE_SLICE_SCAN_FILES))
 
-gate-scan-top: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(GATE_CELLS)
+gate-scan-top: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(GATE_TOP_TRACE) $(GATE_SLICE_TRACE) $(GATE_CELLS)
 	@mkdir -p $(GATE_DIR)/scan_top
-	@echo "netlists $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST)"
-	python3 tests/gate/scan_chains.py --netlist $(GATE_TOP_NETLIST) --module tau_top \
-	  --slice-netlist $(GATE_SLICE_NETLIST) --chains $(GATE_TOP_CHAINS) --plusargs $(GATE_DIR)/scan_top/chains.f
+	@echo "netlists $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST), chains traced in $(GATE_TOP_TRACE)"
+	$(call gate_trace_top,scan_top,$(GATE_TOP_TRACE))
 	$(call gate_run,scan_top,--top tau_top_scan_tb -GCHAINS=$(GATE_TOP_CHAINS) -f $(GATE_DIR)/scan_top/chains.f \
-	  tests/gate/tau_top_scan_tb.sv tests/gate/tau_scan_checker.sv $(GATE_NETLIST_FILES))
+	  tests/gate/tau_scan_checker.sv $(GATE_TOP_SCAN_FILES))
 
 gate-scan: gate-scan-slice gate-scan-top
+
+# The trace writes each flop's pins in chain order into an include of the
+# capture bench, so the bench is compiled for the netlist that it checks.
+gate-scan-capture-slice: $(GATE_SLICE_NETLIST) $(GATE_SLICE_TRACE) $(GATE_CELLS)
+	@mkdir -p $(GATE_DIR)/capture_slice
+	@echo "netlist $(GATE_SLICE_NETLIST), chains traced in $(GATE_SLICE_TRACE)"
+	$(call gate_trace_slice,capture_slice,$(GATE_SLICE_TRACE)) \
+	  --flops $(GATE_DIR)/capture_slice/scan_flops.svh --scope tau_slice_scan_tb.dut
+	$(call gate_run,capture_slice,--top tau_slice_scan_tb +define+SCAN_CAPTURE +incdir+$(GATE_DIR)/capture_slice \
+	  -f $(GATE_DIR)/capture_slice/chains.f +patterns=$(GATE_SLICE_PATTERNS) +seed=$(GATE_CAPTURE_SEED) \
+	  tests/gate/tau_scan_capture.sv $(GATE_SLICE_SCAN_FILES))
+
+gate-scan-capture-top: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(GATE_TOP_TRACE) $(GATE_SLICE_TRACE) $(GATE_CELLS)
+	@mkdir -p $(GATE_DIR)/capture_top
+	@echo "netlists $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST), chains traced in $(GATE_TOP_TRACE)"
+	$(call gate_trace_top,capture_top,$(GATE_TOP_TRACE)) \
+	  --flops $(GATE_DIR)/capture_top/scan_flops.svh --scope tau_top_scan_tb.dut
+	$(call gate_run,capture_top,--top tau_top_scan_tb -GCHAINS=$(GATE_TOP_CHAINS) +define+SCAN_CAPTURE \
+	  +incdir+$(GATE_DIR)/capture_top -f $(GATE_DIR)/capture_top/chains.f +patterns=$(GATE_TOP_PATTERNS) \
+	  +seed=$(GATE_CAPTURE_SEED) tests/gate/tau_scan_capture.sv $(GATE_TOP_SCAN_FILES))
+
+gate-scan-capture: gate-scan-capture-slice gate-scan-capture-top
 
 # ============================================================================
 # Reset and memory BIST at the top
@@ -135,4 +173,4 @@ gate-bist: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(GATE_CELLS)
 # ============================================================================
 # make -k gate goes on past a miss, so that every check reports.
 .PHONY: gate
-gate: gate-scan-slice gate-scan-top gate-reset gate-reset-rtl gate-bist
+gate: gate-scan-slice gate-scan-top gate-scan-capture gate-reset gate-reset-rtl gate-bist

@@ -302,6 +302,13 @@ made at any time. Frame control copies them when it accepts a start, so a
 write accepted before the start write applies to that frame, and one accepted
 later applies to the next.
 
+The boundaries are used from that copy for the whole frame. The crossbar's
+range splitters and every slice's range check of its current lane take the
+copied values, and the copy changes only at an accepted start, when no entry
+is in the crossbar. A BOUNDARY write during a frame is therefore accepted and
+answered with OKAY, and reads back at once, but no entry of the running frame
+is sent or checked by the new value. It applies from the next accepted start.
+
 3.3 Frame start, flags and interrupt
 ------------------------------------
 
@@ -551,6 +558,9 @@ or other resource is given in the following table.
    * - Configuration write and frame start
      - A write accepted before the start applies to the frame, one accepted
        after it to the next frame
+   * - BOUNDARY write while entries cross the crossbar
+     - Accepted; the running frame keeps the boundaries copied at its start
+       (section 3.2)
    * - Frame start while a frame or BIST session runs
      - Refused, FLAGS.start_refused set
    * - Frame start in the cycle in which a frame ends

@@ -341,7 +341,7 @@ receives the same count within 1%, the motion between frames is small
 and sink never stall.
 
 Every phase moves one entry a cycle, which gives N for distribute, 5N for
-the sort and N + M for the merge. The fixed overhead comes to 199 cycles,
+the sort and N + M for the merge. The fixed overhead comes to 200 cycles,
 made up as in the following table, and the design must keep it below a
 ceiling of 250.
 
@@ -357,10 +357,10 @@ ceiling of 250.
        stage beside the slice
      - 25
    * - Distribute fill and drain
-     - read and read register 2, transform 5, crossbar 7, write 1,
+     - read and read register 2, transform 5, crossbar 8, write 1,
        credit return, status through the register stage, 8 idle cycles,
        release through the register stage
-     - 37
+     - 38
    * - Sort, 5 passes
      - prefix sum 16 and scatter pipeline drain 8, each pass
      - 120
@@ -370,7 +370,7 @@ ceiling of 250.
      - 17
    * - Total
      -
-     - 199
+     - 200
 
 The 150 cycles between the ceiling and 400 absorb crossbar contention at the
 range crossings during distribute. Taking N as the largest count of any slice,
@@ -394,7 +394,7 @@ overhead planned for it.
      - Bound
    * - Frame of the top
      - N = 1,010, M = 929
-     - 7,377
+     - 7,378
      - 8,399
    * - Distribute, slice alone
      - N = 1,000
@@ -450,13 +450,20 @@ The crossbar sits in the hub tile. Each slice has one link to the hub and one
 from it, each carrying an entry with a valid bit one way and a credit pulse
 the other way, so no ready signal crosses a channel. The hub side of every
 link is registered. Behind each link register, the entry's key is compared
-with the boundaries and the results are registered with the entry, so the
-range splitter only counts them. Each ingress keeps its own copy of the
-boundaries, which follows frame control's working boundaries while the link
-register is empty and holds during traffic. An ingress buffer per source holds
+with every boundary in three parts of 10 bits, and the results (greater and
+equal for the upper and middle parts, at least for the lower part) are
+registered with the entry. The next stage joins the parts, counts dest(key)
+and registers it with the entry as a one-hot target. No compare or count
+therefore lies in the path to the ingress buffer, the range splitter or the
+destination buffers' write and arbitration. Each ingress keeps its own copy
+of the boundaries, which follows frame control's working boundaries while
+the link register is empty and holds during traffic. All compares of an entry are made in the
+link stage against one copy. The working boundaries change only at an
+accepted start, while the crossbar is empty, which an assertion in the
+crossbar checks in simulation. An ingress buffer per source holds
 XB_INGRESS_DEPTH entries, and an entry that finds the buffer empty and the
-splitter free passes it by. The range splitter computes dest(key) and writes
-the entry into the destination buffer, which keeps one queue of one or two
+splitter free passes it by. The range splitter writes the entry into the
+destination buffer of its target, which keeps one queue of one or two
 entries per source, so every storage bit has exactly one writer. Each
 destination takes its sources in round-robin order into an egress pipeline,
 and its egress credit counter starts at XB_RX_DEPTH, the depth of the slice's
@@ -470,15 +477,17 @@ planned, which is why every source has its own small queue.
 6.2 Latency
 -----------
 
-Without contention an entry takes 7 cycles from slice to slice. Its
-registers are the slice's send register, the hub's link register, the
-boundary-compare register, the range splitter, the destination buffer, the
-egress register and the slice's receive register. One more register may be
-added to the egress pipelines for wire length, which reaches the limit of 8
-cycles. Both link buffers (XB_INGRESS_DEPTH and XB_RX_DEPTH, 8 each) must be
-at least as deep as the round trip of their link, counted from a valid leaving
-a register to its credit arriving back. The ingress round trip is 5 cycles, so
-a link with no contention never waits for credit.
+Without contention an entry takes 8 cycles from slice to slice, as the hub
+testbench measures. Its registers are the slice's send register, the hub's
+link register, the part-compare register, the destination register, the range
+splitter, the destination buffer, the egress register and the slice's receive
+register. This is the limit of 8 cycles, so no register can be added for wire
+length. The compare takes two registers because the whole 30-bit compare
+behind the link register missed setup by up to 29.8 ps at the slow corner in
+the sign-off of run r23. Both link buffers (XB_INGRESS_DEPTH and XB_RX_DEPTH,
+8 each) must be at least as deep as the round trip of their link, counted from
+a valid leaving a register to its credit arriving back. The ingress round trip
+is 6 cycles, so a link with no contention never waits for credit.
 
 6.3 Queue sizing
 ----------------

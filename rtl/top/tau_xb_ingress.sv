@@ -78,24 +78,96 @@ module tau_xb_ingress
   // --------------------------------------------------------------------------
   // Boundary compares
   // --------------------------------------------------------------------------
-  // The compares run on the link register and their results are registered
-  // with the entry, so the splitter only counts them. Behind the buffer's
-  // read multiplexer they would not fit the cycle.
-  logic [BOUNDS-1:0] link_above;
-  logic              check_valid;
-  logic [63:0]       check_entry;
-  logic [BOUNDS-1:0] check_above;
-  logic              clk_check;
+  // Each 30-bit compare is split into three parts of 10 bits, whose results
+  // are registered with the entry and joined in the next stage. The whole
+  // compare behind the link register missed the cycle at the slow corner.
+  localparam int PART_W = KEY_W / 3;
+
+  logic [PART_W-1:0]  link_upper;
+  logic [PART_W-1:0]  link_middle;
+  logic [PART_W-1:0]  link_lower;
+  logic [BOUNDS-1:0]  link_upper_above;
+  logic [BOUNDS-1:0]  link_upper_equal;
+  logic [BOUNDS-1:0]  link_middle_above;
+  logic [BOUNDS-1:0]  link_middle_equal;
+  logic [BOUNDS-1:0]  link_lower_above;
+  logic               compare_valid;
+  logic [63:0]        compare_entry;
+  logic [BOUNDS-1:0]  compare_upper_above;
+  logic [BOUNDS-1:0]  compare_upper_equal;
+  logic [BOUNDS-1:0]  compare_middle_above;
+  logic [BOUNDS-1:0]  compare_middle_equal;
+  logic [BOUNDS-1:0]  compare_lower_above;
+  logic               clk_compare;
+
+  assign link_upper  = link_entry[KEY_LSB + 2*PART_W +: PART_W];
+  assign link_middle = link_entry[KEY_LSB + PART_W +: PART_W];
+  assign link_lower  = link_entry[KEY_LSB +: PART_W];
 
   always_comb begin
     for (int bound = 0; bound < BOUNDS; bound++) begin
-      link_above[bound] = (link_entry[KEY_LSB +: KEY_W] >= bound_copy[KEY_W*bound +: KEY_W]);
+      link_upper_above[bound]  = (link_upper > bound_copy[KEY_W*bound + 2*PART_W +: PART_W]);
+      link_upper_equal[bound]  = (link_upper == bound_copy[KEY_W*bound + 2*PART_W +: PART_W]);
+      link_middle_above[bound] = (link_middle > bound_copy[KEY_W*bound + PART_W +: PART_W]);
+      link_middle_equal[bound] = (link_middle == bound_copy[KEY_W*bound + PART_W +: PART_W]);
+      link_lower_above[bound]  = (link_lower >= bound_copy[KEY_W*bound +: PART_W]);
+    end
+  end
+
+  tau_clock_gate u_gate_compare (
+    .clk       (clk),
+    .enable    (link_valid),
+    .test_en   (test_se),
+    .gated_clk (clk_compare)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= link_valid;
+    end
+  end
+
+  always_ff @(posedge clk_compare) begin
+    compare_entry        <= link_entry;
+    compare_upper_above  <= link_upper_above;
+    compare_upper_equal  <= link_upper_equal;
+    compare_middle_above <= link_middle_above;
+    compare_middle_equal <= link_middle_equal;
+    compare_lower_above  <= link_lower_above;
+  end
+
+  // --------------------------------------------------------------------------
+  // Destination
+  // --------------------------------------------------------------------------
+  // dest(key) is counted and decoded here and registered as a one-hot
+  // target, so the buffer and the splitter only move it.
+  logic [BOUNDS-1:0] compare_above;
+  logic [2:0]        compare_dest;
+  logic [SLICES-1:0] compare_target;
+  logic              check_valid;
+  logic [63:0]       check_entry;
+  logic [SLICES-1:0] check_target;
+  logic              clk_check;
+
+  assign compare_above = compare_upper_above
+                       | (compare_upper_equal & compare_middle_above)
+                       | (compare_upper_equal & compare_middle_equal & compare_lower_above);
+
+  always_comb begin
+    compare_dest = '0;
+    for (int bound = 0; bound < BOUNDS; bound++) begin
+      compare_dest = compare_dest + 3'(compare_above[bound]);
+    end
+    for (int dest = 0; dest < SLICES; dest++) begin
+      compare_target[dest] = (compare_dest == 3'(dest));
     end
   end
 
   tau_clock_gate u_gate_check (
     .clk       (clk),
-    .enable    (link_valid),
+    .enable    (compare_valid),
     .test_en   (test_se),
     .gated_clk (clk_check)
   );
@@ -104,19 +176,19 @@ module tau_xb_ingress
     if (!rst_n) begin
       check_valid <= 1'b0;
     end else begin
-      check_valid <= link_valid;
+      check_valid <= compare_valid;
     end
   end
 
   always_ff @(posedge clk_check) begin
-    check_entry <= link_entry;
-    check_above <= link_above;
+    check_entry  <= compare_entry;
+    check_target <= compare_target;
   end
 
   // --------------------------------------------------------------------------
   // Ingress buffer
   // --------------------------------------------------------------------------
-  localparam int SLOT_W = 64 + BOUNDS;
+  localparam int SLOT_W = 64 + SLICES;
 
   logic [SLOT_W-1:0]      store [DEPTH];
   logic [PTR_W-1:0]       write_pointer;
@@ -148,7 +220,7 @@ module tau_xb_ingress
     );
 
     always_ff @(posedge clk_slot) begin
-      entry <= {check_above, check_entry};
+      entry <= {check_target, check_entry};
     end
 
     assign store[slot] = entry;
@@ -174,25 +246,9 @@ module tau_xb_ingress
   // Range splitter
   // --------------------------------------------------------------------------
   logic [SLOT_W-1:0] candidate;
-  logic [BOUNDS-1:0] candidate_above;
-  logic [2:0]        candidate_dest;
-  logic [SLICES-1:0] candidate_target;
   logic              clk_split;
 
-  assign candidate       = held ? store[read_pointer] : {check_above, check_entry};
-  assign candidate_above = candidate[64 +: BOUNDS];
-
-  // The destination is counted and decoded ahead of the register, so the
-  // handshake with the destination queues starts from flops.
-  always_comb begin
-    candidate_dest = '0;
-    for (int bound = 0; bound < BOUNDS; bound++) begin
-      candidate_dest = candidate_dest + 3'(candidate_above[bound]);
-    end
-    for (int dest = 0; dest < SLICES; dest++) begin
-      candidate_target[dest] = (candidate_dest == 3'(dest));
-    end
-  end
+  assign candidate = held ? store[read_pointer] : {check_target, check_entry};
 
   tau_clock_gate u_gate_split (
     .clk       (clk),
@@ -213,10 +269,10 @@ module tau_xb_ingress
 
   always_ff @(posedge clk_split) begin
     split_entry  <= candidate[63:0];
-    split_target <= candidate_target;
+    split_target <= candidate[64 +: SLICES];
   end
 
-  assign busy = link_valid || check_valid || held || split_valid;
+  assign busy = link_valid || compare_valid || check_valid || held || split_valid;
 
   // --------------------------------------------------------------------------
   // Checks

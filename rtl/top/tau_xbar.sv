@@ -89,4 +89,20 @@ module tau_xbar
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  // Frame control changes the working boundaries only when it accepts a
+  // start, with the crossbar empty, so every entry of a frame meets the same
+  // boundaries. An entry still in a slice's send register takes the new ones,
+  // because the ingress copies load as it enters the link register. Held off
+  // until rst_n has been high for 4 cycles.
+  logic occupied;
+
+  assign occupied = (ingress_busy != '0) || (dest_busy != '0);
+
+  boundary_in_traffic : assert property (
+    @(posedge clk) (rst_n && $past(rst_n, 3) && (occupied || $past(occupied))) |-> $stable(boundary)
+  );
+
 endmodule

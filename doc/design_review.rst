@@ -218,11 +218,15 @@ at the first placement of the top and by reasoning about its fix.
        clock.
      - +test=resets, +test=config, placement of the top
    * - R26
-     - test_tdo changes on the falling edge of test_clk, as the TAP standard
-       requires, and the 5 ns output budget counted from the rising edge
-       leaves it no time.
+     - test_tdo was launched on the falling edge of test_clk, and the 5 ns
+       output budget of the test ports, counted from the rising edge, left it
+       no time inside the block: -117 ps at SS in func and -121 ps in shift
+       in the sign-off of run r23.
      - minor
-     - Open. The budget of this port is listed as pending until the
-       specification states it against the falling edge or the port moves
-       to the rising edge.
-     - timing of the top in every mode
+     - The TAP is an embedded TAP. test_tdo is launched on the rising edge
+       from a register that takes the bit the next state shifts out, and
+       the SoC's chip-level TAP retimes TDO to the falling edge at the chip's
+       pin, as IEEE 1149.1 requires at the chip boundary. The test ports keep
+       one budget.
+     - +test=bist and the gate-level BIST runs, which take TDO on the falling
+       edge; output timing of test_tdo at the next sign-off of the top

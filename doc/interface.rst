@@ -184,8 +184,7 @@ TOP_CHAINS is 8, so the scan ports are 24 bits wide for eight slices.
      - 1
      - out
      - test_clk
-     - TAP data out, changes on the falling edge, budget pending
-       (section 7)
+     - TAP data out, launched on the rising edge (section 7)
    * - test_mode
      - 1
      - in
@@ -501,11 +500,14 @@ The IDCODE value holds version 1 in bits 31:28, part number 0x7A01 in bits
 27:12, manufacturer field 0x000 in bits 11:1, and 1 in bit 0. Every data
 register shifts out bit 0 first.
 
-test_tdo changes on the falling edge of test_clk, as the standard requires.
-The 5 ns output budget of the test ports is counted from the rising edge, so
-it leaves this port no time inside the block. The budget of test_tdo is
-therefore an open item. It is pending until it is stated against the falling
-edge, or the port moves to the rising edge.
+The TAP is embedded in the SoC and reached through its chip-level TAP.
+test_tdo is launched on the rising edge of test_clk and meets the 5 ns output
+budget of the test ports. The chip-level TAP retimes it to the falling edge at
+the chip's pin, as IEEE 1149.1 requires at the chip boundary. From the rising
+edge that enters Shift-IR or Shift-DR, test_tdo carries the bit that the next
+rising edge shifts out, so the retimed TDO changes in the same test clock
+period as that of a TAP with a falling-edge TDO. In every other state
+test_tdo is 0.
 
 The MBIST_STATUS layout is given in the following table. Bits of slices that
 do not exist read 0.

@@ -848,9 +848,9 @@ test_*                          test_clk   5 ns         5 ns
 every port, shift mode          test_clk   5 ns         5 ns
 ==============================  =========  ===========  ============
 
-The budget of test_tdo, which changes on the falling edge of test_clk, is
-pending (interface specification, section 7). The crossbar must take at most
-8 cycles from slice to slice without contention, port registers included.
+test_tdo is launched on the rising edge of test_clk like the scan outputs and
+has the same budget (section 13.2). The crossbar must take at most 8 cycles
+from slice to slice without contention, port registers included.
 
 11.2 Slice port budgets
 -----------------------
@@ -972,6 +972,16 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
 instructions are IDCODE (the default after reset), BYPASS, MBIST_CMD and
 MBIST_STATUS. The codes and data registers are given in the interface
 specification, section 7.
+
+The block's TAP is an embedded TAP, reached through the SoC's chip-level TAP.
+test_tdo is launched on the rising edge of test_clk, so it meets the 5 ns
+output budget of the test ports like the scan outputs. The chip-level TAP
+retimes TDO to the falling edge at the chip's pin, as IEEE 1149.1 requires at
+the chip boundary. The TDO register takes the bit that the next state shifts
+out, one rising edge ahead, so the retimed TDO carries every bit in the same
+test clock period as a falling-edge TDO would, and the chip sees no extra
+bit. The instruction register and the MBIST_CMD request are still updated on
+the falling edge, as the standard requires.
 
 13.3 Memory BIST
 ----------------

@@ -329,16 +329,17 @@
   // --------------------------------------------------------------------------
   // Test access port
   // --------------------------------------------------------------------------
-  // TMS and TDI change on the falling edge of test_clk, TDO is taken on the
-  // rising edge.
+  // TMS and TDI change on the falling edge of test_clk. TDO is launched on
+  // the rising edge and taken on the falling edge, as the SoC's TAP retimes
+  // it, so the bit taken is the one shifted out at the next rising edge.
   realtime tap_update_time = 0.0;
 
   task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
     @(negedge test_clk);
+    tdo = test_tdo;
     test_tms = tms;
     test_tdi = tdi;
     @(posedge test_clk);
-    tdo = test_tdo;
   endtask
 
   task automatic tap_idle(int count);

@@ -51,11 +51,13 @@ module tau_tap #(
   state_t                 state_q;
   state_t                 state_next;
   logic [3:0]             ir_shift_q;
+  logic [3:0]             ir_next;
   logic [3:0]             ir_q;
   logic [STATUS_BITS-1:0] dr_shift_q;
   logic [STATUS_BITS-1:0] dr_next;
   logic [STATUS_BITS-1:0] status_value;
   logic                   dr_enable;
+  logic                   dr_out_next;
   logic                   dr_clk;
   logic                   tdo_q;
   logic                   command_q;
@@ -97,13 +99,20 @@ module tau_tap #(
   // --------------------------------------------------------------------------
   // Instruction register
   // --------------------------------------------------------------------------
+  always_comb begin
+    ir_next = ir_shift_q;
+    if (state_q == CAPTURE_IR) begin
+      ir_next = IR_CAPTURE;
+    end else if (state_q == SHIFT_IR) begin
+      ir_next = {test_tdi, ir_shift_q[3:1]};
+    end
+  end
+
   always_ff @(posedge test_clk or negedge test_trst_n) begin
     if (!test_trst_n) begin
       ir_shift_q <= IR_CAPTURE;
-    end else if (state_q == CAPTURE_IR) begin
-      ir_shift_q <= IR_CAPTURE;
-    end else if (state_q == SHIFT_IR) begin
-      ir_shift_q <= {test_tdi, ir_shift_q[3:1]};
+    end else begin
+      ir_shift_q <= ir_next;
     end
   end
 
@@ -200,13 +209,19 @@ module tau_tap #(
   // --------------------------------------------------------------------------
   // Test data output
   // --------------------------------------------------------------------------
-  always_ff @(negedge test_clk or negedge test_trst_n) begin
+  // TDO is launched on the rising edge and the SoC's TAP retimes it to the
+  // falling edge at the chip's pin. The register takes the bit that the next
+  // state shifts out, so the retimed TDO carries each bit in the same test
+  // clock period as a falling-edge TDO would.
+  assign dr_out_next = dr_enable ? dr_next[0] : dr_shift_q[0];
+
+  always_ff @(posedge test_clk or negedge test_trst_n) begin
     if (!test_trst_n) begin
       tdo_q <= 1'b0;
-    end else if (state_q == SHIFT_IR) begin
-      tdo_q <= ir_shift_q[0];
-    end else if (state_q == SHIFT_DR) begin
-      tdo_q <= dr_shift_q[0];
+    end else if (state_next == SHIFT_IR) begin
+      tdo_q <= ir_next[0];
+    end else if (state_next == SHIFT_DR) begin
+      tdo_q <= dr_out_next;
     end else begin
       tdo_q <= 1'b0;
     end

@@ -294,14 +294,15 @@ module tau_top_gate_tb #(
   // --------------------------------------------------------------------------
   // Test access port
   // --------------------------------------------------------------------------
-  // TMS and TDI change on the falling edge of test_clk, TDO is taken on the
-  // rising edge.
+  // TMS and TDI change on the falling edge of test_clk. TDO is launched on
+  // the rising edge and taken on the falling edge, as the SoC's TAP retimes
+  // it, so the bit taken is the one shifted out at the next rising edge.
   task automatic tap_step(input bit tms, input bit tdi, output logic tdo);
     @(negedge test_clk);
+    tdo = test_tdo;
     test_tms = tms;
     test_tdi = tdi;
     @(posedge test_clk);
-    tdo = test_tdo;
   endtask
 
   task automatic tap_reset_to_idle();

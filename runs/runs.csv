@@ -40,3 +40,4 @@ tau_top,expB,f9be073-dirty,ECO,-43,-3046,-0.2,,0,,"ECO timer, 4 threads: scan fl
 tau_top,expC,f9be073-dirty,ECO,,,,,0,,"ECO timer, 4 threads: a scan-enable pass first, with test_se free and out of timing, repaired slew on 48 nets"
 tau_top,new2,f9be073-dirty,ECO,-49,-3053,0,,0,,"ECO timer: passes scan_enable, shift without D-pin hold, func, mbist; a full extraction of the result read func hold -9.5 ps at 37 endpoints where the repair's last round read +0.2 ps"
 tau_top,r23,5c75225,sign-off,-39,-1261,-4.5,,0,,"as new2 with a full extraction in each repair round: 127 setup endpoints (-38.7 ps), hold -4.5 ps at 10 inputs at FF, no slew miss; full sign-off run (runs/signoff_tau_top.txt)"
+tau_top,synth-5,17f3e06,synthesis,-1,,,,,9722.6,"51,592 cells, 24,258 registers; ingress compares in three parts over two registers, TDO launched on the rising edge; clk_core -1 (cur_ready of lane 0), test_clk met; runs/xbar_tdo_rtl.rst"

@@ -78,6 +78,13 @@ Equivalence of the synthesized top with the RTL was proved, and every run of
 the top's testbench, the hub testbench and the gate-level BIST runs on the
 synthesized top with the routed slice pass.
 
+Sign-off's design, bench, coverage and mutants checks were run on the
+changed RTL and pass: lines 100%, branches 99.8%, and 26 of 30 mutants caught
+over all modules (27 at r23) and 19 of 20 in control logic. The new survivor
+is in the compares of ingress 2, ``link_middle_above[3]`` stuck at 0. In no run
+does slice 2 send an entry whose key has the upper 10 bits of boundary 3 and
+larger middle bits, so the testbench needs such a case.
+
 3 Not run
 =========
 

@@ -221,14 +221,18 @@ about its fix. No later finding has been recorded.
        clock.
      - +test=resets, +test=config, placement of the top
    * - R26
-     - test_tdo changes on the falling edge of test_clk, as the TAP standard
-       requires, and the 5 ns output budget counted from the rising edge
-       leaves it no time.
+     - test_tdo was launched on the falling edge of test_clk, and the 5 ns
+       output budget of the test ports, counted from the rising edge, left it
+       no time inside the block: -117 ps at SS in func and -121 ps in shift
+       in the sign-off of run r23.
      - minor
-     - Open. The budget of this port is listed as pending until the
-       specification states it against the falling edge or the port moves
-       to the rising edge.
-     - timing of the top in every mode
+     - The TAP is an embedded TAP. test_tdo is launched on the rising edge
+       from a register that takes the bit the next state shifts out, and
+       the SoC's chip-level TAP retimes TDO to the falling edge at the chip's
+       pin, as IEEE 1149.1 requires at the chip boundary. The test ports keep
+       one budget.
+     - +test=bist and the gate-level BIST runs, which take TDO on the falling
+       edge; output timing of test_tdo at the next sign-off of the top
 
 2 Planned size
 ==============
@@ -247,12 +251,12 @@ tau_top         1               32,000          about 50,000
 Block                           305,000         about 225,000
 ==============  ==============  ==============  ==============
 
-The account by unit (runs/cells_by_unit.rst) gives the reason. In the slice,
+The account by unit in the run record "Cells by unit at the first
+synthesis" gives the reason. In the slice,
 the transform, the merge, the run buffers and the BIST engine came out at 20%
 to 60% of their estimates, and no slice unit is more than 7% over. In the
-top, each of the 16 lanes has
-two registered skid stages of 66 bits, three times the estimate of one
-register a stage, and the crossbar's destination buffers hold 9,144 of its
+top, each of the 16 lanes had two registered skid stages of 66 bits at
+that synthesis, three times the estimate of one register a stage, and the crossbar's destination buffers hold 9,144 of its
 14,881 flops. The block is therefore 26% under the estimate with all eight
 slices at full size. No logic was added to reach the estimate, and no unit
 was cut below its function. These are synthesized counts, without scan

@@ -155,7 +155,9 @@ $(TOP_RESULTS)/3_place.def: $(TOP_STAMPS)/place.sha256 $(TOP_RESULTS)/2_floorpla
 
 $(TOP_STAMPS)/cts.sha256: $(TOP_STAMPS)/place.sha256 flow-always
 	$(call write_stamp,$@,$(TOP_STAMPS)/place.sha256 $(FLOW_ROOT)/flow/common/cts_pre.tcl \
-	  $(FLOW_ROOT)/flow/common/cts_post.tcl $(FLOW_ROOT)/flow/common/port_buffers.tcl)
+	  $(FLOW_ROOT)/flow/common/cts_post.tcl $(FLOW_ROOT)/flow/common/port_buffers.tcl \
+	  $(FLOW_ROOT)/flow/tau_top/cts_pre.tcl $(FLOW_ROOT)/flow/tau_top/cts_post.tcl \
+	  $(FLOW_ROOT)/flow/tau_top/port_clock.tcl)
 
 $(TOP_STAMPS)/route.sha256: $(TOP_STAMPS)/cts.sha256 flow-always
 	$(call write_stamp,$@,$(TOP_STAMPS)/cts.sha256 $(FLOW_ROOT)/flow/common/route_pre.tcl \
@@ -215,6 +217,22 @@ $(TOP_VIEWS)/tau_top.lef: $(TOP_RESULTS)/6_final.def $(FLOW_ROOT)/flow/common/ab
 	for corner in fast typ slow; do \
 	  $(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
 	    CORNERS=$$corner ABSTRACT_SDC=$(TOP_VIEWS)/abstract.sdc ABSTRACT_DIR=$(TOP_VIEWS) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+
+# Port stage clock arrivals by lane, one session a corner, after the tree
+# (placement parasitics) and on the final layout (its extracted SPEF)
+.PHONY: port-spread-top
+port-spread-top:
+	for stage in cts final; do \
+	  if [ $$stage = cts ]; then db=4_cts.odb; spef=; else db=6_final.odb; spef=6_final.spef; fi; \
+	  test -f $(TOP_RESULTS)/$$db || continue; \
+	  for corner in slow typ fast; do \
+	    $(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) run \
+	      RUN_SCRIPT=$(FLOW_ROOT)/scripts/port_clock/spread.tcl CORNERS=$$corner \
+	      SPREAD_DB=$$db SPREAD_SPEF=$$spef SPREAD_OUT=$(TOP_REPORTS)/port_spread_$${stage}_$$corner.txt \
+	      RUN_LOG_NAME_STEM=port_spread_$${stage}_$$corner > /dev/null || exit 1; \
+	    cat $(TOP_REPORTS)/port_spread_$${stage}_$$corner.txt; \
+	  done; \
 	done
 
 .PHONY: floorplan-top place-top cts-top route-top eco-top final-top abstract-top

@@ -70,9 +70,9 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/place_report.tcl
 # delay, which the tree builder balances against the top's registers. Timing
 # repair runs in POST_CTS_TCL, after the SDC is read again against the tree.
 export FLOW_SDC_FILE          = $(abspath $(FLOW_LEVEL_DIR)../../constraints/tau_top/func.sdc)
-export PRE_CTS_TCL            = $(FLOW_COMMON)/cts_pre.tcl
+export PRE_CTS_TCL            = $(FLOW_TOP)/cts_pre.tcl
 export PORT_BUFFER_CELL       = BUFx3_ASAP7_75t_SL
-export POST_CTS_TCL           = $(FLOW_COMMON)/cts_post.tcl
+export POST_CTS_TCL           = $(FLOW_TOP)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -max_skew 30
 export MACRO_CLOCK_MASTERS    =
@@ -82,6 +82,10 @@ export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_R
 # are timed as synchronous, so its root is delayed to the core tree's latency.
 export CLOCK_BALANCE          = clk_bus clk_core
 export CLOCK_DELAY_CELL       = BUFx4_ASAP7_75t_R
+# The lane port stages hang on a tree of their own (port_clock.tcl), whose
+# root is driven from the core tree net found within the tap range of it.
+export PORT_CLOCK_BUFFER      = BUFx12f_ASAP7_75t_SL
+export PORT_CLOCK_TAP_RANGE   = 60
 export HOLD_SLACK_MARGIN      = 4
 export SETUP_SLACK_MARGIN     = 0
 export SKIP_LAST_GASP         = 1

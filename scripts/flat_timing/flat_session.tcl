@@ -114,6 +114,57 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
+# Port budgets against the top's registers
+# The specification counts the top's port budgets from the mean clock arrival
+# at the top's registers, and the top's sign-off, where each slice is a
+# macro, takes them so. Read flat, the constraints take the mean over the
+# slices' registers as well, about two thirds of all, which came 29 ps
+# earlier than the top's own at the fast corner of run r23. Each port delay
+# with a reference register is therefore set again, with the top register
+# nearest the mean of the top's registers as its reference.
+set reference_means {}
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+  set written [file join $reports written.sdc]
+  write_sdc $written
+  set stream [open $written]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set references {}
+  foreach line $lines {
+    if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\]} $line -> - clock] && \
+        [string match "*-reference_pin*" $line]} {
+      dict lappend references $clock $line
+    }
+  }
+  dict for {clock delays} $references {
+    set arrivals [lindex [dict values [::clock_arrival::sinks $clock]] 0]
+    set top {}
+    dict for {pin time} $arrivals {
+      if {![string match g_slice* [get_full_name $pin]]} {
+        dict set top $pin $time
+      }
+    }
+    if {![dict size $top]} {
+      error "no register of the top on $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $top]] / [dict size $top]}]
+    set all  [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set best 1e18
+    dict for {pin time} $top {
+      if {abs($time - $mean) < $best} {
+        set best [expr {abs($time - $mean)}]
+        set reference [get_full_name $pin]
+      }
+    }
+    foreach line $delays {
+      regsub -- {-reference_pin \[get_pins \{[^\}]*\}\]} $line "-reference_pin \[get_pins \{$reference\}\]" line
+      regsub -- { -add_delay} $line {} line
+      eval $line
+    }
+    lappend reference_means [list $clock $mean $all [llength $delays]]
+  }
+}
+
 # Run buffer macros
 # The top's constraints carry the standard-cell derates only. The macro
 # derate is taken from the slice's own margins, so the number is kept once.
@@ -162,6 +213,12 @@ puts $figures [format "%-24s %.2f" hold_tns_ps           [expr {[sta::total_nega
 puts $figures [format "%-24s %d"   hold_failing          [sta::endpoint_violation_count min]]
 puts $figures [format "%-24s %s"   slice_setup_worst_ps  $inside_worst(setup)]
 puts $figures [format "%-24s %s"   slice_hold_worst_ps   $inside_worst(hold)]
+foreach entry $reference_means {
+  lassign $entry clock mean all count
+  puts $figures [format "%-24s %.2f" mean_top_${clock}_ps $mean]
+  puts $figures [format "%-24s %.2f" mean_all_${clock}_ps $all]
+  puts $figures [format "%-24s %d"   referenced_${clock}    $count]
+}
 foreach name [lrange $timed 0 99] {
   puts $figures [format "%-24s %s" unannotated $name]
 }

@@ -4,9 +4,10 @@
 source [file join [file dirname [info script]] .. common cts_pre.tcl]
 
 # Port stages off the core tree
-# The lane port stages and their reset synchronizers are clocked by a tree of
-# their own (port_clock.tcl), so their clock pins are cut here and the core
-# tree is built without them. A register behind a clock gate follows its gate.
+# The registers of the lane port stages and their reset synchronizers are
+# clocked by a tree of their own (port_clock.tcl), so their clock pins are
+# cut here and the core tree is built without them. A clock gate and the
+# registers behind it stay on the core tree: the port registers carry none.
 set block [ord::get_db_block]
 set ::port_clock_sinks {}
 foreach inst [$block getInsts] {
@@ -18,7 +19,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set driver [[$iterm getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] || \
+      ($driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]])} {
     continue
   }
   lappend ::port_clock_sinks [list [$inst getName] $direction]

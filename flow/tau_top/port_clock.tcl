@@ -3,17 +3,14 @@
 # ----------------------------------------------------------------------------
 # The port budgets count from the mean arrival of clk_core, so every port
 # register must be clocked close to that mean. The core tree balances them
-# only coarsely against its gated branches, so the port stages get a tree of
-# their own. Its root stands beside the clock multiplexer and drives one
-# branch buffer for each edge, placed amid that edge's port stages: the
-# west edge (current lanes) and the south edge (map lanes). Each branch
-# drives a tree over its edge's clock gates and a second buffer, which
-# drives a tree over the edge's ungated registers. The tree builder does not
-# balance a gated branch against the rest, so each gate and each ungated
-# group is evened out with delay cells to the latest of its edge, and then
-# the two edges. The root is then driven from the core tree net, near it,
-# whose arrival brings the port registers to the mean at the slow and fast
-# corners.
+# only coarsely against its gated branches, so the port registers get a tree
+# of their own. Its root stands beside the clock multiplexer and drives one
+# branch buffer for each edge, placed amid that edge's port stages: the west
+# edge (current lanes) and the south edge (map lanes). The tree builder
+# balances each branch over its edge's registers alone. The earlier branch
+# is then delayed to the later one, and the root is driven from the core
+# tree net, near it, whose arrival brings the port registers to the mean at
+# the slow and fast corners.
 
 set block   [ord::get_db_block]
 set micron  [$block getDbUnitsPerMicron]
@@ -64,29 +61,6 @@ proc tree_nets {root} {
     set nets $next
   }
   return $found
-}
-
-# Register clock pins below a net, through buffers
-proc tree_sinks {net} {
-  set pins {}
-  foreach below [tree_nets $net] {
-    foreach iterm [$below getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && ![is_buffer $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend pins "[$inst getName]/CLK"
-      }
-    }
-  }
-  return $pins
-}
-
-# Mean over the corners of the mean arrival at pins, less an aim
-proc group_gap {pins aim} {
-  set gap 0.0
-  foreach corner $::env(CORNERS) {
-    set gap [expr {$gap + [mean_arrival $pins $corner]}]
-  }
-  return [expr {$gap / [llength $::env(CORNERS)] - $aim}]
 }
 
 # Puts a delay cell ahead of an input; returns the cell
@@ -158,17 +132,11 @@ proc delay_input {input measure} {
 # ============================================================================
 # Port stage sinks
 # ============================================================================
-# cts_pre.tcl cut the clock pins in ::port_clock_sinks. The registers of each
-# edge, gated ones included, are what the branches are judged by.
+# cts_pre.tcl cut the clock pins in ::port_clock_sinks.
 set registers {west {} south {}}
-foreach inst [$block getInsts] {
-  if {![regexp {^u_lane_pipe\.g_lane\\?\[\d+\\?\]\.u_(cur|map)_(port|reset)\.} [$inst getName] -> direction]} {
-    continue
-  }
-  if {[$inst findITerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  dict lappend registers [dict get $edge_of $direction] "[$inst getName]/CLK"
+foreach entry $::port_clock_sinks {
+  lassign $entry name direction
+  dict lappend registers [dict get $edge_of $direction] "$name/CLK"
 }
 set ::port_clock_registers $registers
 
@@ -243,30 +211,10 @@ foreach edge {west south} {
   dict set branch_of $edge $branch
 }
 
-# Clock gates on their branch, ungated registers behind its second buffer;
-# a clock gate's own net gets a tree too
-foreach edge {west south} {
-  set direct [odb::dbInst_create $block $buffer_master port_clock_${edge}_direct]
-  set net [odb::dbNet_create $block port_clock_${edge}_direct]
-  $net setSigType CLOCK
-  [$direct findITerm A] connect [$block findNet port_clock_$edge]
-  [$direct findITerm Y] connect $net
-  $direct setLocation {*}[dict get $branch_at $edge]
-  $direct setPlacementStatus PLACED
-  lappend tree_nets [$net getName]
-  dict set groups $edge [list [$direct findITerm A]]
-}
+# Registers on their branch
 foreach entry $::port_clock_sinks {
   lassign $entry name direction
-  set edge [dict get $edge_of $direction]
-  set inst [$block findInst $name]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    [$inst findITerm CLK] connect [$block findNet port_clock_$edge]
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-    dict lappend groups $edge [$inst findITerm CLK]
-  } else {
-    [$inst findITerm CLK] connect [$block findNet port_clock_${edge}_direct]
-  }
+  [[$block findInst $name] findITerm CLK] connect [$block findNet port_clock_[dict get $edge_of $direction]]
 }
 
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $tree_nets
@@ -274,32 +222,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# ============================================================================
-# Group balance
-# ============================================================================
-# Each clock gate's registers and each edge's ungated registers form a
-# group, and every group is delayed towards the latest group of its edge.
-set added 0
-foreach edge {west south} {
-  set aims {}
-  set latest -1e18
-  foreach input [dict get $groups $edge] {
-    set pins [tree_sinks [[[$input getInst] findITerm [expr {[is_buffer [$input getInst]] ? "Y" : "GCLK"}]] getNet]]
-    if {![llength $pins]} {
-      utl::error FLW 986 "No register below [[$input getInst] getName]."
-    }
-    set level [group_gap $pins 0]
-    lappend aims [list $input $pins]
-    set latest [expr {max($latest, $level)}]
-  }
-  foreach entry $aims {
-    lassign $entry input pins
-    lassign [delay_input $input [list group_gap $pins $latest]] cells
-    incr added $cells
-  }
-}
-utl::info FLW 985 "Port clock groups evened out with $added delay cells."
 
 # ============================================================================
 # Branch balance
@@ -384,7 +306,7 @@ proc root_gap {} {
   return [expr {$gap / [llength $::env(CORNERS)]}]
 }
 lassign [delay_input [$root findITerm A] root_gap] cells after
-set_dont_touch [get_cells {port_clock_root port_clock_west port_clock_south port_clock_*_direct port_clock_delay_*}]
+set_dont_touch [get_cells {port_clock_root port_clock_west port_clock_south port_clock_delay_*}]
 
 set offsets {}
 foreach corner $corners {

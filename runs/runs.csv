@@ -40,3 +40,6 @@ tau_top,expB,f9be073-dirty,ECO,-43,-3046,-0.2,,0,,"ECO timer, 4 threads: scan fl
 tau_top,expC,f9be073-dirty,ECO,,,,,0,,"ECO timer, 4 threads: a scan-enable pass first, with test_se free and out of timing, repaired slew on 48 nets"
 tau_top,new2,f9be073-dirty,ECO,-49,-3053,0,,0,,"ECO timer: passes scan_enable, shift without D-pin hold, func, mbist; a full extraction of the result read func hold -9.5 ps at 37 endpoints where the repair's last round read +0.2 ps"
 tau_top,r23,5c75225,sign-off,-39,-1261,-4.5,,0,,"as new2 with a full extraction in each repair round: 127 setup endpoints (-38.7 ps), hold -4.5 ps at 10 inputs at FF, no slew miss; full sign-off run (runs/signoff_tau_top.txt)"
+tau_top,pc1,9e1f621,clock tree,,,,,,,"r23 netlist, 4 threads: port stages with their clock gates on a tree of their own, gated groups evened out with 145 delay cells; by the tree stage's estimate 195 port registers over 35.7 ps at SS and none at FF; dropped after the lane stages lost their gates"
+tau_top,flat-r23,040fc0a,flat timing,-198,-2906,0.7,,,,"flat check on the r23 views with the port budgets against the top's own registers: hold met in every mode (was -29.2 ps at 421 inputs at FF); setup at SS -40.8 ps at cur_valid[6], beside test_tdo"
+tau_top,pc2,0a22c7e,ECO,-175,-1274,20.3,,0,,"netlist of the rebuilt lane stages (7929907), 3 threads: port registers on their own tree; after routing all 1,104 within 28.2 ps of the mean at SS, TT and FF (none over); lane inputs hold +20.6 ps at FF, setup -10.0 ps at SS at 112 ends behind hold buffers; ECO timer and own spread report, no sign-off run"

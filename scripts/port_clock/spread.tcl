@@ -34,7 +34,7 @@ foreach path [find_timing_paths -path_delay max -from [get_ports {cur_valid* cur
   }
 }
 foreach path [find_timing_paths -path_delay max -to [get_ports {cur_ready* map_valid* map_last* map_data*}] \
-                -group_path_count 100000 -unique_paths_to_endpoint] {
+                -group_path_count 100000 -endpoint_path_count 8 -unique_paths_to_endpoint] {
   set pin [get_full_name [get_property $path startpoint]]
   if {[string first / $pin] > 0} {
     dict set registers [file dirname $pin] 1

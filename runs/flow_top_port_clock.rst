@@ -1,0 +1,302 @@
+=============================================
+Top port register clock and flat port budgets
+=============================================
+
+1 Port register clock
+=====================
+
+1.1 Cause
+---------
+
+The port budgets count from the mean clock arrival of clk_core at the top's
+registers, so a port register clocked away from that mean loses setup on one
+side and hold on the other. In run r23 the port registers hung on the core
+tree among 23,000 sinks, most of their data registers behind the port
+stages' clock gates. The tree builder balanced them only as part of that
+tree, and the sign-off run of r23 read them up to 49.2 ps from the mean:
+
+.. code-block:: text
+
+   port_skew/func/FF/clk_core  0.049202 ns (at most 0.0357),
+     u_lane_pipe.g_lane[6].u_cur_port.skid_data[12]$_DFF_P_/CLK at 0.4055,
+     mean 0.4547; 388 of 1624 port registers over
+   port_skew/func/TT/clk_core  26 of 1624 port registers over
+   port_skew/func/SS/clk_core  5 of 1624 port registers over
+   hold/func/FF  -0.00445 ns, cur_data[236] to
+     u_lane_pipe.g_lane[3].u_cur_port.skid_data[44]$_DFF_P_/D; 10 of 48275 endpoints miss
+
+The spread report (``make port-spread-top``, scripts/port_clock/spread.tcl)
+reads the r23 layout per lane. After the tree, on placement parasitics,
+every lane lay within 25 ps of the mean. After routing the lanes of the
+north-west tiles (current lanes 0, 1, 6 and 7) came 23 to 51 ps early and
+current lanes 2 and 3 and map lane 1 up to 36 ps late, while each lane's
+own spread stayed under 25 ps. The misses are therefore offsets of whole lanes, which the core tree
+took on in routing, not a spread inside a port stage.
+
+1.2 Structure
+-------------
+
+The port registers now have a tree of their own (flow/tau_top/cts_pre.tcl,
+port_clock.tcl and cts_post.tcl, top only). The rebuilt lane stages (commit
+7929907, merged here) carry no clock gate on a port register, so
+the port registers are exactly the ungated registers of the lane port
+stages and their reset synchronizers (1,136 clock pins). The structure is
+built as follows:
+
+1. Before the tree, cts_pre.tcl cuts their clock pins, so the core tree is
+   built without them. Clock gates and the registers behind them stay on
+   the core tree.
+2. After the tree, a root buffer (port_clock_root, PORT_CLOCK_BUFFER) is
+   placed beside the clock multiplexer and drives one branch buffer per die
+   edge: port_clock_west for the current lanes and port_clock_south for the
+   map lanes, each placed on the port register nearest the middle of its
+   edge's registers.
+3. The tree builder builds a tree on each branch net alone
+   (clock_tree_synthesis -clk_nets), so each branch is balanced over its own
+   edge's registers.
+4. The earlier branch is delayed with delay cells (CLOCK_DELAY_CELL) until
+   the mean arrivals of the two edges meet, averaged over SS and FF.
+5. The root is driven from the core tree net, within PORT_CLOCK_TAP_RANGE
+   (60 um) of it, whose arrival brings the port registers nearest the core
+   mean at both corners. Delay cells ahead of the root make up what remains
+   early.
+
+The common cts_post.tcl follows unchanged (bus clock balance, constraints
+read again, timing repair), so the bus clock and the port budgets are
+measured with the port registers on their tree. Every cell of the
+structure is set dont_touch. The tree stage logs the result as FLW-0983 and
+FLW-0984:
+
+.. code-block:: text
+
+   [INFO FLW-0980] Port stage clock pins held off the core tree: 1136
+   [INFO FLW-0983] Port branch west delayed by 0 cells: gap 0.6 ps, then 0.6 ps.
+   [INFO FLW-0984] Port root on clknet_0__1913_ (2 nets within 60 um), 4 delay cells;
+     branch means against the core mean (ps): slow west +4.5, slow south +8.7,
+     fast west -8.9, fast south -11.9.
+
+A first version (run pc1, on the r23 netlist) also moved the port stages'
+clock gates onto the branches. The tree builder built each gated net as a
+tree of its own, 69 to 192 ps deep, and did not balance them against the
+branch. Evening out 34 gated and ungated groups took 145 delay cells and set
+the whole structure by its deepest gate, and 195 port registers still lay
+over 35.7 ps at SS after the tree. That version was dropped once the lane
+stages no longer gated their port registers.
+
+1.3 Spread per lane and corner
+------------------------------
+
+The following tables give the arrival at each lane's port registers less
+the core mean, in ps, from ``make port-spread-top`` (one session a corner).
+Port registers are those at the ends of paths from the lane inputs and at
+the starts of paths to the lane outputs. Run r23 was built at 10 threads,
+run pc2 at 3 threads (FLOW_THREADS=3), so the recorded results will change
+when pc2's settings are rebuilt at the pinned count of 10.
+
+Run r23 after routing (its final layout and SPEF, before the change). The
+flow's extraction counts more registers over the limit than sign-off did
+(536 against 388 at FF) with the same worst lane (lane 6, -51.1 against
+-49.2 ps); after the tree the same layout read at most 25.2 ps at FF and
+none over.
+
+=======  =====  ===============  ===============  ===============  ============
+Lane     Regs   SS min/max       TT min/max       FF min/max       Over SS/TT/FF
+=======  =====  ===============  ===============  ===============  ============
+cur 0      134  -33.0/-25.7      -39.3/-32.3      -43.9/-36.5      0/8/134
+cur 1      134  -34.0/-28.1      -39.4/-35.1      -44.3/-40.4      0/124/134
+cur 2      134  +17.8/+22.1      +18.4/+21.2      +19.0/+20.8      0/0/0
+cur 3      134  +14.3/+35.6      +14.2/+29.6      +14.5/+26.1      0/0/0
+cur 4      134  +1.6/+6.5        +2.2/+5.9        +1.5/+6.8        0/0/0
+cur 5      134  +5.3/+10.0       +5.3/+9.0        +4.3/+8.2        0/0/0
+cur 6      134  -36.9/-23.5      -44.7/-32.4      -51.1/-37.4      12/85/134
+cur 7      134  -33.6/-26.7      -37.2/-34.5      -41.8/-37.6      0/5/134
+map 0       69  +3.8/+21.0       +2.5/+20.7       +1.8/+20.9       0/0/0
+map 1       69  +11.8/+35.1      +8.4/+29.0       +5.7/+25.5       0/0/0
+map 2       69  +2.8/+10.1       +2.7/+9.2        +2.4/+8.4        0/0/0
+map 3       69  -3.5/+4.6        -2.1/+2.6        -2.9/+3.7        0/0/0
+map 4       69  -2.0/+1.4        +0.1/+2.5        -0.3/+3.8        0/0/0
+map 5       69  -16.5/-8.2       -13.3/-5.3       -13.5/-3.5       0/0/0
+map 6       69  -16.6/-12.9      -14.0/-12.8      -14.2/-11.2      0/0/0
+map 7       69  -3.6/+3.1        -2.2/+4.2        -1.8/+5.4        0/0/0
+all       1624  worst 36.9       worst 44.7       worst 51.1       12/222/536
+=======  =====  ===============  ===============  ===============  ============
+
+Run pc2 after the tree (placement parasitics):
+
+=======  =====  ===============  ===============  ===============  ============
+Lane     Regs   SS min/max       TT min/max       FF min/max       Over SS/TT/FF
+=======  =====  ===============  ===============  ===============  ============
+cur 0       69  +6.2/+8.8        -3.5/+1.0        -7.4/-2.1        0/0/0
+cur 1       69  +6.3/+10.2       -3.9/+1.8        -8.3/-1.4        0/0/0
+cur 2       69  +6.3/+8.9        -5.5/-2.5        -11.2/-7.8       0/0/0
+cur 3       69  +6.2/+10.3       -5.5/+0.3        -11.1/-4.0       0/0/0
+cur 4       69  +6.3/+11.8       -7.3/+0.7        -14.3/-4.1       0/0/0
+cur 5       69  +7.3/+9.7        -3.2/-1.2        -7.8/-5.9        0/0/0
+cur 6       69  +6.1/+11.5       -2.5/+5.5        -5.9/+3.8        0/0/0
+cur 7       69  +7.4/+10.0       -0.8/+3.4        -3.9/+1.5        0/0/0
+map 0       69  +9.2/+10.3       -6.5/-4.0        -14.6/-11.1      0/0/0
+map 1       69  +8.4/+9.1        -6.4/-5.0        -14.0/-11.8      0/0/0
+map 2       69  +9.7/+11.8       -4.7/-3.1        -12.1/-9.8       0/0/0
+map 3       69  +8.7/+10.9       -3.6/-1.4        -9.2/-6.4        0/0/0
+map 4       69  +8.5/+11.6       -5.7/-2.7        -12.3/-8.8       0/0/0
+map 5       69  +9.6/+10.8       -6.3/-4.7        -14.9/-12.1      0/0/0
+map 6       69  +9.1/+10.5       -7.1/-5.2        -16.3/-13.6      0/0/0
+map 7       69  +8.7/+10.1       -4.1/-1.4        -10.2/-5.9       0/0/0
+all       1104  worst 11.8       worst 7.3        worst 16.3       0/0/0
+=======  =====  ===============  ===============  ===============  ============
+
+Run pc2 after routing and the ECO passes (final layout and SPEF):
+
+=======  =====  ===============  ===============  ===============  ============
+Lane     Regs   SS min/max       TT min/max       FF min/max       Over SS/TT/FF
+=======  =====  ===============  ===============  ===============  ============
+cur 0       69  -17.3/-12.3      -21.4/-18.3      -23.0/-19.8      0/0/0
+cur 1       69  -16.0/-13.3      -21.8/-18.0      -23.3/-18.5      0/0/0
+cur 2       69  -11.0/-7.8       -18.7/-16.2      -22.0/-19.6      0/0/0
+cur 3       69  -10.9/-7.8       -18.5/-14.3      -21.8/-16.7      0/0/0
+cur 4       69  -13.5/-8.3       -20.2/-17.3      -24.9/-20.1      0/0/0
+cur 5       69  -12.9/-11.2      -19.5/-17.9      -21.9/-20.3      0/0/0
+cur 6       69  -16.7/-12.1      -21.0/-14.5      -21.7/-13.6      0/0/0
+cur 7       69  -15.0/-12.1      -19.0/-15.0      -19.6/-14.4      0/0/0
+map 0       69  -0.2/+1.1        -13.5/-11.1      -19.9/-16.2      0/0/0
+map 1       69  +1.2/+3.3        -11.3/-9.7       -17.3/-15.1      0/0/0
+map 2       69  -4.2/-1.1        -16.3/-14.2      -22.4/-19.7      0/0/0
+map 3       69  -4.7/-2.6        -15.0/-12.3      -19.1/-15.8      0/0/0
+map 4       69  -7.9/-4.0        -18.3/-15.4      -22.7/-19.6      0/0/0
+map 5       69  -9.6/-6.7        -21.7/-19.4      -28.2/-25.1      0/0/0
+map 6       69  -5.0/-3.3        -19.0/-17.1      -26.3/-23.5      0/0/0
+map 7       69  -8.2/-2.6        -18.6/-12.3      -22.6/-15.4      0/0/0
+all       1104  worst 17.3       worst 21.8       worst 28.2       0/0/0
+=======  =====  ===============  ===============  ===============  ============
+
+1.4 Lane inputs
+---------------
+
+Every lane's port registers stayed within 8 ps of each other after
+routing, and every port register within 28.2 ps of the mean at each corner,
+so the structure meets the 35.7 ps limit with no register over. The whole
+structure came 10 to 15 ps earlier against the mean after routing than the
+tree stage foresaw, more at FF than at SS.
+
+The worst slack of the lane inputs into their port registers, from the same
+sessions, is listed in the following table (ps; r23 rows are the flow's
+extraction of the r23 layout, with its sign-off figures in brackets).
+
+=========================  ================  ==========  ===============
+Figure                     r23               pc2 (tree)  pc2 (final)
+=========================  ================  ==========  ===============
+hold at FF                 +0.8 (-4.5)       +4.9        +20.6
+hold at TT                 +16.2             +8.0        +26.9
+setup at SS                -40.6 (-38.7)     +1.5        -10.0
+setup at TT                +53.2             +86.3       +92.8
+=========================  ================  ==========  ===============
+
+The r23 setup miss at SS was cur_valid[6] into its port stage's clock gate,
+which the rebuilt lane stages remove. In pc2 the lane inputs no longer miss
+hold, but 112 lane-input endpoints miss setup at SS, worst -10.0 ps at
+u_lane_pipe.g_lane[7].u_cur_port.capture_data[15]. That path carries five
+hold buffers (118 ps at SS) between cur_data[463] and its port buffer:
+
+.. code-block:: text
+
+   320.0 1034.0 ^ input external delay
+     1.3 1035.2 ^ cur_data[463] (in)
+    19.9 1055.1 ^ hold20673/Y (BUFx2_ASAP7_75t_L)
+    23.9 1079.1 ^ hold20674/Y (BUFx2_ASAP7_75t_R)
+    24.7 1103.8 ^ hold20675/Y (BUFx2_ASAP7_75t_R)
+    24.6 1128.4 ^ hold20676/Y (BUFx2_ASAP7_75t_R)
+    25.2 1153.6 ^ hold20677/Y (BUFx2_ASAP7_75t_R)
+    33.7 1187.3 ^ port_buffer18756/Y (BUFx3_ASAP7_75t_SL)
+    85.9 1273.2 ^ u_lane_pipe.g_lane[7].u_cur_port._221_/Y (OA222x2_ASAP7_75t_R)
+   -10.0   slack (VIOLATED)
+
+The timing repair after the tree inserted 7,385 hold buffers in pc2 against
+4,378 in r23, while the port registers sat 9 to 12 ps before the mean at
+FF. The routed layout then put them a further 10 to 15 ps early, and the
+ECO's func pass, whose margin is 20 ps (ECO_HOLD_MARGIN), kept the lane
+inputs at about +20 ps of hold at FF. That pass found 4 endpoints under its
+margin, inserted 2,074 hold buffers and took the setup TNS from -9,842 ps to
+-1,776 ps by its own extraction (-1,274 ps after the mbist pass, worst
+-174.6 ps),
+against 1,577 hold buffers and a setup TNS that grew from -2,485 to
+-2,697 ps in r23. The hold bought at the lane inputs is thus more than the
+setup side can pay at SS. Two changes are open: aim the root of the port
+tree about 10 ps late at the tree stage, so that it lands on the mean after
+routing, and keep the hold repair on the lane inputs to the sign-off
+uncertainty instead of the 20 ps ECO margin. Neither was run.
+
+2 Flat timing against sign-off
+==============================
+
+2.1 Cause
+---------
+
+The own flat check read hold at the fast corner at -29.2 ps over 421
+current-lane inputs, where the top's sign-off with the slices' timing views
+read -4.5 ps at 10. Both read the same constraints, which take as
+reference the register nearest the mean clock arrival. In sign-off each
+slice is a macro and its registers do not count. Read flat, the slices'
+48,000 registers count too, and the flat mean at the fast corner of r23 was
+409.4 ps against 438.3 ps over the top's 22,432 registers (634.9 against
+652.9 ps at SS). The reference register of the flat check lay inside slice
+4, and every lane input launched 29 ps earlier than at sign-off. The same
+path read both ways in a flat session of r23 at FF (func mode):
+
+.. code-block:: text
+
+   cur_data[236] -> u_lane_pipe.g_lane[3].u_cur_port.skid_data[44]$_DFF_P_/D
+                         reference (input external delay)   capture clock   slack
+   flat, mean of all     379.50 ps (slice 4 register)       484.08 ps       -26.75 ps
+   flat, mean of top     409.99 ps (g_lane[7].u_map_port)    484.08 ps        +3.75 ps
+   sign-off of the top   426.0 ps (g_lane[7].u_map_slice)    504.5 ps         -4.45 ps
+
+The rest of the difference between the flat check and sign-off (8 ps on
+this path) comes from the two extractions and the reference register that
+each picks. The slice views' clock latency and clock-to-output play no part
+on these paths, which start at a top port and end at a top register.
+
+2.2 Fix
+-------
+
+The specification counts the top's port budgets from the mean clock
+arrival at the top's registers (clock trees, section 8.1), and sign-off
+takes them so. The flat check (scripts/flat_timing/flat_session.tcl) now
+writes the constraints back out after reading them, and sets each port
+delay that has a reference register again, with the top register nearest
+the mean of the top's own registers as reference. Each session records
+both means (mean_top_CLOCK_ps, mean_all_CLOCK_ps in figures.txt). The
+results on the r23 views (runs/flat_timing.txt, one session at a time) are
+listed in the following table.
+
+======  ======  =======================  =======================
+Mode    Corner  Before                   After
+======  ======  =======================  =======================
+func    FF      hold -29.2 ps, 421 ends  hold +1.3 ps
+shift   FF      hold -29.3 ps, 421 ends  hold +0.7 ps
+mbist   FF      hold -29.2 ps, 421 ends  hold +1.3 ps
+func    SS      setup -197.6 ps, 136     setup -197.6 ps, 248
+mbist   SS      setup -197.6 ps, 136     setup -197.6 ps, 248
+shift   SS      setup -244.0 ps, 1       setup -227.8 ps, 1
+======  ======  =======================  =======================
+
+Hold is met in every mode at both corners. The remaining setup misses at
+SS are those that sign-off also reads on r23: test_tdo (-197.6 ps flat,
+listed as pending), cur_valid[6] into lane 6's port stage clock gate
+(-40.8 ps flat, -38.7 ps at sign-off), u_xbar.g_ingress[6] link_entry to
+check_above (-31.5 ps) and lane 6's slice stage into slice 6 (-31.5 ps).
+The lane stages of the merged branch remove the first two lane paths by
+design, which the flat check has not yet seen on a routed layout of them.
+
+3 What was not run
+==================
+
+No sign-off run (``signoff run --only``) was made on the new layout, so its
+port skew, slack and electrical checks are not judged there. The figures of
+run pc2 come from the flow's own extraction and timer, through the spread
+report, and from the ECO passes' logs. The flat check was not run on the
+pc2 layout. Run pc2 was built at 3 threads from its own floorplan and
+placement (commit 0a22c7e, with the spread report's count of output
+startpoints widened afterwards), so its figures are not those of the pinned
+count of 10. The router reported no DRC violation in pc2; the GDS was
+merged but not checked. signoff/pending and the README are unchanged, and
+nothing under flow/common was changed.

@@ -39,8 +39,9 @@ took on in routing, not a spread inside a port stage.
 The port registers now have a tree of their own (flow/tau_top/cts_pre.tcl,
 port_clock.tcl and cts_post.tcl, top only). The rebuilt lane stages (commit
 7929907, merged here) carry no clock gate on a port register, so
-the port registers are exactly the ungated registers of the lane port
-stages and their reset synchronizers (1,136 clock pins). The structure is
+the port tree takes every ungated register of the lane port stages and
+their reset synchronizers: 1,136 clock pins, the 1,104 port registers of
+the specification's lane pipelines section among them. The structure is
 built as follows:
 
 1. Before the tree, cts_pre.tcl cuts their clock pins, so the core tree is

@@ -7,7 +7,7 @@ Windflower-TAU integration notes
 
 Windflower-TAU is delivered as one hardened top level, ``tau_top``, which
 contains eight copies of the hardened ``tau_slice`` partition. The block's die
-is an L-shaped polygon with a bounding box of 744.024 x 497.082 um and a notch
+is an L-shaped polygon with a bounding box of 744.024 x 487.698 um and a notch
 at its north-east corner, 24.0% of the bounding box, for the SoC's
 safety-monitor island. Its function, floorplan and budgets are given in the
 specification, and its ports and registers in the interface specification.

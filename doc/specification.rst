@@ -689,7 +689,7 @@ its partial frame. The block itself resets all of its lane state.
 10.1 Slice tile
 ---------------
 
-The slice tile is 171.018 x 149.850 um, with a core margin of 0.54 um on every
+The slice tile is 171.018 x 146.610 um, with a core margin of 0.54 um on every
 side. Run buffer 0 lines the north edge and run buffer 1 the south edge, eight
 macros each, in four pairs whose pin edges face each other across an 8.64 um
 channel. The transform, sort and merge logic fills the band between the two
@@ -701,23 +701,18 @@ Item                   Derivation                           Size
 Macro row width        4 x (2 x 16.72 + 8.64) + 3 x 0.54,   169.938 um
                        on 3,147 placement sites
 Tile width             169.938 + 2 x 0.54                   171.018 um
-Core height            2 x 42.0 macros + 2 x 2.16 keep-out  148.770 um
-                       + 60.4 logic band, on 551 rows
-Tile height            148.770 + 2 x 0.54                   149.850 um
+Core height            2 x 42.0 macros + 2 x 2.16 keep-out  145.530 um
+                       + 57.2 logic band, on 539 rows
+Tile height            145.530 + 2 x 0.54                   146.610 um
 =====================  ===================================  ===============
 
-The logic band is sized from the core area at the routed target of 63%
-utilization. The core of 25,282 um^2 holds the sixteen macros (11,236 um^2),
-and the rows hold 4,692 um^2 of cells and taps at 63%. The cells and taps of
-the placed slice take 4,008 um^2, which leaves 684 um^2 for the clock tree
-and hold buffers. That is about one hold buffer for each of the 1,184 macro
-inputs and five for half of them, plus a tree of about 300 buffers. If routing
-takes more, the band grows by two rows at a time and the tile with it.
-
-The routed slice holds 589 clock buffers and 2,761 hold buffers, because
-the macros are clocked early (section 8.1), and fills 61.7% of its core. The
-tile is therefore about 11 rows (3 um) taller than the routed logic needs.
-It is kept at this size in the current layout.
+The logic band is sized from the routed slice at the target of 63%
+utilization, counted as macros, cells and taps over the core. The first
+routed slice, on 551 rows, held 589 clock buffers and 2,761 hold buffers,
+because the macros are clocked early (section 8.1). Its macros (11,236 um^2),
+cells and taps took 15,609 um^2, 61.7% of a core of 25,282 um^2. The band was
+then lowered by 12 rows (3.24 um), to a core of 24,731 um^2 that the same
+cells fill to 63.1%, and a tile of 25,073 um^2.
 
 Every slice pin sits on the east edge of the tile in orientation N, the edge
 that faces the hub, on M4 and M6. The crossbar pins are at the north end of
@@ -732,7 +727,7 @@ The die is the L outline itself, a polygon of six corners on a grid of 4
 columns by 3 rows of tiles. Every tile is surrounded by channels of about
 12 um, between tiles, along the die edges and along the edges of the notch.
 The tiles step on the placement site grid in x and on the track grid in y, so
-the channels measure 11.814 to 12.000 um. The notch takes the east three tiles
+the channels measure 11.904 to 12.000 um. The notch takes the east three tiles
 of the north row, where the SoC's safety-monitor island sits. Tiles are named
 (column, row), with (0,0) at the south-west corner. The main dimensions are
 derived in the following table.
@@ -742,20 +737,20 @@ Item                   Derivation                      Size
 =====================  ==============================  ================
 Bounding box width     4 x 171.018 + 59.952 in 5       744.024 um
                        channels
-Bounding box height    3 x 149.850 + 47.532 in 4       497.082 um
+Bounding box height    3 x 146.610 + 47.868 in 4       487.698 um
                        channels
-Notch                  from (195.006, 335.418) to the  549.018 x
-                       north-east corner               161.664 um
-Notch share            88,756 / 369,841 um^2           24.0%
+Notch                  from (195.006, 329.106) to the  549.018 x
+                       north-east corner               158.592 um
+Notch share            87,070 / 362,859 um^2           24.0%
 =====================  ==============================  ================
 
 The hub takes tile (1,1), next to the notch, and the slices take the other
 eight tiles. No slice is then more than three tiles from the hub. The slices
 are placed in the orientations listed in the following table. No slice is
 mirrored about the x axis: the slice's M4 pins sit on a 48 nm track grid from
-12 nm and its M6 pins on a 64 nm grid from 16 nm, and with a tile height of
-149.850 um no row offset puts both on the top's tracks once the slice is
-mirrored. The first routed top, with slices 0, 1, 6 and 7 so mirrored, left a
+12 nm and its M6 pins on a 64 nm grid from 16 nm. Once the slice is mirrored,
+the M4 pins need the row offset plus the tile height to be an odd multiple of
+24 nm and the M6 pins an odd multiple of 32 nm, which no tile height meets. The first routed top, with slices 0, 1, 6 and 7 so mirrored, left a
 short at almost every M6 pin of those four. Each slice therefore takes N or
 FN, whichever turns its crossbar corner nearer the hub. This corrects the
 plan for slice 0, whose crossbar corner faces north-east, away from the hub.

@@ -64,10 +64,11 @@ utl::info FLW 943 [format "Tile grid: die %.3f x %.3f um, notch from (%.3f, %.3f
 # Slice k holds key range k. The ring runs from the north-west tile down the
 # west column, along the south row and back up the east side, round the hub.
 # No slice is mirrored about the x axis: the slice's M4 pins sit on a 48 nm
-# track grid from 12 nm and its M6 pins on a 64 nm grid from 16 nm, and with
-# a height of 149.850 um no row offset puts both on the top's tracks once
-# mirrored. Each slice takes N or FN, whichever turns its crossbar corner
-# nearer the hub.
+# track grid from 12 nm and its M6 pins on a 64 nm grid from 16 nm. Mirrored,
+# the M4 pins would need the row offset plus the slice height to be an odd
+# multiple of 24 nm and the M6 pins an odd multiple of 32 nm, which no slice
+# height meets. Unmirrored, rows on a multiple of 0.192 um keep both. Each
+# slice takes N or FN, whichever turns its crossbar corner nearer the hub.
 set tiles {
   0 {0 2 R0}
   1 {0 1 R0}

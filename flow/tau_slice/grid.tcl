@@ -21,7 +21,11 @@ define_pdn_grid -name slice -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid slice -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 0.300
+# The M5 offset keeps every strap at least 54 nm clear of a run buffer's pin
+# edge and the first 48 nm of its M4 rails. A strap that crosses a rail end
+# there gets an M4-to-M5 via whose M4 ends within 40 nm of the signal wires
+# reaching the pins on the same tracks (M4.S.2).
+add_pdn_stripe -grid slice -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 0.108
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
 
 add_pdn_connect -grid slice -layers {M1 M2}

@@ -97,7 +97,15 @@ foreach entry $::macro_clock_pins {
   if {$driver eq "NULL"} {
     $iterm connect $best
   } else {
-    lassign [[$driver getInst] getLocation] x y
+    # Buffers hung from one driver go to rows 1.08 um apart, alternately above
+    # and below it. Left at the driver, up to six of them shared a few
+    # microns of one supply rail pair and set the slice's worst static drop.
+    set driver_inst [$driver getInst]
+    set hung [expr {[info exists macro_buffers_hung($driver_inst)] ? $macro_buffers_hung($driver_inst) : 0}]
+    set macro_buffers_hung($driver_inst) [expr {$hung + 1}]
+    set offset [expr {($hung / 2 + 1) * ($hung % 2 ? -1 : 1) * round(1.08 * [$block getDbUnitsPerMicron])}]
+    lassign [$driver_inst getLocation] x y
+    set y [expr {$y + $offset}]
     set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$joined"]
     set net [odb::dbNet_create $block "macro_clock_$joined"]
     $net setSigType CLOCK

@@ -81,8 +81,8 @@ at the first placement of the top and by reasoning about its fix.
        clock tree, repair and scan.
      - minor
      - Tile sized for 63% on the routed slice.
-     - utilization check on the routed slice: 61.7% (listed as
-       routed_utilization_tau_slice)
+     - utilization check on the routed slice: 63.2% on the tile of
+       146.610 um (run outline)
    * - R8
      - A checkerboard of bumps meets each net's M9 strap only every 100 um.
      - minor

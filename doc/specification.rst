@@ -712,7 +712,8 @@ routed slice, on 551 rows, held 589 clock buffers and 2,761 hold buffers,
 because the macros are clocked early (section 8.1). Its macros (11,236 um^2),
 cells and taps took 15,609 um^2, 61.7% of a core of 25,282 um^2. The band was
 then lowered by 12 rows (3.24 um), to a core of 24,731 um^2 that the same
-cells fill to 63.1%, and a tile of 25,073 um^2.
+cells fill to 63.1%, and a tile of 25,073 um^2. The routed slice of run
+outline fills 63.2%.
 
 Every slice pin sits on the east edge of the tile in orientation N, the edge
 that faces the hub, on M4 and M6. The crossbar pins are at the north end of

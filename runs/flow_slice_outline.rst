@@ -128,29 +128,30 @@ DRC markers            0                   0
 The deck checks 54 of the die's 270 windows of about 9.5 x 9.8 um in a run,
 drawn with a weight that follows the signal wires in each window. Besides
 the full run, ``signoff run signoff/tau_slice.toml -j 4 --only drc --seed N``
-ran with seeds 1 and 2, each with a folder of its own, and none found a
-marker outside the stock rules. Together they drew 98 distinct windows, shown
+ran with seeds 1, 2 and 3, each with a folder of its own, and none found a
+marker outside the stock rules. Together the four runs drew 107 distinct
+windows, shown
 below by column (0 to 17, west to east) and row (0 to 14, south to north),
 with # for a window drawn::
 
    14 .#..............#.
    13 #.................
    12 ..................
-   11 ......#........#..
-   10 ..####.#.#.####..#
-    9 .#.####...########
+   11 .....##........#..
+   10 ..####.#.######..#
+    9 .#.####..#########
     8 ..################
-    7 ..##.#############
+    7 ..################
     6 ..#############..#
-    5 ...####.###...####
+    5 ...####.####..####
     4 ......###.####....
     3 ..#...............
-    2 .....#............
-    1 .......#.......#..
+    2 .....#...#........
+    1 .#....##..#....#..
     0 #...........#.....
 
 The windows over the macro rows hold few signal wires and are rarely drawn,
-so 172 windows, most of the macro rows with their pin edges, were not
+so 163 windows, most of the macro rows with their pin edges, were not
 checked by the sign-off deck. The pin edges are covered only by the deck
 runs of section 3.
 

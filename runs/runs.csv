@@ -42,4 +42,4 @@ tau_top,new2,f9be073-dirty,ECO,-49,-3053,0,,0,,"ECO timer: passes scan_enable, s
 tau_top,r23,5c75225,sign-off,-39,-1261,-4.5,,0,,"as new2 with a full extraction in each repair round: 127 setup endpoints (-38.7 ps), hold -4.5 ps at 10 inputs at FF, no slew miss; full sign-off run (runs/signoff_tau_top.txt)"
 tau_slice,outline-t4,5173137,GDS,18,0,9.2,,0,15635,"4 threads: tile lowered to 146.610 um (539 rows), 63.2% routed; flow deck finds 18 M4.S.2 marker edges at each pin edge at x = 111.132 um (banks 5 and 13); static IR 0.49% VDD, 0.47% VSS"
 tau_slice,fix-t4,5173137-dirty,GDS,14,0,10,,0,15623,"4 threads: M5 straps at offset 0.108 um, macro clock buffers 1.08 um apart; no M4.S.2 at the 16 pin edges; static IR 0.43% on both rails"
-tau_slice,outline,3f51b27,sign-off,20,0,9.6,,0,15623,"10 threads: tile 171.018 x 146.610 um (25,073 um2), 63.2% routed, SLVT 6.0%, static IR 0.43% VDD and VSS; full sign-off FAIL on record only (die and core area moved with the outline, then recorded); 98 of 270 DRC windows drawn over three runs, no marker"
+tau_slice,outline,3f51b27,sign-off,20,0,9.6,,0,15623,"10 threads: tile 171.018 x 146.610 um (25,073 um2), 63.2% routed, SLVT 6.0%, static IR 0.43% VDD and VSS; full sign-off FAIL on record only (die and core area moved with the outline, then recorded); 107 of 270 DRC windows drawn over four runs (full, seeds 1 to 3), no marker"

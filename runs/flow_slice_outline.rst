@@ -130,9 +130,8 @@ drawn with a weight that follows the signal wires in each window. Besides
 the full run, ``signoff run signoff/tau_slice.toml -j 4 --only drc --seed N``
 ran with seeds 1, 2 and 3, each with a folder of its own, and none found a
 marker outside the stock rules. Together the four runs drew 107 distinct
-windows, shown
-below by column (0 to 17, west to east) and row (0 to 14, south to north),
-with # for a window drawn::
+windows, shown below by column (0 to 17, west to east) and row (0 to 14,
+south to north), with # for a window drawn::
 
    14 .#..............#.
    13 #.................

@@ -44,3 +44,6 @@ tau_top,synth-5,17f3e06,synthesis,-1,,,,,9722.6,"51,592 cells, 24,258 registers;
 tau_top,pc1,9e1f621,clock tree,,,,,,,"r23 netlist, 4 threads: port stages with their clock gates on a tree of their own, gated groups evened out with 145 delay cells; by the tree stage's estimate 195 port registers over 35.7 ps at SS and none at FF; dropped after the lane stages lost their gates"
 tau_top,flat-r23,040fc0a,flat timing,-198,-2906,0.7,,,,"flat check on the r23 views with the port budgets against the top's own registers: hold met in every mode (was -29.2 ps at 421 inputs at FF); setup at SS -40.8 ps at cur_valid[6], beside test_tdo"
 tau_top,pc2,0a22c7e,ECO,-175,-1274,20.3,,0,,"netlist of the rebuilt lane stages (7929907), 3 threads: port registers on their own tree; after routing all 1,104 within 28.2 ps of the mean at SS, TT and FF (none over); lane inputs hold +20.6 ps at FF, setup -10.0 ps at SS at 112 ends behind hold buffers; ECO timer and own spread report, no sign-off run"
+tau_slice,outline-t4,5173137,GDS,18,0,9.2,,0,15635,"4 threads: tile lowered to 146.610 um (539 rows), 63.2% routed; flow deck finds 18 M4.S.2 marker edges at each pin edge at x = 111.132 um (banks 5 and 13); static IR 0.49% VDD, 0.47% VSS"
+tau_slice,fix-t4,5173137-dirty,GDS,14,0,10,,0,15623,"4 threads: M5 straps at offset 0.108 um, macro clock buffers 1.08 um apart; no M4.S.2 at the 16 pin edges; static IR 0.43% on both rails"
+tau_slice,outline,3f51b27,sign-off,20,0,9.6,,0,15623,"10 threads: tile 171.018 x 146.610 um (25,073 um2), 63.2% routed, SLVT 6.0%, static IR 0.43% VDD and VSS; full sign-off FAIL on record only (die and core area moved with the outline, then recorded); 107 of 270 DRC windows drawn over four runs (full, seeds 1 to 3), no marker"

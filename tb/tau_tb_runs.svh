@@ -700,8 +700,11 @@
   // --------------------------------------------------------------------------
   int bist_cycles = 0;
 
-  // March C- on 256 words: 10 accesses a word
+  // March C- on 256 words: 10 accesses a word. up(r1,w0) starts after the
+  // 768 accesses of up(w0) and up(r0,w1), and up(r0) after 2,304.
   localparam int SESSION_CYCLES = 2560;
+  localparam int UP_R1_W0_CYCLE = 768;
+  localparam int UP_R0_CYCLE    = 2304;
 
   task automatic check_bypass();
     logic [MBIST_STATUS_W-1:0] captured;
@@ -779,14 +782,22 @@
     end
   endtask
 
+  realtime bist_request_time = 0.0;
+
   // A session as test equipment runs it: MBIST_CMD and MBIST_STATUS through
   // the TAP. STATUS is polled in between because a TAP poll takes 1.4 us.
-  task automatic bist_through_tap(input bit fault);
+  // With request_at set, Update-DR of the request is held back until then.
+  task automatic bist_through_tap(input bit fault, input realtime request_at = 0.0);
     logic [MBIST_STATUS_W-1:0] status;
     logic [31:0]               value;
     realtime                   began;
     int                        polls;
-    tap_mbist_command();
+    tap_instruction(IR_MBIST_CMD);
+    while ($realtime < request_at - 4.5 * test_period_ns) begin
+      core_cycles(1);
+    end
+    tap_shift_dr(1, 1, status);
+    bist_request_time = tap_update_time;
     began = $realtime;
     reg_read(ADDR_STATUS, value);
     if (value[STATUS_MBIST_BUSY] !== 1'b1) begin
@@ -824,7 +835,20 @@
       report("+sram_fault", "the run's plusargs to plant a fault in every macro", "missing");
     end
     tap_check_idcode("after reset");
+
+    // A stored map that the finished run must clear. The merge writes it
+    // without reading a macro, so the planted fault does not touch it.
+    source_gap_percent = 10;
+    sink_ready_percent = 90;
+    used_keys.delete();
+    fresh_lanes(config_mirror, 20, 0, 1023);
+    run_frame_or_stop("bist_fault fill");
+
     bist_through_tap(1'b1);
+    reference.clear_stored();
+    for (int s = 0; s < SLICES; s++) begin
+      reg_check(stat_address(s, MAP_COUNT), 32'h0, $sformatf("STAT slice %0d map_count after BIST", s));
+    end
 
     // A core reset clears done, pass and the fail bits that were held
     pulse_core_reset();
@@ -860,6 +884,7 @@
   task automatic run_bist();
     logic [MBIST_STATUS_W-1:0] status;
     logic [31:0]               value;
+    realtime                   session_request;
 
     source_gap_percent = 10;
     sink_ready_percent = 90;
@@ -874,10 +899,33 @@
     fresh_lanes(config_mirror, 40, 0, 1023);
     run_frame_or_stop("bist fill");
 
+    // test_trst_n ends a session as up(r1,w0) begins, when every word holds
+    // ones. The engines must stop at once, so a run requested while the ended
+    // session would still be in its last element, up(r0), must pass.
+    tap_mbist_command();
+    session_request = tap_update_time;
+    while ($realtime < session_request + UP_R1_W0_CYCLE * core_period_ns) begin
+      core_cycles(1);
+    end
+    pulse_test_reset();
+    tap_step_reset_exit();
+    core_cycles(12);
+    reg_read(ADDR_STATUS, value);
+    if (value[STATUS_MBIST_BUSY] !== 1'b0 || value[STATUS_MBIST_DONE] !== 1'b0) begin
+      report("STATUS.mbist_busy and mbist_done after test_trst_n in up(r1,w0)", "0 and 0", $sformatf("%08h", value));
+    end
+
     // A whole BIST run, polled through the TAP; a start meanwhile is refused
     fork
-      bist_through_tap(1'b0);
       begin
+        bist_through_tap(1'b0, session_request + (UP_R0_CYCLE + 128) * core_period_ns);
+        note($sformatf("BIST requested %0d cycles after the ended session's request",
+                       int'((bist_request_time - session_request) / core_period_ns)));
+      end
+      begin
+        while ($realtime < session_request + (UP_R0_CYCLE + 128) * core_period_ns) begin
+          core_cycles(1);
+        end
         core_cycles(400);
         reg_write(ADDR_CONTROL, CONTROL_IRQ_ENABLE | CONTROL_START);
         reg_read(ADDR_STATUS, value);
@@ -960,7 +1008,7 @@
     end
     tap_check_idcode("after test_trst_n");
     tap_instruction(IR_MBIST_STATUS);
-    tap_shift_dr(MBIST_STATUS_W, '0, status);
+    tap_shift_dr(3, '0, status);
     if (status[0] !== 1'b0) begin
       report("MBIST_STATUS.done after a session ended by test_trst_n", "0", $sformatf("%b", status[0]));
     end

@@ -185,8 +185,15 @@ package tau_bench_pkg;
       return below(100) < percent;
     endfunction
 
+    // Simulators differ in the order in which they evaluate arguments, so
+    // every draw is a statement of its own. The last field is drawn first,
+    // which keeps the stimulus of the recorded runs.
     function entry_t entry_for(logic [29:0] key);
-      return make_entry(key, range(0, 255), range(0, 255), range(0, 255), range(0, 15), range(0, 63));
+      int field [5];
+      for (int n = 4; n >= 0; n--) begin
+        field[n] = (n == 3) ? range(0, 15) : (n == 4) ? range(0, 63) : range(0, 255);
+      end
+      return make_entry(key, field[0], field[1], field[2], field[3], field[4]);
     endfunction
   endclass
 

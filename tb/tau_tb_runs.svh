@@ -7,8 +7,13 @@
   // --------------------------------------------------------------------------
   // Stimulus
   // --------------------------------------------------------------------------
+  // Draws one at a time, z first (see tau_random::entry_for)
   function automatic logic [29:0] random_voxel_key(int low, int high);
-    return morton(bench_random.range(low, high), bench_random.range(low, high), bench_random.range(low, high));
+    int z;
+    int y;
+    z = bench_random.range(low, high);
+    y = bench_random.range(low, high);
+    return morton(bench_random.range(low, high), y, z);
   endfunction
 
   // A key not used before, inside the cube and inside the slice's range
@@ -116,6 +121,7 @@
     int           drops [SLICES];
     logic [29:0]  key;
     real          angle;
+    real          shift [3];
 
     next = new();
     source_gap_percent = 0;
@@ -144,8 +150,10 @@
     for (int f = 1; f <= WORKLOAD_FRAMES; f++) begin
       next.copy_from(config_mirror);
       angle = 1.0 + 0.001 * bench_random.range(0, 1000);
-      next.set_motion((f % 2 == 1) ? angle : -angle, 0.01 * bench_random.range(-800, 800),
-                      0.01 * bench_random.range(-800, 800), 0.01 * bench_random.range(-800, 800));
+      for (int axis = 2; axis >= 0; axis--) begin
+        shift[axis] = 0.01 * bench_random.range(-800, 800);
+      end
+      next.set_motion((f % 2 == 1) ? angle : -angle, shift[0], shift[1], shift[2]);
       reference.distribute(next, received, drops);
       entries.delete();
       for (int s = 0; s < SLICES; s++) begin
@@ -360,6 +368,10 @@
     int          cell_z [$];
     int          cells;
     logic [29:0] key;
+    int          intensity;
+    int          hits;
+    int          age;
+    int          flags;
 
     next = new();
     source_gap_percent = 20;
@@ -379,9 +391,12 @@
         key = morton(cell_x[c] + step % 2, cell_y[c] + step / 2, cell_z[c]);
         if (!used_keys.exists(key) && (step == 0 || bench_random.chance(70))) begin
           used_keys[key] = 1'b1;
+          flags     = bench_random.range(0, 63);
+          age       = bench_random.range(0, 15);
+          hits      = bench_random.range(60, 255);
+          intensity = bench_random.range(0, 255);
           reference.lane[config_mirror.dest_of(key)].push_back(
-              make_entry(key, bench_random.range(0, 255), bench_random.range(0, 255), bench_random.range(60, 255),
-                         bench_random.range(0, 15), bench_random.range(0, 63)));
+              make_entry(key, bench_random.range(0, 255), intensity, hits, age, flags));
         end
       end
       sort_lanes();
@@ -427,11 +442,16 @@
   // coefficient replaced by the given one
   function automatic void random_config(tau_config configuration, logic [7:0] low_bytes [9]);
     real angle;
+    real axis [3];
+    real shift [3];
     angle = 0.001 * bench_random.range(-2000, 2000);
-    configuration.set_tilted_motion(angle, 0.001 * bench_random.range(-1000, 1000),
-                                    0.001 * bench_random.range(-1000, 1000), 0.001 * bench_random.range(-1000, 1000),
-                                    0.01 * bench_random.range(-800, 800), 0.01 * bench_random.range(-800, 800),
-                                    0.01 * bench_random.range(-800, 800));
+    for (int n = 2; n >= 0; n--) begin
+      shift[n] = 0.01 * bench_random.range(-800, 800);
+    end
+    for (int n = 2; n >= 0; n--) begin
+      axis[n] = 0.001 * bench_random.range(-1000, 1000);
+    end
+    configuration.set_tilted_motion(angle, axis[0], axis[1], axis[2], shift[0], shift[1], shift[2]);
     for (int i = 0; i < 9; i++) begin
       configuration.rotation[i][7:0] = low_bytes[i];
     end

@@ -7,8 +7,13 @@
   // --------------------------------------------------------------------------
   // Stimulus
   // --------------------------------------------------------------------------
+  // Draws one at a time, z first (see tau_random::entry_for)
   function automatic logic [29:0] random_voxel_key(int low, int high);
-    return morton(bench_random.range(low, high), bench_random.range(low, high), bench_random.range(low, high));
+    int z;
+    int y;
+    z = bench_random.range(low, high);
+    y = bench_random.range(low, high);
+    return morton(bench_random.range(low, high), y, z);
   endfunction
 
   // A key not used before, inside the cube and inside the slice's range
@@ -116,6 +121,7 @@
     int           drops [SLICES];
     logic [29:0]  key;
     real          angle;
+    real          shift [3];
 
     next = new();
     source_gap_percent = 0;
@@ -144,8 +150,10 @@
     for (int f = 1; f <= WORKLOAD_FRAMES; f++) begin
       next.copy_from(config_mirror);
       angle = 1.0 + 0.001 * bench_random.range(0, 1000);
-      next.set_motion((f % 2 == 1) ? angle : -angle, 0.01 * bench_random.range(-800, 800),
-                      0.01 * bench_random.range(-800, 800), 0.01 * bench_random.range(-800, 800));
+      for (int axis = 2; axis >= 0; axis--) begin
+        shift[axis] = 0.01 * bench_random.range(-800, 800);
+      end
+      next.set_motion((f % 2 == 1) ? angle : -angle, shift[0], shift[1], shift[2]);
       reference.distribute(next, received, drops);
       entries.delete();
       for (int s = 0; s < SLICES; s++) begin
@@ -360,6 +368,10 @@
     int          cell_z [$];
     int          cells;
     logic [29:0] key;
+    int          intensity;
+    int          hits;
+    int          age;
+    int          flags;
 
     next = new();
     source_gap_percent = 20;
@@ -379,9 +391,12 @@
         key = morton(cell_x[c] + step % 2, cell_y[c] + step / 2, cell_z[c]);
         if (!used_keys.exists(key) && (step == 0 || bench_random.chance(70))) begin
           used_keys[key] = 1'b1;
+          flags     = bench_random.range(0, 63);
+          age       = bench_random.range(0, 15);
+          hits      = bench_random.range(60, 255);
+          intensity = bench_random.range(0, 255);
           reference.lane[config_mirror.dest_of(key)].push_back(
-              make_entry(key, bench_random.range(0, 255), bench_random.range(0, 255), bench_random.range(60, 255),
-                         bench_random.range(0, 15), bench_random.range(0, 63)));
+              make_entry(key, bench_random.range(0, 255), intensity, hits, age, flags));
         end
       end
       sort_lanes();
@@ -427,11 +442,16 @@
   // coefficient replaced by the given one
   function automatic void random_config(tau_config configuration, logic [7:0] low_bytes [9]);
     real angle;
+    real axis [3];
+    real shift [3];
     angle = 0.001 * bench_random.range(-2000, 2000);
-    configuration.set_tilted_motion(angle, 0.001 * bench_random.range(-1000, 1000),
-                                    0.001 * bench_random.range(-1000, 1000), 0.001 * bench_random.range(-1000, 1000),
-                                    0.01 * bench_random.range(-800, 800), 0.01 * bench_random.range(-800, 800),
-                                    0.01 * bench_random.range(-800, 800));
+    for (int n = 2; n >= 0; n--) begin
+      shift[n] = 0.01 * bench_random.range(-800, 800);
+    end
+    for (int n = 2; n >= 0; n--) begin
+      axis[n] = 0.001 * bench_random.range(-1000, 1000);
+    end
+    configuration.set_tilted_motion(angle, axis[0], axis[1], axis[2], shift[0], shift[1], shift[2]);
     for (int i = 0; i < 9; i++) begin
       configuration.rotation[i][7:0] = low_bytes[i];
     end
@@ -700,8 +720,11 @@
   // --------------------------------------------------------------------------
   int bist_cycles = 0;
 
-  // March C- on 256 words: 10 accesses a word
+  // March C- on 256 words: 10 accesses a word. up(r1,w0) starts after the
+  // 768 accesses of up(w0) and up(r0,w1), and up(r0) after 2,304.
   localparam int SESSION_CYCLES = 2560;
+  localparam int UP_R1_W0_CYCLE = 768;
+  localparam int UP_R0_CYCLE    = 2304;
 
   task automatic check_bypass();
     logic [MBIST_STATUS_W-1:0] captured;
@@ -779,14 +802,22 @@
     end
   endtask
 
+  realtime bist_request_time = 0.0;
+
   // A session as test equipment runs it: MBIST_CMD and MBIST_STATUS through
   // the TAP. STATUS is polled in between because a TAP poll takes 1.4 us.
-  task automatic bist_through_tap(input bit fault);
+  // With request_at set, Update-DR of the request is held back until then.
+  task automatic bist_through_tap(input bit fault, input realtime request_at = 0.0);
     logic [MBIST_STATUS_W-1:0] status;
     logic [31:0]               value;
     realtime                   began;
     int                        polls;
-    tap_mbist_command();
+    tap_instruction(IR_MBIST_CMD);
+    while ($realtime < request_at - 4.5 * test_period_ns) begin
+      core_cycles(1);
+    end
+    tap_shift_dr(1, 1, status);
+    bist_request_time = tap_update_time;
     began = $realtime;
     reg_read(ADDR_STATUS, value);
     if (value[STATUS_MBIST_BUSY] !== 1'b1) begin
@@ -824,7 +855,20 @@
       report("+sram_fault", "the run's plusargs to plant a fault in every macro", "missing");
     end
     tap_check_idcode("after reset");
+
+    // A stored map that the finished run must clear. The merge writes it
+    // without reading a macro, so the planted fault does not touch it.
+    source_gap_percent = 10;
+    sink_ready_percent = 90;
+    used_keys.delete();
+    fresh_lanes(config_mirror, 20, 0, 1023);
+    run_frame_or_stop("bist_fault fill");
+
     bist_through_tap(1'b1);
+    reference.clear_stored();
+    for (int s = 0; s < SLICES; s++) begin
+      reg_check(stat_address(s, MAP_COUNT), 32'h0, $sformatf("STAT slice %0d map_count after BIST", s));
+    end
 
     // A core reset clears done, pass and the fail bits that were held
     pulse_core_reset();
@@ -860,6 +904,7 @@
   task automatic run_bist();
     logic [MBIST_STATUS_W-1:0] status;
     logic [31:0]               value;
+    realtime                   session_request;
 
     source_gap_percent = 10;
     sink_ready_percent = 90;
@@ -874,10 +919,33 @@
     fresh_lanes(config_mirror, 40, 0, 1023);
     run_frame_or_stop("bist fill");
 
+    // test_trst_n ends a session as up(r1,w0) begins, when every word holds
+    // ones. The engines must stop at once, so a run requested while the ended
+    // session would still be in its last element, up(r0), must pass.
+    tap_mbist_command();
+    session_request = tap_update_time;
+    while ($realtime < session_request + UP_R1_W0_CYCLE * core_period_ns) begin
+      core_cycles(1);
+    end
+    pulse_test_reset();
+    tap_step_reset_exit();
+    core_cycles(12);
+    reg_read(ADDR_STATUS, value);
+    if (value[STATUS_MBIST_BUSY] !== 1'b0 || value[STATUS_MBIST_DONE] !== 1'b0) begin
+      report("STATUS.mbist_busy and mbist_done after test_trst_n in up(r1,w0)", "0 and 0", $sformatf("%08h", value));
+    end
+
     // A whole BIST run, polled through the TAP; a start meanwhile is refused
     fork
-      bist_through_tap(1'b0);
       begin
+        bist_through_tap(1'b0, session_request + (UP_R0_CYCLE + 128) * core_period_ns);
+        note($sformatf("BIST requested %0d cycles after the ended session's request",
+                       int'((bist_request_time - session_request) / core_period_ns)));
+      end
+      begin
+        while ($realtime < session_request + (UP_R0_CYCLE + 128) * core_period_ns) begin
+          core_cycles(1);
+        end
         core_cycles(400);
         reg_write(ADDR_CONTROL, CONTROL_IRQ_ENABLE | CONTROL_START);
         reg_read(ADDR_STATUS, value);
@@ -960,7 +1028,7 @@
     end
     tap_check_idcode("after test_trst_n");
     tap_instruction(IR_MBIST_STATUS);
-    tap_shift_dr(MBIST_STATUS_W, '0, status);
+    tap_shift_dr(3, '0, status);
     if (status[0] !== 1'b0) begin
       report("MBIST_STATUS.done after a session ended by test_trst_n", "0", $sformatf("%b", status[0]));
     end

@@ -10,6 +10,7 @@ IR_TOP_DEF   ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.def) $(TOP_RESULTS
 IR_SLICE_DEF ?= $(firstword $(wildcard $(SLICE_RESULTS)/6_final.def) $(SLICE_RESULTS)/3_place.def)
 IR_SLICE_LEF ?= $(SLICE_VIEWS)/tau_slice.lef
 IR_BUMPS     ?= signoff/tau_top.bumps.toml
+IR_SPLIT     ?= runs/ir_split.rst
 
 # ============================================================================
 # Bump list
@@ -29,3 +30,11 @@ static-ir:
 	python3 scripts/ir/static_ir.py --top-def $(IR_TOP_DEF) --slice-def $(IR_SLICE_DEF) \
 	  --slice-lef $(IR_SLICE_LEF) --bumps $(IR_BUMPS) --out $(IR_BUILD) \
 	  --threads $(IR_THREADS) --reuse
+
+# The same check, with the drop at the bist peak split by layer along each
+# tile's worst path. The table is committed.
+.PHONY: ir-split
+ir-split:
+	python3 scripts/ir/static_ir.py --top-def $(IR_TOP_DEF) --slice-def $(IR_SLICE_DEF) \
+	  --slice-lef $(IR_SLICE_LEF) --bumps $(IR_BUMPS) --out $(IR_BUILD) \
+	  --threads $(IR_THREADS) --reuse --split $(IR_SPLIT)

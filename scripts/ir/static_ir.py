@@ -3,6 +3,7 @@
 # static_ir.py  Static IR drop at 1.25 times both peak workloads
 # ----------------------------------------------------------------------------
 import argparse
+import bisect
 import csv
 import hashlib
 import json
@@ -15,6 +16,7 @@ import time
 import tomllib
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import ir_split  # noqa: E402
 import layout_reader  # noqa: E402
 
 SCRIPT_DIR = pathlib.Path(__file__).resolve().parent
@@ -47,6 +49,11 @@ TEST_PERIOD_PS = 10000
 
 # Each crossing feeds the slice's M6 strap over the width of the top's M7 strap
 CROSSING_UM = 0.544
+PIN_UM = 0.288
+
+# A macro's supply rails spread its current over its footprint, so its power
+# is drawn at a grid of points over its box.
+MACRO_POINTS = 4
 
 NETS = ("VDD", "VSS")
 SLICE_MASTER = "tau_slice"
@@ -134,6 +141,104 @@ def slice_crossings(top, slice_size):
 def sparsest_copy(crossings):
     """The slice copy with the fewest crossings on either rail."""
     return min(sorted(crossings), key=lambda name: min(len(points) for points in crossings[name].values()))
+
+
+def copy_crossings(top, slice_size):
+    """M6-to-M7 vias over each slice: (local point, top point) by copy and net."""
+    crossings = {}
+    for component in top.components.values():
+        if component.master != SLICE_MASTER:
+            continue
+        box = layout_reader.placed_box(component, slice_size)
+        found = {net: [] for net in NETS}
+        for via in top.vias:
+            if via.net in NETS and via.layer == "M6" and _inside(via.point, box):
+                found[via.net].append((layout_reader.to_local(component, slice_size, via.point), via.point))
+        crossings[component.name] = found
+    return crossings
+
+
+def feed_master(net):
+    return f"ir_feed_{net}"
+
+
+def write_feed_lef(path):
+    """One small M6 block per net whose pin sits on a crossing's via."""
+    lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;']
+    for net in NETS:
+        name = feed_master(net)
+        lines += [f"MACRO {name}", "  CLASS BLOCK ;", "  ORIGIN 0 0 ;",
+                  f"  SIZE {CROSSING_UM} BY {PIN_UM} ;", f"  PIN {net}", "    DIRECTION INOUT ;",
+                  f"    USE {'POWER' if net == 'VDD' else 'GROUND'} ;", "    PORT", "      LAYER M6 ;",
+                  f"        RECT 0 0 {CROSSING_UM} {PIN_UM} ;", "    END", f"  END {net}", f"END {name}"]
+    lines.append("END LIBRARY")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def slice_loads(block, power, macro_size, macro_watts):
+    """Load points of the slice in its own frame: x, y and watts."""
+    points = []
+    for component in block.components.values():
+        if component.name not in power:
+            continue
+        master, watts = power[component.name]
+        if component.master == MACRO_MASTER:
+            watts = macro_watts[component.name]
+            left, bottom, right, top = layout_reader.placed_box(component, macro_size)
+            share = watts / MACRO_POINTS ** 2
+            for i in range(MACRO_POINTS):
+                for j in range(MACRO_POINTS):
+                    points.append((left + (i + 0.5) * (right - left) / MACRO_POINTS,
+                                   bottom + (j + 0.5) * (top - bottom) / MACRO_POINTS, share))
+        elif watts > 0:
+            points.append((component.point[0], component.point[1], watts))
+    if not points:
+        raise InputError("the slice draws no power")
+    return points
+
+
+def crossing_shares(loads, crossings):
+    """Watts at each crossing. A load's current rises to the nearest M6 pin of
+    the net and runs along it to the nearest crossing on that pin."""
+    rows = {}
+    for index, ((x, y), _) in enumerate(crossings):
+        rows.setdefault(y, []).append((x, index))
+    levels = sorted(rows)
+    for y in levels:
+        rows[y].sort()
+    shares = [0.0] * len(crossings)
+    for x, y, watts in loads:
+        row = rows[_nearest(levels, y)]
+        position = bisect.bisect_left(row, (x, -1))
+        candidates = row[max(position - 1, 0):position + 1]
+        shares[min(candidates, key=lambda item: abs(item[0] - x))[1]] += watts
+    return shares
+
+
+def _nearest(values, target):
+    position = bisect.bisect_left(values, target)
+    candidates = values[max(position - 1, 0):position + 1]
+    return min(candidates, key=lambda value: abs(value - target))
+
+
+def slice_feeds(crossings, loads_by_workload):
+    """Feed blocks on every crossing and their watts by workload."""
+    feeds = []
+    watts = {workload: {} for workload in loads_by_workload}
+    for copy in sorted(crossings):
+        number = re.search(r"(\d+)", copy)
+        tag = number.group(1) if number else re.sub(r"\W", "_", copy)
+        for net in NETS:
+            points = crossings[copy][net]
+            if not points:
+                raise InputError(f"slice copy {copy} has no M7 crossing on {net}")
+            for workload, loads in loads_by_workload.items():
+                for index, share in enumerate(crossing_shares(loads, points)):
+                    watts[workload][f"ir_feed_{tag}_{net}_{index}"] = share
+            for index, (_, (x, y)) in enumerate(points):
+                feeds.append([f"ir_feed_{tag}_{net}_{index}", feed_master(net), net,
+                              round(x - CROSSING_UM / 2, 4), round(y - PIN_UM / 2, 4)])
+    return feeds, watts
 
 
 # ============================================================================
@@ -345,7 +450,8 @@ def dict_words(mapping):
     return words
 
 
-def solve_level(arguments, name, def_path, lefs, libs, rc, clocks, cases, workloads, sources, files):
+def solve_level(arguments, name, def_path, lefs, libs, rc, clocks, cases, workloads, sources, files,
+                feeds=(), networks=()):
     folder = arguments.out / name
     settings = {
         "ir_lefs": [str(path) for path in lefs],
@@ -361,6 +467,8 @@ def solve_level(arguments, name, def_path, lefs, libs, rc, clocks, cases, worklo
         "ir_workloads": [item for workload, powers in workloads.items()
                          for item in (workload, dict_words({key: f"{value:.6e}" for key, value in powers.items()}))],
         "ir_sources": dict_words({net: str(path) for net, path in sources.items()}),
+        "ir_feeds": list(feeds),
+        "ir_networks": list(networks),
         "ir_out": str(folder),
     }
     stamp = fingerprint([def_path] + [path for path in sources.values()] + files, settings)
@@ -378,12 +486,13 @@ def solve_level(arguments, name, def_path, lefs, libs, rc, clocks, cases, worklo
 # ============================================================================
 # Report
 # ============================================================================
-def report_rows(level, folder, workloads, limit_pct, boxes=None, positions=None):
+def report_rows(level, folder, workloads, limit_pct, boxes=None, positions=None, exclude=()):
     rows = []
     for workload in workloads:
         for net in NETS:
             supply = SUPPLY_V
-            drops = worst_drops(read_voltages(folder / f"{workload}.{net}.csv"), net, supply, boxes)
+            voltages = [row for row in read_voltages(folder / f"{workload}.{net}.csv") if row[0] not in exclude]
+            drops = worst_drops(voltages, net, supply, boxes)
             labels = list(boxes) + ["channels"] if boxes else ["all"]
             for label in labels:
                 if label not in drops:
@@ -415,7 +524,10 @@ def power_summary(level, folder, workloads, activity):
     logic = sum(watts for master, watts in power.values() if master not in (MACRO_MASTER, SLICE_MASTER))
     lines = [f"{level}: logic {1e3 * logic:.2f} mW from the layout at an activity of {activity:g}"]
     for workload, overrides in workloads.items():
-        total = SCALE * (logic + sum(overrides.values()))
+        # A feed block draws on one rail only, so a rail's feeds carry the slices' power
+        drawn = sum(watts for name, watts in overrides.items() if not name.startswith("ir_feed_")
+                    or name.split("_")[3] == NETS[0])
+        total = SCALE * (logic + drawn)
         lines.append(f"{level}: {workload} {1e3 * total:.1f} mW at {SCALE} times peak")
     return logic, lines
 
@@ -440,26 +552,68 @@ def run_slice(arguments, lefs, libs, rc, crossings, copy, banks):
     print(f"slice: fed at the {len(crossings['VDD'])} VDD and {len(crossings['VSS'])} VSS "
           f"M7 crossings of {copy}; solved in {seconds:.0f} s")
     print("\n".join(lines))
-    return logic, report_rows("slice", folder, loads, arguments.slice_limit_pct)
+    return logic, read_power(folder / "power.tsv"), report_rows("slice", folder, loads, arguments.slice_limit_pct)
 
 
-def run_top(arguments, lefs, libs, rc, top, bumps, slice_logic, banks, boxes, positions):
-    """The top, fed at the bumps, with each slice drawing its own total."""
+def run_top(arguments, lefs, libs, rc, top, bumps, block, slice_power, banks, boxes, positions):
+    """The top, fed at the bumps, with each slice's current drawn at its M7 crossings."""
     feed = {}
     for net in NETS:
         feed[net] = arguments.out / f"top.{net}.vsrc"
         volts = SUPPLY_V if net == "VDD" else 0.0
         write_sources(feed[net], [(x, y, feed_width(net, layer, x, y, top), volts) for layer, x, y in bumps[net]])
-    loads = top_workloads(top, slice_logic, banks)
+
+    # Slice current at the crossings
+    macro_lef = arguments.platform / "lef" / f"{MACRO_MASTER}.lef"
+    macro_size = layout_reader.read_macro_size(macro_lef, MACRO_MASTER)
+    macro_watts = slice_workloads(banks)
+    loads = {"distribute": slice_loads(block, slice_power, macro_size, macro_watts["distribute"]),
+             "bist": slice_loads(block, slice_power, macro_size, macro_watts["bist_buffer0"])}
+    crossings = copy_crossings(top, arguments.slice_size)
+    feeds, feed_watts = slice_feeds(crossings, loads)
+    workloads = {}
+    for workload, points in loads.items():
+        slice_total = sum(watts for _, _, watts in points)
+        workloads[workload] = {name: 0.0 for name in crossings}
+        workloads[workload].update(feed_watts[workload])
+        for net in NETS:
+            drawn = sum(watts for name, watts in feed_watts[workload].items() if f"_{net}_" in name)
+            if abs(drawn - len(crossings) * slice_total) > 1e-9 * len(crossings):
+                raise InputError(f"{workload} {net}: crossings draw {drawn:.6f} W of {len(crossings) * slice_total:.6f}")
+    feed_lef = arguments.out / "feeds.lef"
+    write_feed_lef(feed_lef)
+
     folder, seconds = solve_level(
-        arguments, "top", arguments.top_def, lefs + [arguments.slice_lef], libs, rc,
+        arguments, "top", arguments.top_def, lefs + [arguments.slice_lef, feed_lef], libs, rc,
         [["clk_core", CORE_PERIOD_PS], ["clk_bus", BUS_PERIOD_PS], ["test_clk", TEST_PERIOD_PS]],
-        [["test_mode", 0], ["test_se", 0]], loads, feed, [arguments.slice_lef, SCRIPT_DIR / "static_ir.tcl"])
-    _, lines = power_summary("top", folder, loads, arguments.activity)
+        [["test_mode", 0], ["test_se", 0]], workloads, feed,
+        [arguments.slice_lef, arguments.slice_def, SCRIPT_DIR / "static_ir.tcl"],
+        feeds, arguments.networks)
+    _, lines = power_summary("top", folder, workloads, arguments.activity)
     print(f"top: fed at {sum(len(points) for points in bumps.values())} points of {arguments.bumps}; "
+          f"each slice drawn at its {len(feeds) // (2 * len(crossings))} M7 crossings a rail on average; "
           f"solved in {seconds:.0f} s")
     print("\n".join(lines))
-    return report_rows("top", folder, loads, arguments.top_limit_pct, boxes, positions)
+    return folder, report_rows("top", folder, workloads, arguments.top_limit_pct, boxes, positions, set(crossings))
+
+
+def hierarchy_rows(rows, limit_pct):
+    """Top drop at each slice's pins plus the slice's own drop, by rail."""
+    own = {}
+    for row in rows:
+        if row["level"] == "slice":
+            workload = "bist" if row["workload"].startswith("bist") else row["workload"]
+            key = (workload, row["net"])
+            own[key] = max(own.get(key, 0.0), row["drop_pct"])
+    summed = []
+    for row in rows:
+        if row["level"] != "top" or not row["tile"].startswith("slice"):
+            continue
+        extra = own[(row["workload"], row["net"])]
+        percent = row["drop_pct"] + extra
+        summed.append(dict(row, level="both", drop_pct=percent, drop_mv=percent * SUPPLY_V * 10,
+                           limit_pct=limit_pct, **{"pass": percent <= limit_pct}))
+    return summed
 
 
 # ============================================================================
@@ -484,6 +638,9 @@ def main():
     parser.add_argument("--slice-copy", help="slice instance whose M7 crossings feed the slice run")
     parser.add_argument("--reuse", action="store_true", help="keep solver results whose inputs are unchanged")
     parser.add_argument("--levels", choices=("both", "slice"), default="both")
+    parser.add_argument("--hierarchy-limit-pct", type=float, default=TOP_LIMIT_PCT + SLICE_LIMIT_PCT)
+    parser.add_argument("--split", type=pathlib.Path,
+                        help="write the drop split by layer along the worst paths of the bist peak to this file")
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"),
                         help="list whose rows ir_peak_tau_LEVEL turn that level's rows over the limit into listed misses")
     arguments = parser.parse_args()
@@ -498,6 +655,8 @@ def main():
         top = layout_reader.read_def(arguments.top_def)
         block = layout_reader.read_def(arguments.slice_def)
         slice_size = layout_reader.read_macro_size(arguments.slice_lef, SLICE_MASTER)
+        arguments.slice_size = slice_size
+        arguments.networks = ["bist"] if arguments.split else []
         bumps = read_bumps(arguments.bumps)
         check_on_wires(bumps, top)
         banks = macro_banks(block)
@@ -512,10 +671,15 @@ def main():
 
     arguments.out.mkdir(parents=True, exist_ok=True)
     try:
-        slice_logic, rows = run_slice(arguments, lefs, libs, rc, crossings[copy], copy, banks)
+        _, slice_power, rows = run_slice(arguments, lefs, libs, rc, crossings[copy], copy, banks)
         if arguments.levels == "both":
-            rows += run_top(arguments, lefs, libs, rc, top, bumps, slice_logic, banks, boxes, positions)
-    except (OSError, InputError) as error:
+            folder, top_rows = run_top(arguments, lefs, libs, rc, top, bumps, block, slice_power, banks,
+                                       boxes, positions)
+            rows += top_rows + hierarchy_rows(rows + top_rows, arguments.hierarchy_limit_pct)
+            if arguments.split:
+                ir_split.write_split(folder, "bist", top, boxes, positions, arguments.split,
+                                     arguments.top_def.name)
+    except (OSError, InputError, ir_split.SplitError) as error:
         print(f"FAIL solve {error}")
         return 1
 
@@ -531,7 +695,7 @@ def main():
     failures = 0
     for level in sorted({row["level"] for row in over}):
         count = sum(row["level"] == level for row in over)
-        key = f"ir_peak_tau_{level}"
+        key = f"ir_peak_tau_{'top' if level == 'both' else level}"
         if key in listed:
             print(f"MISS static IR {level}: {count} rows over their limit, listed as {key}")
         else:

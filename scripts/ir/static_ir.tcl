@@ -15,6 +15,17 @@ foreach lib $ir_libs {
   read_liberty $lib
 }
 
+# Slice feeds: one small M6 block on each M6-M7 via over a slice, which
+# draws that crossing's share of the slice's current
+set block [ord::get_db_block]
+foreach feed $ir_feeds {
+  lassign $feed name master net x y
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+  [$inst findITerm $net] connect [$block findNet $net]
+}
+
 # ============================================================================
 # Activity and parasitics
 # ============================================================================
@@ -77,5 +88,9 @@ foreach {workload overrides} $ir_workloads {
     analyze_power_grid -net $net -vsrc [dict get $ir_sources $net] \
       -voltage_file [file join $ir_out $workload.$net.csv]
     puts "SOLVED $workload $net"
+    if {$workload in $ir_networks} {
+      write_pg_spice -net $net -vsrc [dict get $ir_sources $net] [file join $ir_out $workload.$net.sp]
+      puts "NETWORK $workload $net"
+    }
   }
 }

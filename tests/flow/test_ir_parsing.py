@@ -307,3 +307,96 @@ def test_committed_list_reads():
     for net in static_ir.NETS:
         assert len(points[net]) % bumps.POINTS_PER_WIRE == 0
         assert {layer for layer, _, _ in points[net]} == {"M9"}
+
+
+# ============================================================================
+# Slice current at the M7 crossings
+# ============================================================================
+def test_loads_go_to_the_nearest_crossing_on_the_nearest_pin():
+    crossings = [((10.0, 20.0), None), ((30.0, 20.0), None), ((10.0, 60.0), None), ((30.0, 60.0), None)]
+    loads = [(12.0, 25.0, 1.0), (28.0, 19.0, 2.0), (21.0, 55.0, 4.0), (5.0, 44.0, 8.0)]
+    assert static_ir.crossing_shares(loads, crossings) == [1.0, 2.0, 8.0, 4.0]
+
+
+def test_feeds_keep_each_slice_total(small_layout):
+    crossings = static_ir.copy_crossings(small_layout, SLICE_SIZE)
+    assert crossings["g_slice[1].u_slice"]["VSS"] == [((30.0, 60.0), (140.0, 30.0))]
+    loads = {"bist": [(5.0, 5.0, 0.01), (70.0, 70.0, 0.02)]}
+    feeds, watts = static_ir.slice_feeds(crossings, loads)
+    assert [feed[:3] for feed in feeds[:2]] == [["ir_feed_0_VDD_0", "ir_feed_VDD", "VDD"],
+                                               ["ir_feed_0_VSS_0", "ir_feed_VSS", "VSS"]]
+    assert feeds[0][3:] == pytest.approx([30.0 - 0.272, 20.0 - 0.144])
+    assert watts["bist"]["ir_feed_1_VDD_0"] == pytest.approx(0.03)
+
+
+def test_slice_without_a_strap_of_one_net_is_refused(small_layout):
+    small_layout.vias = [via for via in small_layout.vias if not (via.net == "VSS" and via.point[0] < 100)]
+    crossings = static_ir.copy_crossings(small_layout, SLICE_SIZE)
+    with pytest.raises(static_ir.InputError, match="g_slice\\[0\\].u_slice has no M7 crossing on VSS"):
+        static_ir.slice_feeds(crossings, {"bist": [(5.0, 5.0, 0.01)]})
+
+
+def test_feed_blocks_carry_one_pin_each(tmp_path):
+    path = tmp_path / "feeds.lef"
+    static_ir.write_feed_lef(path)
+    text = path.read_text()
+    assert "MACRO ir_feed_VDD" in text and "USE GROUND" in text
+    assert text.count("LAYER M6 ;") == 2
+
+
+def test_hierarchy_adds_the_slice_drop_per_rail():
+    rows = [
+        {"level": "slice", "net": "VDD", "workload": "bist_buffer0", "drop_pct": 0.6},
+        {"level": "slice", "net": "VDD", "workload": "bist_buffer1", "drop_pct": 0.5},
+        {"level": "top", "net": "VDD", "workload": "bist", "tile": "slice 3", "drop_pct": 2.45},
+        {"level": "top", "net": "VDD", "workload": "bist", "tile": "hub", "drop_pct": 2.9},
+    ]
+    summed = static_ir.hierarchy_rows(rows, 3.0)
+    assert len(summed) == 1
+    assert summed[0]["drop_pct"] == pytest.approx(3.05)
+    assert not summed[0]["pass"]
+
+
+# ============================================================================
+# Drop split by layer
+# ============================================================================
+import ir_split  # noqa: E402
+
+# Bump on M9 at (0, 0), strap down to M7 and a pin on M1
+SPLIT_NETWORK = """\
+* Netlist for VDD on default
+R0 Node_M9_0_0 Node_M9_0_5000 R=1.0
+R1 Node_M9_0_5000 Node_M8_0_5000 R=0.5
+R2 Node_M8_0_5000 Node_M7_0_5000 R=0.25
+R3 Node_M7_0_5000 Node_M7_0_9000 R=2.0
+R4 Node_M7_0_9000 ITermNode_M1_0_9000 R=1.000000e-03
+I0 ITermNode_M1_0_9000 0 DC 1.000e-03
+V0 Node_M9_0_0 0 DC 0.700000
+"""
+
+
+def test_split_follows_the_path_to_the_bump(tmp_path):
+    path = tmp_path / "bist.VDD.sp"
+    path.write_text(SPLIT_NETWORK)
+    network = ir_split.read_network(path)
+    volts = {"node_m9_0_0": 0.7, "node_m9_0_5000": 0.699, "node_m8_0_5000": 0.6985,
+             "node_m7_0_5000": 0.69825, "node_m7_0_9000": 0.69625, "itermnode_m1_0_9000": 0.696249}
+    paths = ir_split.worst_paths(network, volts, "VDD", lambda x, y: "slice 0")
+    split = paths["slice 0"]["split"]
+    assert paths["slice 0"]["drop"] == pytest.approx(3.751e-3)
+    assert split["M9"] == pytest.approx(1e-3) and split["M8-M9"] == pytest.approx(0.5e-3)
+    assert split["M7"] == pytest.approx(2e-3) and split["pin"] == pytest.approx(1e-6)
+
+
+def test_split_refuses_a_node_without_voltage(tmp_path):
+    path = tmp_path / "bist.VDD.sp"
+    path.write_text(SPLIT_NETWORK)
+    with pytest.raises(ir_split.SplitError, match="without a voltage"):
+        ir_split.worst_paths(ir_split.read_network(path), {"node_m9_0_0": 0.7}, "VDD", lambda x, y: "hub")
+
+
+def test_split_refuses_an_unknown_element(tmp_path):
+    path = tmp_path / "bist.VDD.sp"
+    path.write_text(SPLIT_NETWORK + "C0 Node_M9_0_0 0 1p\n")
+    with pytest.raises(ir_split.SplitError, match="unexpected element C0"):
+        ir_split.read_network(path)

@@ -882,22 +882,34 @@ built are listed in the following table.
 ======  ==========  ==============================================================
 Layer   Direction   Straps
 ======  ==========  ==============================================================
-M9      vertical    five 2.0 um wires at a 3.0 um pitch under every bump column
+M9      vertical    up to fifteen 2.0 um wires at a 3.0 um pitch centred on every
+                    bump column, 44 um of the column's 50 um
 M8      horizontal  2.0 um wires at a 3.0 um pitch over the whole die, VDD and
                     VSS alternating, so each net has a wire every 6 um, joined to
                     the M9 straps of their net at every crossing
-M7      vertical    0.544 um straps at a 10.8 um pitch, crossing every slice's
-                    M6 supply pins
-M5, M6  both        straps for the top's own cells
+M7      vertical    0.544 um straps, a VDD and VSS pair every 10.8 um over the
+                    channels and the hub, and every 5.4 um over each slice, where
+                    one pair stands astride the slice's centre line
+M6      horizontal  0.288 um straps, a pair every 5.4 um, for the top's own cells
+M5      vertical    0.120 um straps, a pair every 5.4 um, and every 2.7 um over the
+                    hub's columns
 ======  ==========  ==============================================================
 
 All eight slices share one layout, so the slice's own M5 and M6 grid is sized
-for its worst position, tile (0,2) under BIST. The plan reinforced the top's
-straps over the tiles with the fewest bumps around them, (0,2), (0,0), (3,0)
-and (3,1). The grid as built has no second set of M7 straps there: the macro
-grid of those four slices replaces the top grid's M7 straps over them with
-the same number, offset by 5.4 um. With M8 filled, the current reaches every
-M7 strap within 6 um, and these tiles are not the ones with the largest drop.
+for its worst position, tile (0,2) under BIST. Every slice gets the same M7
+straps from the top: the drop split by layer (runs/ir_split.rst) shows that
+the tiles with the fewest bumps around them lose their drop in M8 and M9,
+between the M9 groups of a net, and not in M7, so the extra metal for them
+is the wider M9 groups, which serve every tile. The hub's cells, with the
+crossbar's clock buffers, draw about three times a slice's current density,
+and their drop is in M8, in the M1 and M2 rails and in the vias up to M5, so
+the hub's M5 straps are doubled.
+
+The M7 straps over a slice take 32 pairs of its 2,672 M7 tracks' width,
+about 740 tracks. The top routes no signal over a slice (run r23 has all of
+its 136 mm of M7 wiring in the channels), so these tracks are not used. The
+second set of M5 straps over the hub's columns takes about 250 of the hub
+column's 3,560 M5 tracks, in the hub and in the channels above and below it.
 
 12.2 Peak workloads
 -------------------
@@ -925,8 +937,11 @@ The static IR drop must stay within 3% of the supply per rail at 1.25 times
 each peak. The budget is shared between the levels, because their drops add:
 2.5% for the top's grid, from the bumps to the slice's supply pins, and 0.5%
 inside a slice. A slice fed at every M7 crossing drops about 0.2%, so the
-top's grid is where the limit binds. The static IR drop of the grid as built
-has not been analysed yet.
+top's grid is where the limit binds. The project's own check draws each
+slice's current at the crossings of its M6 pins by the top's M7 straps, each
+slice cell and macro at the crossing nearest to it on its nearest pin, and
+adds the slice's own drop, fed at the same crossings, to the top's drop at
+the slice's pins.
 
 13 Test
 =======

@@ -62,7 +62,11 @@ if {$::port_buffers_added > 0} {
 }
 
 # Repair
-source $::env(ECO_REPAIR_TCL)
+if {[info exists ::env(ECO_LANE_INPUTS)]} {
+  source [file join [file dirname [info script]] eco_lane_inputs.tcl]
+} else {
+  source $::env(ECO_REPAIR_TCL)
+}
 
 puts "ECO $::env(ECO_MODE) after repair"
 report_worst_slack -max -digits 1

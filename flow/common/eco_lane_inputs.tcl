@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------------
+# eco_lane_inputs.tcl  ECO repair with the lane inputs held to their check
+# ----------------------------------------------------------------------------
+set lane_inputs [get_ports $::env(ECO_LANE_INPUTS)]
+
+proc lane_hold_slack {inputs} {
+  set paths [find_timing_paths -path_delay min -from $inputs -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    utl::error FLW 991 "No hold path from the lane inputs."
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Lane input cones
+# Every net from a lane input to its first registers is kept from the
+# margin's repair, so that no hold delay is added there beyond the check.
+set lane_nets [get_nets -of_objects [all_fanout -from $lane_inputs -flat]]
+set_dont_touch $lane_nets
+utl::info FLW 990 [format "Lane input nets held out of the hold margin: %d" [llength $lane_nets]]
+
+source $::env(ECO_REPAIR_TCL)
+unset_dont_touch $lane_nets
+
+# Lane inputs to their own margin
+# A second repair runs only where a lane input misses its own margin;
+# every other end already holds the larger one.
+set lane_hold [lane_hold_slack $lane_inputs]
+utl::info FLW 992 [format "Lane inputs: worst hold %.1f ps against %s ps." $lane_hold $::env(ECO_LANE_HOLD_MARGIN)]
+if {$lane_hold < $::env(ECO_LANE_HOLD_MARGIN)} {
+  set margin $::env(ECO_HOLD_MARGIN)
+  set ::env(ECO_HOLD_MARGIN) $::env(ECO_LANE_HOLD_MARGIN)
+  source $::env(ECO_REPAIR_TCL)
+  set ::env(ECO_HOLD_MARGIN) $margin
+  utl::info FLW 993 [format "Lane inputs after their repair: worst hold %.1f ps." [lane_hold_slack $lane_inputs]]
+}

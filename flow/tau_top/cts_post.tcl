@@ -18,8 +18,9 @@ proc late_gap {} {
 }
 
 set root_input [[$block findInst port_clock_root] findITerm A]
+unset_dont_touch [get_cells port_clock_root]
 lassign [delay_input $root_input late_gap] cells after
-set_dont_touch [get_cells port_clock_delay_*]
+set_dont_touch [get_cells {port_clock_root port_clock_delay_*}]
 detailed_placement
 check_placement -verbose
 

@@ -235,6 +235,18 @@ port-spread-top:
 	  done; \
 	done
 
+# Port tree arrivals against the core mean on the tree stage's estimate and
+# on extraction, both of the final layout, one session a corner
+.PHONY: port-wire-top
+port-wire-top:
+	for corner in slow fast; do \
+	  $(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) run \
+	    RUN_SCRIPT=$(FLOW_ROOT)/scripts/port_clock/wire_rc.tcl CORNERS=$$corner \
+	    WIRE_DB=6_final.odb WIRE_SPEF=6_final.spef WIRE_OUT=$(TOP_REPORTS)/port_wire_$$corner.txt \
+	    RUN_LOG_NAME_STEM=port_wire_$$corner > /dev/null || exit 1; \
+	  cat $(TOP_REPORTS)/port_wire_$$corner.txt; \
+	done
+
 .PHONY: floorplan-top place-top cts-top route-top eco-top final-top abstract-top
 floorplan-top: $(TOP_RESULTS)/2_floorplan.def
 place-top: $(TOP_RESULTS)/3_place.def

@@ -14,7 +14,7 @@ proc lane_hold_slack {inputs} {
 # Lane input cones
 # Every net from a lane input to its first registers is kept from the
 # margin's repair, so that no hold delay is added there beyond the check.
-set lane_nets [get_nets -of_objects [all_fanout -from $lane_inputs -flat]]
+set lane_nets [get_nets -of_objects [get_fanout -from $lane_inputs -flat]]
 set_dont_touch $lane_nets
 utl::info FLW 990 [format "Lane input nets held out of the hold margin: %d" [llength $lane_nets]]
 

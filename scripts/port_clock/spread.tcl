@@ -61,6 +61,8 @@ foreach {kind delay} {setup max hold min} {
   set paths [find_timing_paths -path_delay $delay -from $inputs -group_path_count 1 -sort_by_slack]
   set slack($kind) [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
   set ends($kind) [expr {[llength $paths] ? [get_full_name [get_property [lindex $paths 0] endpoint]] : "-"}]
+  set misses($kind) [llength [find_timing_paths -path_delay $delay -from $inputs -slack_max 0 \
+                                -group_path_count 100000 -endpoint_path_count 1]]
 }
 
 set out [open $::env(SPREAD_OUT) w]
@@ -86,4 +88,5 @@ foreach group [lsort -dictionary [dict keys $groups]] {
 }
 puts $out [format "%-8s %6d %9s %+9.1f %9s %6d" all $total "" $worst "" $over_all]
 puts $out [format "lane inputs: setup %s ps (%s), hold %s ps (%s)" $slack(setup) $ends(setup) $slack(hold) $ends(hold)]
+puts $out [format "lane input ends under 0 ps: setup %d, hold %d" $misses(setup) $misses(hold)]
 close $out

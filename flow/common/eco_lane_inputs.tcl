@@ -6,7 +6,7 @@ set lane_inputs [get_ports $::env(ECO_LANE_INPUTS)]
 proc lane_hold_slack {inputs} {
   set paths [find_timing_paths -path_delay min -from $inputs -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
-    utl::error FLW 991 "No hold path from the lane inputs."
+    return ""
   }
   return [get_property [lindex $paths 0] slack]
 }
@@ -24,9 +24,14 @@ unset_dont_touch $lane_nets
 # Lane inputs to their own margin
 # A second repair runs only where a lane input misses its own margin;
 # every other end already holds the larger one.
+# A mode whose constraints time no lane input, such as shift, has none to repair.
 set lane_hold [lane_hold_slack $lane_inputs]
-utl::info FLW 992 [format "Lane inputs: worst hold %.1f ps against %s ps." $lane_hold $::env(ECO_LANE_HOLD_MARGIN)]
-if {$lane_hold < $::env(ECO_LANE_HOLD_MARGIN)} {
+if {$lane_hold eq ""} {
+  utl::info FLW 991 "Lane inputs: no hold path in mode $::env(ECO_MODE)."
+} else {
+  utl::info FLW 992 [format "Lane inputs: worst hold %.1f ps against %s ps." $lane_hold $::env(ECO_LANE_HOLD_MARGIN)]
+}
+if {$lane_hold ne "" && $lane_hold < $::env(ECO_LANE_HOLD_MARGIN)} {
   set margin $::env(ECO_HOLD_MARGIN)
   set ::env(ECO_HOLD_MARGIN) $::env(ECO_LANE_HOLD_MARGIN)
   source $::env(ECO_REPAIR_TCL)

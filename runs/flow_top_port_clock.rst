@@ -301,3 +301,60 @@ startpoints widened afterwards), so its figures are not those of the pinned
 count of 10. The router reported no DRC violation in pc2; the GDS was
 merged but not checked. signoff/pending and the README are unchanged, and
 nothing under flow/common was changed.
+
+4 Port root aim and lane input hold (run pc3)
+==============================================
+
+4.1 Cause of the shift
+----------------------
+
+The report ``make port-wire-top`` (scripts/port_clock/wire_rc.tcl) reads
+one final layout twice, first with the wire estimate of the tree stage and
+then with its extracted SPEF, and gives the port structure's arrivals
+against the core mean. On the final layout of run pc2 it reads as follows
+(ps, one session a corner):
+
+=========  ==========  =========  ===========  =========  ===========
+Corner     Wires       Core mean  Root input   West regs  South regs
+=========  ==========  =========  ===========  =========  ===========
+SS         estimated   691.2      -488.9       +7.8       +9.6
+SS         extracted   664.7      -464.1       -11.8      -3.1
+FF         estimated   461.3      -350.7       -6.6       -11.4
+FF         extracted   440.8      -331.6       -20.2      -20.3
+=========  ==========  =========  ===========  =========  ===========
+
+Both trees arrive earlier on extraction, the core mean by 26.5 ps at SS and
+20.5 ps at FF. The root input keeps its absolute arrival within 2 ps, so
+the tap on the core tree plays no part. The port structure below the root
+gains 37 to 44 ps at SS and 28 to 33 ps at FF. Of its 344 ps below the root
+at FF, 178 ps lie in the buffered run from the root to the two branch
+buffers, which gains 18 to 20 ps on extraction, and the trees below the
+branch buffers gain 9 to 12 ps. The tree stage's estimate therefore prices
+the port structure 9 to 20 ps slower against
+the core mean than extraction does (west 13.6 ps at FF and 19.6 ps at SS,
+south 8.9 and 12.7 ps). The same layout gives both readings, so the shift
+comes from the wire models, not from changes made in routing.
+
+4.2 Changes
+-----------
+
+Two changes were made, and run pc3 takes both:
+
+1. The port root is set late by PORT_CLOCK_LATE (10 ps, averaged over SS
+   and FF) with delay cells ahead of it (flow/tau_top/cts_post.tcl). This
+   is done after the tree's timing repair, not while the tree is built.
+   Set before the repair, the lateness would be paid for with hold buffers
+   on the lane inputs, whose delay at SS is about 1.6 times that at FF, so
+   the lane inputs would lose setup at SS for every ps gained in
+   centring. The lane inputs' hold at the tree stage therefore reads low by
+   the lateness, which routing gives back.
+2. The ECO holds every net from a lane input (cur_valid, cur_last,
+   cur_data, map_ready) to its first registers out of the 20 ps margin's
+   repair, and then repairs the lane inputs alone to ECO_LANE_HOLD_MARGIN
+   (0 ps) where they miss it (flow/common/eco_lane_inputs.tcl). Their
+   hold check keeps the constraints' 8 ps uncertainty. No constraint was
+   changed. The tree stage's HOLD_SLACK_MARGIN (4 ps) was kept.
+
+Run pc3 was built from a new synthesis of this branch's netlist (52,863
+cells, 24,818 registers) at 4 threads (FLOW_THREADS=4), from its own
+floorplan and placement.

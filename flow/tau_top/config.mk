@@ -86,10 +86,6 @@ export CLOCK_DELAY_CELL       = BUFx4_ASAP7_75t_R
 # root is driven from the core tree net found within the tap range of it.
 export PORT_CLOCK_BUFFER      = BUFx12f_ASAP7_75t_SL
 export PORT_CLOCK_TAP_RANGE   = 60
-# Routed port branches came 10 to 15 ps earlier against the core mean than
-# the tree stage's estimate, so the port root is set this late (ps) once the
-# tree's timing repair is done.
-export PORT_CLOCK_LATE        = 10
 export HOLD_SLACK_MARGIN      = 4
 export SETUP_SLACK_MARGIN     = 0
 export SKIP_LAST_GASP         = 1
@@ -117,7 +113,9 @@ export PRE_FINAL_REPORT_TCL    = $(FLOW_TOP)/final_pre.tcl
 export ECO_HOLD_MARGIN  = 20
 export ECO_SETUP_MARGIN = 0
 # The lane inputs have no setup room for that margin at SS. Their paths are
-# held out of the margin's repair and repaired only to the constraints'
-# own hold check (eco_lane_inputs.tcl).
+# held out of the margin's repair and repaired to a margin of their own
+# (eco_lane_inputs.tcl).
 export ECO_LANE_INPUTS       = cur_valid* cur_last* cur_data* map_ready*
-export ECO_LANE_HOLD_MARGIN  = 0
+# The flow's extraction read these paths 5.3 ps better than sign-off did
+# in run r23, so their own margin is 6 ps.
+export ECO_LANE_HOLD_MARGIN  = 6

@@ -338,23 +338,97 @@ comes from the wire models, not from changes made in routing.
 4.2 Changes
 -----------
 
-Two changes were made, and run pc3 takes both:
+Run pc3 took two changes:
 
-1. The port root is set late by PORT_CLOCK_LATE (10 ps, averaged over SS
-   and FF) with delay cells ahead of it (flow/tau_top/cts_post.tcl). This
-   is done after the tree's timing repair, not while the tree is built.
-   Set before the repair, the lateness would be paid for with hold buffers
-   on the lane inputs, whose delay at SS is about 1.6 times that at FF, so
-   the lane inputs would lose setup at SS for every ps gained in
-   centring. The lane inputs' hold at the tree stage therefore reads low by
-   the lateness, which routing gives back.
+1. The port root was set late by 10 ps (averaged over SS and FF) with
+   delay cells ahead of it, after the tree's timing repair rather than
+   while the tree was built. Set before the repair, the lateness would be
+   paid for with hold buffers on the lane inputs, whose delay at SS is
+   about 1.6 times that at FF, so the lane inputs would lose setup at SS
+   for every ps gained in centring.
 2. The ECO holds every net from a lane input (cur_valid, cur_last,
    cur_data, map_ready) to its first registers out of the 20 ps margin's
-   repair, and then repairs the lane inputs alone to ECO_LANE_HOLD_MARGIN
-   (0 ps) where they miss it (flow/common/eco_lane_inputs.tcl). Their
-   hold check keeps the constraints' 8 ps uncertainty. No constraint was
-   changed. The tree stage's HOLD_SLACK_MARGIN (4 ps) was kept.
+   repair, and then repairs the lane inputs alone to a margin of their own
+   (ECO_LANE_HOLD_MARGIN) where they miss it
+   (flow/common/eco_lane_inputs.tcl, ECO_LANE_INPUTS in the top's
+   config.mk). Run pc3 used 0 ps. The hold check keeps the constraints'
+   8 ps uncertainty, and no constraint was changed. The tree stage's
+   HOLD_SLACK_MARGIN (4 ps) was kept.
 
 Run pc3 was built from a new synthesis of this branch's netlist (52,863
 cells, 24,818 registers) at 4 threads (FLOW_THREADS=4), from its own
-floorplan and placement.
+floorplan and placement. Its ECO passes after the first were run by hand
+with the same script and settings as the make recipe, after a fix to the
+lane input script for the shift mode, which times no lane input.
+
+4.3 Results
+-----------
+
+The late root did not land on the mean. The routed port branches of pc3
+took shorter routes than those of pc2 (50.7 um of M5 guides on the south
+branch against 131.7 um), and ``make port-wire-top`` on the pc3 layout
+reads no early shift on extraction at SS (west +27.5 ps estimated against
++24.5 ps extracted, south +36.3 against +41.5 ps). The 10 to 15 ps shift of
+pc2 is therefore a property of that layout's branch routes and can't be
+aimed for in advance. Map lanes 0 to 2 also came 19 to 25 ps later at SS
+after routing and the ECO than at the tree stage, while the other lanes
+moved by 10 ps or less. The cause was not found.
+
+The spread report (``make port-spread-top``, TOP_RUN=pc3) gives the worst
+port register against the core mean, the count over 35.7 ps, and the lane
+inputs' worst slack with the count of ends under 0 ps:
+
+==========================  =============  =============  =============
+Figure                      pc2 final      pc3 tree       pc3 final
+==========================  =============  =============  =============
+worst port register SS      17.3, 0 over   38.2, 390      62.1, 207
+worst port register TT      21.8, 0 over   21.7, 0        48.0, 206
+worst port register FF      28.2, 0 over   18.7, 0        44.7, 92
+lane inputs setup SS        -10.0, 112     -3.9, 55       -70.9, 258
+lane inputs hold FF         +20.6          -16.5, 718     -0.2, 1
+lane inputs hold SS         not read       -25.7, 320     -0.2, 1
+==========================  =============  =============  =============
+
+The tree stage figures of pc3 are taken after the late root, so its hold
+there is short by the lateness, as intended. The worst setup end in pc3
+is u_lane_pipe.g_lane[1].u_map_port.main_data[23], in a late map lane.
+The flow's final report of pc3 reads the worst lane input hold at SS at
+-5.6 ps (cur_data[304] into g_lane[4].u_cur_port.capture_data[48]).
+
+The ECO's own lane input check read -58.1 ps in the scan_enable pass
+before repair and +0.7 ps after it, -0.2 ps before the func pass and
++0.2 ps after it. Hold buffers were inserted as follows:
+
+==========================  =========  =========
+Stage                       pc2        pc3
+==========================  =========  =========
+tree stage repair           7,385      8,650
+ECO scan_enable             10,848     2,718
+ECO shift                   3,139      528
+ECO func                    2,074      9
+ECO mbist                   29         0
+==========================  =========  =========
+
+The design's worst setup slack after the ECO was -104.8 ps by the ECO's
+extraction (pc2 -174.6 ps) and -109.7 ps with a TNS of -24,591 ps in the
+final report, against -1,274 ps TNS in pc2. The router reported no DRC
+violation.
+
+4.4 Outcome and open items
+--------------------------
+
+The late root was taken out again, and the tree stage aims at the mean as
+in pc2. The lane inputs keep their own ECO hold margin, set to 6 ps after
+pc3, because the flow's extraction read these paths 5.3 ps better than
+sign-off in run r23. That setting has not been run with the tree of pc2,
+so neither the lane inputs' setup at SS nor their hold at sign-off is
+known for it. With the pc2 tree most of the lane inputs' hold padding
+came from the tree stage's repair and the early routed branches, not from
+the ECO, so this change alone is expected to recover only part of pc2's
+-10.0 ps.
+
+The following were not done: a build of the final settings, a sign-off
+run (``signoff run --only slack,clocks``) on any pc3 layout, and a look at
+why map lanes 0 to 2 came late after routing. A cure of the shift itself
+would need the tree stage's estimate to foretell extraction on the port
+branches, which was not tried.

@@ -44,4 +44,4 @@ tau_top,synth-5,17f3e06,synthesis,-1,,,,,9722.6,"51,592 cells, 24,258 registers;
 tau_top,pc1,9e1f621,clock tree,,,,,,,"r23 netlist, 4 threads: port stages with their clock gates on a tree of their own, gated groups evened out with 145 delay cells; by the tree stage's estimate 195 port registers over 35.7 ps at SS and none at FF; dropped after the lane stages lost their gates"
 tau_top,flat-r23,040fc0a,flat timing,-198,-2906,0.7,,,,"flat check on the r23 views with the port budgets against the top's own registers: hold met in every mode (was -29.2 ps at 421 inputs at FF); setup at SS -40.8 ps at cur_valid[6], beside test_tdo"
 tau_top,pc2,0a22c7e,ECO,-175,-1274,20.3,,0,,"netlist of the rebuilt lane stages (7929907), 3 threads: port registers on their own tree; after routing all 1,104 within 28.2 ps of the mean at SS, TT and FF (none over); lane inputs hold +20.6 ps at FF, setup -10.0 ps at SS at 112 ends behind hold buffers; ECO timer and own spread report, no sign-off run"
-tau_top,pc3,7568141,ECO,-110,-24591,-0.2,,0,,"new synthesis of this branch, 4 threads: port root set 10 ps late after the tree's repair, lane inputs out of the ECO's 20 ps hold margin (own margin 0 ps); routed branches did not come early, 207 port registers over 35.7 ps at SS (worst 62.1 ps, map lanes 0-2), lane inputs setup -70.9 ps at SS at 258 ends, hold -0.2 ps at 1 end; ECO hold buffers 3,255 (pc2 16,090); own spread report and flow timer; late root dropped afterwards"
+tau_top,pc3,7568141,ECO,-110,-24591,0.2,,0,,"new synthesis of this branch, 4 threads: port root set 10 ps late after the tree's repair, lane inputs out of the ECO's 20 ps hold margin (own margin 0 ps); routed branches did not come early, 207 port registers over 35.7 ps at SS (worst 62.1 ps, map lanes 0-2), lane inputs setup -70.9 ps at SS at 258 ends, hold -0.2 ps at 1 end; ECO hold buffers 3,255 (pc2 16,090); own spread report and flow timer; late root dropped afterwards"

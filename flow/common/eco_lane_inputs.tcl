@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_lane_inputs.tcl  ECO repair with the lane inputs held to their check
+# eco_lane_inputs.tcl  ECO repair with the lane inputs' own hold margin
 # ----------------------------------------------------------------------------
 set lane_inputs [get_ports $::env(ECO_LANE_INPUTS)]
 
@@ -13,7 +13,8 @@ proc lane_hold_slack {inputs} {
 
 # Lane input cones
 # Every net from a lane input to its first registers is kept from the
-# margin's repair, so that no hold delay is added there beyond the check.
+# general margin's repair, whose hold delay the lane inputs' setup at SS
+# can't pay for.
 set lane_nets [get_nets -of_objects [get_fanout -from $lane_inputs -flat]]
 set_dont_touch $lane_nets
 utl::info FLW 990 [format "Lane input nets held out of the hold margin: %d" [llength $lane_nets]]

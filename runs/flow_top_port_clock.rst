@@ -357,9 +357,11 @@ Run pc3 took two changes:
 
 Run pc3 was built from a new synthesis of this branch's netlist (52,863
 cells, 24,818 registers) at 4 threads (FLOW_THREADS=4), from its own
-floorplan and placement. Its ECO passes after the first were run by hand
-with the same script and settings as the make recipe, after a fix to the
-lane input script for the shift mode, which times no lane input.
+floorplan and placement. Its ECO passes after the first, its final stage
+and its spread and wire reports were run by hand with the same scripts and
+settings as the make recipes, after a fix to the lane input script for
+the shift mode, which times no lane input. The wire report of pc3 was read
+at SS only.
 
 4.3 Results
 -----------

@@ -183,7 +183,7 @@ top_eco_sdc = $(firstword $(wildcard $(FLOW_ROOT)/flow/tau_top/eco_$(1).sdc) $(F
 
 $(TOP_STAMPS)/eco.sha256: $(TOP_STAMPS)/route.sha256 flow-always
 	$(call write_stamp,$@,$(TOP_STAMPS)/route.sha256 $(FLOW_ROOT)/flow/common/eco.tcl \
-	  $(FLOW_ROOT)/flow/common/port_buffers.tcl $(ECO_REPAIR_TCL) $(TOP_SDC_ALL) \
+	  $(FLOW_ROOT)/flow/common/port_buffers.tcl $(FLOW_ROOT)/flow/common/eco_lane_inputs.tcl $(ECO_REPAIR_TCL) $(TOP_SDC_ALL) \
 	  $(foreach pass,$(TOP_ECO_PASSES),$(call top_eco_sdc,$(pass))))
 
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/eco.sha256 $(TOP_RESULTS)/5_route.odb
@@ -233,6 +233,18 @@ port-spread-top:
 	      RUN_LOG_NAME_STEM=port_spread_$${stage}_$$corner > /dev/null || exit 1; \
 	    cat $(TOP_REPORTS)/port_spread_$${stage}_$$corner.txt; \
 	  done; \
+	done
+
+# Port tree arrivals against the core mean on the tree stage's estimate and
+# on extraction, both of the final layout, one session a corner
+.PHONY: port-wire-top
+port-wire-top:
+	for corner in slow fast; do \
+	  $(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) run \
+	    RUN_SCRIPT=$(FLOW_ROOT)/scripts/port_clock/wire_rc.tcl CORNERS=$$corner \
+	    WIRE_DB=6_final.odb WIRE_SPEF=6_final.spef WIRE_OUT=$(TOP_REPORTS)/port_wire_$$corner.txt \
+	    RUN_LOG_NAME_STEM=port_wire_$$corner > /dev/null || exit 1; \
+	  cat $(TOP_REPORTS)/port_wire_$$corner.txt; \
 	done
 
 .PHONY: floorplan-top place-top cts-top route-top eco-top final-top abstract-top

@@ -114,3 +114,10 @@ export PRE_FINAL_REPORT_TCL    = $(FLOW_TOP)/final_pre.tcl
 # extraction and sign-off's; setup is held where it stands.
 export ECO_HOLD_MARGIN  = 20
 export ECO_SETUP_MARGIN = 0
+# The lane inputs have no setup room for that margin at SS. Their paths are
+# held out of the margin's repair and repaired to a margin of their own
+# (eco_lane_inputs.tcl).
+export ECO_LANE_INPUTS       = cur_valid* cur_last* cur_data* map_ready*
+# The flow's extraction read these paths 5.3 ps better than sign-off did
+# in run r23, so their own margin is 6 ps.
+export ECO_LANE_HOLD_MARGIN  = 6

@@ -189,4 +189,4 @@ def test_grid_tables_read_the_committed_scripts(tmp_path):
     result = run("grid_tables.py", "--output", output)
     assert result.returncode == 0, result.stderr
     text = output.read_text()
-    assert "slices_reinforced  M7" in text and "supply pins of ``tau_slice`` are on M6" in text
+    assert "slices  M7" in text and "supply pins of ``tau_slice`` are on M6" in text

@@ -922,7 +922,8 @@ read in the same cycle, because that read depends on a ready that can come
 from a register a long wire away. In steady state one entry waits in the FIFO
 and the capture register and the ready each claim one more, so four entries
 sustain one beat a cycle, and no beat is ever offered to a full FIFO. The
-FIFO's output goes to the slice, or through the lane's skid stages.
+FIFO's output is its read multiplexer, so it always goes through at least
+one skid stage before the slice.
 
 On the map lane the output register drives the pins. map_ready is the select
 of the last multiplexer in front of each output flop and of the skid flag,
@@ -941,6 +942,12 @@ a slice's lane pins and the nearest top register is one channel hop of about
 stage once its route is longer than 565 um (one register hop from the capture
 register to the FIFO and one channel hop into the slice). A map lane needs no
 stage within 165 um, and one more for every 400 um beyond that.
+
+Every current lane has at least one stage. In the first layout of the
+rebuilt lanes, lanes with no stage drove the slice's lane pins from the
+FIFO's read multiplexer, and lane 3's read pointer into slice 3's cur_last
+missed setup by 43.8 ps at the slow corner after global routing, with 128
+such ends. A stage behind the FIFO takes the multiplexer off that route.
 
 The route lengths are measured in the floorplan of run r23, from the centre of
 a lane's pins at the top's edge to the centre of the slice's lane pins, along
@@ -962,27 +969,27 @@ when every lane had a port stage and a slice stage of two entries each.
      - current
      - 308 um
      - -10.0 ps, cur_valid into the port stage's clock gate
-     - 0
+     - 1
    * - 1
      - current
      - 310 um
      - -16.8 ps, cur_data into the port stage
-     - 0
+     - 1
    * - 2
      - current
      - 287 um
      - -6.6 ps, cur_data into the port stage
-     - 0
+     - 1
    * - 3
      - current
      - 475 um
      - -5.7 ps, cur_data into the port stage
-     - 0
+     - 1
    * - 4
      - current
      - 505 um
      - -10.7 ps, cur_data into the port stage
-     - 0
+     - 1
    * - 5
      - current
      - 638 um
@@ -997,7 +1004,7 @@ when every lane had a port stage and a slice stage of two entries each.
      - current
      - 462 um
      - -12.3 ps, cur_valid into the port stage's clock gate
-     - 0
+     - 1
    * - 0
      - map
      - 491 um

@@ -42,19 +42,21 @@ module tau_lane_pipe #(
   //   current  308.2  309.9  286.7  474.5  504.8  638.2  672.0  462.1 um
   //   map      490.8  241.0   83.4   80.7  165.4  167.4  240.6  241.3 um
   //
-  // A current lane needs a stage once its route exceeds one register hop
-  // (400 um) from the port to the FIFO and one channel hop (165 um) from
-  // there into the slice. A map lane needs one for each 400 um beyond the
-  // channel hop out of the slice.
+  // The FIFO's output is its read multiplexer, so every current lane takes
+  // at least one stage to keep that multiplexer off the route into the
+  // slice. A second stage would be needed once the route exceeds one
+  // register hop (400 um) from the port to the FIFO, one from the FIFO to
+  // the stage and one channel hop (165 um) into the slice. A map lane needs
+  // a stage for each 400 um beyond the channel hop out of the slice.
   localparam logic [15:0] CUR_STAGES = {
-    2'd0,   // lane 7
+    2'd1,   // lane 7
     2'd1,   // lane 6
     2'd1,   // lane 5
-    2'd0,   // lane 4
-    2'd0,   // lane 3
-    2'd0,   // lane 2
-    2'd0,   // lane 1
-    2'd0    // lane 0
+    2'd1,   // lane 4
+    2'd1,   // lane 3
+    2'd1,   // lane 2
+    2'd1,   // lane 1
+    2'd1    // lane 0
   };
 
   localparam logic [15:0] MAP_STAGES = {

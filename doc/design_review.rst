@@ -61,8 +61,10 @@ about its fix. No later finding has been recorded.
      - Denser M5 and M6 straps were planned for two of eight copies of one
        hardened slice.
      - serious
-     - The slice grid is sized for its worst tile, (0,2) under BIST;
-       reinforcement only in the top's M7 to M9 straps.
+     - The slice grid is sized for its worst tile, (0,2) under BIST. The
+       top's grid above the slices is the same over every tile, with wider
+       M9 groups and doubled M7 where the drop split by layer showed the
+       need.
      - static IR at 1.25 x both peaks (own check, by tile;
        runs/static_ir.txt, run r23)
    * - R5

@@ -1295,6 +1295,20 @@
     reg_write(ADDR_FLAGS, FLAGS_ALL);
   endtask
 
+  // Ascending boundaries whose three 10-bit parts are all inside 1 to 1022,
+  // so a key one step away in the middle or low part differs in that part only
+  function automatic void neighbour_boundaries(tau_config configuration);
+    int upper;
+    int middle;
+    int lower;
+    for (int b = 0; b < SLICES - 1; b++) begin
+      upper  = 128 * b + bench_random.range(1, 126);
+      middle = bench_random.range(1, 1022);
+      lower  = bench_random.range(1, 1022);
+      configuration.boundary[b] = {10'(upper), 10'(middle), 10'(lower)};
+    end
+  endfunction
+
   task automatic run_arbiter();
     logic [MBIST_STATUS_W-1:0] captured;
     logic [31:0]               value;
@@ -1315,8 +1329,11 @@
     int                        y;
     int                        z;
     bit                        pair_used [int];
+    tau_config                 tested;
+    logic [29:0]               beside [$];
 
     next = new();
+    tested = new();
     source_gap_percent = 0;
     sink_ready_percent = 100;
     used_keys.delete();
@@ -1479,4 +1496,38 @@
     fresh_lanes(config_mirror, 10, 0, 1023);
     run_frame_or_stop("crossing");
     $display("NOTE  received per slice%s", count_text(RECEIVED));
+
+    // Keys beside every boundary, sent from every slice in turn. A gather
+    // frame puts them all in one slice's range and observes them there, and
+    // the split frame sends them out under the tested boundaries.
+    clear_maps_by_bist();
+    next.copy_from(config_mirror);
+    next.set_reset();
+    tested.copy_from(next);
+    neighbour_boundaries(tested);
+    beside.delete();
+    for (int b = 0; b < SLICES - 1; b++) begin
+      beside.push_back(tested.boundary[b]);
+      beside.push_back(tested.boundary[b] + 30'(1 << 10));
+      beside.push_back(tested.boundary[b] - 30'(1 << 10));
+      beside.push_back(tested.boundary[b] + 30'd1);
+      beside.push_back(tested.boundary[b] - 30'd1);
+    end
+    beside.sort();
+    for (int source = 0; source < SLICES; source++) begin
+      for (int b = 0; b < SLICES - 1; b++) begin
+        next.boundary[b] = (b < source) ? 30'h0 : 30'h3FFF_FFFF;
+      end
+      write_config(next, 1'b0);
+      reference.clear_lanes();
+      foreach (beside[n]) begin
+        reference.lane[source].push_back(bench_random.entry_for(beside[n]));
+      end
+      run_frame_or_stop($sformatf("boundary parts gather %0d", source));
+      next.boundary = tested.boundary;
+      write_config(next, 1'b0);
+      reference.clear_lanes();
+      run_frame_or_stop($sformatf("boundary parts from %0d", source));
+    end
+    $display("NOTE  boundary part keys per slice%s", count_text(OUTPUT_COUNT));
   endtask

@@ -38,6 +38,12 @@ No run reported an unknown output, and the simulator printed no warning. No
 unknown reached a control output after reset, and no fault was found in the
 design.
 
+The arbiter run was repeated later on the testbench of commit ``6c40904``,
+which adds the keys beside every boundary part, with the RTL of commit
+``175770c``. It passed, ended at 23,095.401 ns and gave a log equal line for
+line to that of the two-state simulator. The other eleven runs were not
+repeated in the four-state simulator on that RTL.
+
 2 Stimulus that differed between the simulators
 ===============================================
 

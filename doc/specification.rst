@@ -706,7 +706,7 @@ its partial frame. The block itself resets all of its lane state.
 10.1 Slice tile
 ---------------
 
-The slice tile is 171.018 x 146.610 um, with a core margin of 0.54 um on every
+The slice tile is 171.018 x 149.850 um, with a core margin of 0.54 um on every
 side. Run buffer 0 lines the north edge and run buffer 1 the south edge, eight
 macros each, in four pairs whose pin edges face each other across an 8.64 um
 channel. The transform, sort and merge logic fills the band between the two
@@ -718,19 +718,21 @@ Item                   Derivation                           Size
 Macro row width        4 x (2 x 16.72 + 8.64) + 3 x 0.54,   169.938 um
                        on 3,147 placement sites
 Tile width             169.938 + 2 x 0.54                   171.018 um
-Core height            2 x 42.0 macros + 2 x 2.16 keep-out  145.530 um
-                       + 57.2 logic band, on 539 rows
-Tile height            145.530 + 2 x 0.54                   146.610 um
+Core height            2 x 42.0 macros + 2 x 2.16 keep-out  148.770 um
+                       + 60.4 logic band, on 551 rows
+Tile height            148.770 + 2 x 0.54                   149.850 um
 =====================  ===================================  ===============
 
 The logic band is sized from the routed slice at the target of 63%
 utilization, counted as macros, cells and taps over the core. The first
 routed slice, on 551 rows, held 589 clock buffers and 2,761 hold buffers,
 because the macros are clocked early (section 8.1). Its macros (11,236 um^2),
-cells and taps took 15,609 um^2, 61.7% of a core of 25,282 um^2. The band was
-then lowered by 12 rows (3.24 um), to a core of 24,731 um^2 that the same
-cells fill to 63.1%, and a tile of 25,073 um^2. The routed slice of run
-outline fills 63.2%.
+cells and taps took 15,609 um^2, 61.7% of a core of 25,282 um^2. A band 12
+rows (3.24 um) lower, a core of 24,731 um^2 and a tile of 25,073 um^2, routed
+at 63.2% as a slice, but the top built on it (run r24) left 6,320 routing
+violations at the channel crossing beside the hub's south-east corner. The
+tile is kept at 149.850 um until that crossing routes on the lower
+outline.
 
 Every slice pin sits on the east edge of the tile in orientation N, the edge
 that faces the hub, on M4 and M6. The crossbar pins are at the north end of
@@ -745,7 +747,7 @@ The die is the L outline itself, a polygon of six corners on a grid of 4
 columns by 3 rows of tiles. Every tile is surrounded by channels of about
 12 um, between tiles, along the die edges and along the edges of the notch.
 The tiles step on the placement site grid in x and on the track grid in y, so
-the channels measure 11.904 to 12.000 um. The notch takes the east three tiles
+the channels measure 11.814 to 12.000 um. The notch takes the east three tiles
 of the north row, where the SoC's safety-monitor island sits. Tiles are named
 (column, row), with (0,0) at the south-west corner. The main dimensions are
 derived in the following table.
@@ -755,11 +757,11 @@ Item                   Derivation                      Size
 =====================  ==============================  ================
 Bounding box width     4 x 171.018 + 59.952 in 5       744.024 um
                        channels
-Bounding box height    3 x 146.610 + 47.868 in 4       487.698 um
+Bounding box height    3 x 149.850 + 47.532 in 4       497.082 um
                        channels
-Notch                  from (195.006, 329.106) to the  549.018 x
-                       north-east corner               158.592 um
-Notch share            87,070 / 362,859 um^2           24.0%
+Notch                  from (195.006, 335.418) to the  549.018 x
+                       north-east corner               161.664 um
+Notch share            88,756 / 369,841 um^2           24.0%
 =====================  ==============================  ================
 
 The hub takes tile (1,1), next to the notch, and the slices take the other

@@ -161,3 +161,14 @@ The top was not routed on the new outline, and its static IR and sign-off
 were not run. Its floorplan and placement ran at 4 threads only. The slice's
 own IR check was fed from the top's placed layout, whose grid is that of
 run r23.
+
+8 Outline taken back
+====================
+
+The top built on the lowered slice (run r24) left 6,320 routing violations
+at the channel crossing beside the hub's south-east corner, and its
+extraction refused the layout. The slice and the top were built again on
+the outline of run r23 (171.018 x 149.850 um), keeping the M5 strap offset
+of section 3 and the spread macro clock buffers of section 4. The die-area
+goals of both levels and the 63% utilization are open again. Sections 2, 5
+and 6 describe the lowered slice, which is not the one in use.

@@ -2,9 +2,9 @@ name,figure,value
 tau_slice,bench_frame_current_entries,929
 tau_slice,bench_frame_cycles,7377
 tau_slice,bench_frame_map_entries,1010
-tau_slice,cell_area_um2,4355.82
-tau_slice,core_area_um2,9681.37
-tau_slice,die_area_um2,25072.9
+tau_slice,cell_area_um2,4324.59
+tau_slice,core_area_um2,10232
+tau_slice,die_area_um2,25627
 tau_slice,excepted_endpoints,0
 tau_slice,exceptions,4
 tau_slice,hold_slack_ns,0.008784

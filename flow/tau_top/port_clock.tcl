@@ -201,7 +201,7 @@ $root setPlacementStatus PLACED
 set tree_nets [list [$root_net getName]]
 foreach edge {west south} {
   set branch [odb::dbInst_create $block $buffer_master port_clock_$edge]
-  set net [odb::dbNet_create $block port_clock_$edge]
+  set net [odb::dbNet_create $block port_clock_${edge}_tree]
   $net setSigType CLOCK
   [$branch findITerm A] connect $root_net
   [$branch findITerm Y] connect $net
@@ -214,7 +214,7 @@ foreach edge {west south} {
 # Registers on their branch
 foreach entry $::port_clock_sinks {
   lassign $entry name direction
-  [[$block findInst $name] findITerm CLK] connect [$block findNet port_clock_[dict get $edge_of $direction]]
+  [[$block findInst $name] findITerm CLK] connect [$block findNet port_clock_[dict get $edge_of $direction]_tree]
 }
 
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $tree_nets

@@ -19,101 +19,89 @@ The specification, interface, integration notes and review table are in
 
 ## Status against the targets
 
-The top's figures come from run r23, the layout that commit `5c75225` builds
-(later commits change records and documents only), and its full sign-off
-run with every check, mode and corner. The slice's figures come from its
-full run at commit `a394898`, whose layout has not changed since; CI runs the
-slice's full sign-off again on every build. Timing is at the slow corner (SS,
-0.63 V, 100 C) and the fast corner with extracted parasitics, propagated
-clocks, 5% derates and 21 ps setup and 8 ps hold uncertainty, as the
-sign-off command reads it. Figures that pass through an SRAM rest on its
-typical-only timing view and are estimates, and so are power and IR drop.
+The top's figures come from run r25, the layout that this commit builds, with
+the sign-off command's slack, electrical, parasitics, corners, logic and
+layout groups and the own checks run on it; the top's full sign-off run with
+the function and deck groups was last made on run r23
+(runs/signoff_tau_top.txt). The slice's figures come from its full sign-off
+run on the layout that this commit builds (SIGNOFF PASS). Timing is at the
+slow corner (SS, 0.63 V, 100 C) and the fast corner with extracted
+parasitics, propagated clocks, 5% derates and 21 ps setup and 8 ps hold
+uncertainty. Figures that pass through an SRAM rest on its typical-only
+timing view and are estimates, and so are power and IR drop.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, every check, mode and corner | runs/signoff_tau_slice.txt |
-| Sign-off, top | SIGNOFF PASS | **not signed off** (r23): 23 checks pass, electrical and levels failed only on pending rows since corrected, and slack, ir, drc and clocks miss, every miss listed | runs/signoff_tau_top.txt |
-| Core clock, slice | 714 ps | +20.5 ps setup, +8.8 ps hold (routed, all modes and corners) | sign-off slack |
-| Core clock, top | 714 ps | setup **-38.7 ps** at 127 of 48,303 endpoints at SS (current-lane inputs and the crossbar ingresses); TT and FF met; hold **-4.5 ps** at 10 current-lane inputs at FF (11 in shift) | sign-off slack |
-| test_tdo output budget | 5 ns from the rising edge | **-117 ps** at SS; TDO changes on the falling edge as the TAP standard requires (pending) | sign-off slack |
-| Placed timing, top | within 5% (-36 ps) | clk_core met; -106.9 ps on test_tdo (pending) | `make place-timing` |
-| Frame time, balanced ranges | 7N + M + 400 | 7,377 cycles for N = 1,010, M = 929 (bound 8,399) | bench run workload |
-| Crossbar latency, no contention | at most 8 cycles | 7 cycles | hub bench |
-| Slice utilization | 63% routed | **61.7%** (pending) | `make check-routed` |
+| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, every check, mode and corner; the die-area goal is listed open | sign-off, slice |
+| Sign-off, top | SIGNOFF PASS | **not signed off**: slack misses (r25); full run last on r23 | runs/flow_top_r24.rst, runs/signoff_tau_top.txt |
+| Core clock, slice | 714 ps | +19.6 ps setup, +9.6 ps hold | sign-off slack |
+| Core clock, top | 714 ps | setup **-100.1 ps** at 1,105 endpoints at SS, all map_ready into the rebuilt map ports; hold met in func and mbist, **-0.8 ps** at 3 ends in shift at FF (r25) | sign-off slack |
+| test_tdo output budget | 5 ns | met: test_tdo is now launched on the rising edge (embedded TAP) | sign-off slack |
+| Placed timing, top | within 5% (-36 ps) | -3.2 ps setup, +5.3 ps hold (r25) | `make place-timing` |
+| Frame time, balanced ranges | 7N + M + 400 | 7,378 cycles for N = 1,010, M = 929 (bound 8,399) | bench run workload |
+| Crossbar latency, no contention | at most 8 cycles | 8 cycles | hub bench |
+| Slice utilization | 63% routed | **61.7%**; a tile 12 rows lower routed at 63.2% but the top did not route on it (run r24) | `make check-routed` |
+| Die area goals | slice 25,150, top 363,500 um^2 | **25,627** and **369,841** um^2 (open) | sign-off goals |
 | Top channels | at most 12 um | 11.814 to 12.000 um | `make check-routed` |
-| SLVT share | at most 28% | slice 8.9%, top 12.6% (routed) | `make check-routed` |
-| Slew at SS | 320 ps | met at both levels (r23) | sign-off electrical |
-| Port register skew, top | 35.7 ps | **49.2 ps** at FF (388 of 1,624 port registers over), 40.4 ps at SS (pending) | sign-off clocks |
-| Layout rules, top | no marker | **10** M4.S.2 markers in 750 of 3,750 windows, inside two slices at the same point of the slice (pending) | sign-off drc |
-| IR drop at the workload, top | 2.5% | **3.33%** VDD at slice 7, **2.88%** VSS at slice 6 (pending) | sign-off ir |
-| Static IR at 1.25 x peak, slice | 0.5% | **0.63%** VDD, 0.42% VSS (pending) | `make static-ir` |
-| Static IR at 1.25 x peak, top | 2.5% | **2.13 to 3.12%** VDD and 1.67 to 2.66% VSS at the slices under BIST, **3.22% / 3.81%** in the hub (pending) | `make static-ir` |
-| Scan | chains flushed on the routed netlists | 2 chains of 2,942 a slice; top 24 chains | `make gate` |
-| Reset, four-state | no control output unknown | pass on the routed netlists and the RTL | `make gate` |
-| BIST through the TAP, routed | pass, faulty macro reported | pass; the planted fault shows as its status bit | `make gate` |
-| Equivalence | netlists equal the RTL | synthesized and routed netlists of both levels proved | `make equiv-final-top` |
-| Coverage | 90% of lines and branches | lines 100%, branches 99.8% (top) and 99.7% (slice) | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | slice 28 and 18; top 27 and 19 | sign-off mutants |
-| Size | about 225,000 cells with 8 slices (planned size corrected to the first synthesis; first estimate 305,000) | 8 x 21,910 slice cells and 49,857 at the top at synthesis, against ceilings of 43,000 and 100,000 | sign-off size |
+| SLVT share | at most 28% | slice 5.4%, top 3.6% (placed) | `make place-timing` |
+| Port register skew, top | 35.7 ps | own tree for the port registers; 28.2 ps at worst on its first build (pc2); not judged by sign-off on r25 | runs/flow_top_port_clock.rst |
+| IR drop at the workload, top | 2.5% | 3.33% / 2.88% on r23; not judged by sign-off on r25's grid | sign-off ir |
+| Static IR at 1.25 x peak, slice | 0.5% | 0.33% VDD, 0.31% VSS (r25) | `make static-ir` |
+| Static IR at 1.25 x peak, top | 2.5% | every slice tile under 1%, hub VDD 1.99%, hub VSS **2.95%** (r25) | `make static-ir` |
+| Scan | chains flushed, capture shown | per-chain patterns and shift-capture-shift pass on both routed netlists (r25) | `make gate` |
+| Reset, four-state | no control output unknown | pass on the routed netlists and the RTL; the whole top bench passes in four states | `make gate`, runs/bench_four_state.rst |
+| BIST through the TAP, routed | pass, faulty macro reported | pass; the planted fault shows as its status bit (r25) | `make gate` |
+| Equivalence | netlists equal the RTL | synthesized and routed netlists of both levels proved (r25) | `make equiv-final-top` |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 20 of 20; slice 28 and 18 | sign-off mutants |
+| Size | about 225,000 cells with 8 slices (planned size corrected to the first synthesis; first estimate 305,000) | 8 x 21,910 slice cells and 54,924 at the top at synthesis, against ceilings of 43,000 and 100,000 | sign-off size |
 
 ## What is closed and what is open
 
-Closed: the RTL at full size (SLICES = 8) and its testbench, constraints by
-mode, synthesis, scan, floorplan, the bump-fed power grid, placement, clock
-trees, routing, the ECO stage and GDS of both levels, the slice's views by
-corner with its routed parasitics, hand-off views (`make handoff`), the full
-sign-off runs of both levels, and the own checks: flat timing of the whole
-hierarchy, scan flush, four-state reset and BIST simulations on the routed
-netlists, static IR at 1.25 times both peaks, and the floorplan and
-routed-layout checks.
+Closed in this pass: the lane port stages take no input into a clock-gate
+enable, every current lane has a stage behind its FIFO, the crossbar's
+boundary compares are split over two registers (8 cycles slice to slice),
+test_tdo is launched on the rising edge as an embedded TAP's output, the port
+registers have a clock tree of their own, the slice's M5 straps keep clear of
+the SRAM pin edges and its macro clock buffers are spread (slice IR 0.33%),
+the top grid has wider M9 groups and doubled M7 and M5 (own IR check now
+models the slices' supply pins as drawn; drop split by layer in
+runs/ir_split.rst), the flat timing check counts port budgets from the top's
+own registers, scan flush with per-chain patterns and a shift-capture-shift
+check, hand-off views with a manifest, and the make signoff summary.
 
 Open, each with its figure in `signoff/pending`:
 
-- IR drop at the top: with each slice drawing the power of its own run,
-  sign-off reads 3.33% on VDD and 2.88% on VSS at the workload against 2.5%,
-  and the own check at 1.25 times both peaks misses 2.5% at four slices
-  under BIST (up to 3.12%), in the hub (3.81% VSS) and in the channels. The
-  grid above the slices needs more metal; an earlier record of 0.55% came
-  from a run in which the slices drew no power (runs/flow_top_eco.rst). The
-  slice's own check reads 0.63% against 0.5%.
-- Setup at the top: 127 endpoints miss at SS by up to 38.7 ps, on the
-  current lanes' inputs, the crossbar ingresses' range compares and lane 6's
-  slice stage. Hold misses by up to 4.5 ps at FF at 10 current-lane inputs,
-  whose setup is tight at SS; the port stages' clock arrivals stray from the
-  mean arrival that their budgets count from.
-- test_tdo changes on the falling edge of test_clk, as the TAP standard
-  requires, and the specification's 5 ns output budget counted from the
-  rising edge leaves it no time (-117 ps at SS). The limit and the standard
-  disagree for this port.
-- clk_core reaches 388 of the 1,624 port registers more than 35.7 ps from
-  their mean arrival at FF (49.2 ps at worst), 26 at TT and 5 at SS.
-- Ten M4.S.2 markers (M4 end spacing 37 nm against 40 nm) that the router
-  did not report, inside slices 1 and 7 at the same point of the slice's
-  layout: a supply via of the macro grid at the pin edge of one SRAM beside
-  a signal wire's end. The other slices hold the same point; the slice's own
-  run samples windows that miss it.
-- The routed slice fills 61.7% of its core against the 63% target.
-- Flat timing of the whole hierarchy reads -31.5 ps of setup at SS and
-  -29.2 ps of hold at FF at 421 current-lane inputs, where sign-off of the
-  top with the slice views reads -4.5 ps at 10; the difference is not
-  analysed (runs/flat_timing.txt).
-- Four mutants survive in the top's run (in the run buffers, the AXI4-Lite
-  slave, the BIST controller and the slice's BIST engine), within the
-  required counts; none has a better test yet. The bench has not been
-  rerun in full in the four-state simulator since the first pass; the short
-  four-state reset run passes. Repeated port lists and instance connections
-  across the RTL are not reduced.
+- Setup at the top: the rebuilt map port lets map_ready select all 66 output
+  flops, and 1,105 endpoints miss by up to 100 ps at SS (run r25). The map
+  port needs a structure in which map_ready reaches few loads.
+- The lower slice tile: the top did not route on it (run r24, 6,320
+  violations at the channel crossing beside the hub's south-east corner),
+  so the tile stays at 149.850 um and both die-area goals and the 63%
+  utilization are open.
+- Hold in shift at FF: -0.8 ps at three current-lane inputs.
+- IR: the own check at 1.25 times both peaks misses only in the hub on VSS
+  (2.95%); sign-off's ir, clocks and drc checks have not been run on the
+  new grid and clock tree, and the top's full sign-off run was not repeated.
+- The slice's sign-off deck samples its windows: 107 of 270 were drawn over
+  three seeds, the macro rows rarely.
+- Seven mutants survive with reasons given in the benches' limits tables.
 
 ## RTL freeze
 
-The RTL is frozen at commit `f2d687f`; no run since has called for an RTL
-change. Later RTL changes need a reason from a report, a review or a failing
-test. The outline that the slice and the channels give is: slice tile
-171.018 x 149.850 um; top die an L polygon of 281,084 um^2 in a bounding box
+The RTL was frozen at commit `f2d687f`. Changes since, each with the report
+that called for it: the lane port stages rebuilt and the far lanes given
+stages (sign-off slack of run r23, cur_valid into a clock-gate enable); every
+current lane given a stage behind its FIFO (global-route timing of run r24);
+the crossbar compares split over two registers (sign-off slack of run r23,
+the ingresses' range compares); test_tdo launched on the rising edge (review
+finding R26, sign-off slack of run r23).
+
+The outline that the slice and the channels give is: slice tile 171.018 x
+149.850 um; top die an L polygon of 281,084 um^2 in a bounding box
 of 744.024 x 497.082 um, the notch from (195.006, 335.418) to the north-east
 corner; channels 11.814 to 12.000 um. The routed slice fills 61.7% of its
-core, so a slice tile about 3 um lower (and a die 9 um lower) would meet the
-63% target; that outline is not yet built.
+core; a tile 12 rows lower was built (run r24) but the top did not route on
+it.
 
 ## Use
 

@@ -83,10 +83,12 @@ The figures are listed in the following table.
 Figure                       Run r25
 ===========================  =======================================
 Router violations            0
-Setup at SS (sign-off)       -100.1 ps, 1,105 of 52,763 endpoints,
+Setup at SS (sign-off)       -77.7 ps, 863 of 52,763 endpoints,
                              map_ready into the map ports' flops
-Hold at FF (sign-off)        met in func and mbist, -0.8 ps at 3
-                             ends in shift
+Hold at FF (sign-off)        -13.9 ps at 424 endpoints in func and
+                             mbist, -11.9 ps at 263 in shift, map_ready
+                             into the map ports' flops
+map_data outputs at SS       -1.0 ps at map_data[433]
 test_tdo                     meets its 5 ns budget
 Own static IR, 1.25 x peak   hub VSS 2.95%, hub VDD 1.99%, slice
                              tiles under 1%; slice 0.33% / 0.31%
@@ -95,8 +97,12 @@ Own flat timing              SS -103.5 ps at 1,223 ends; FF hold
 Gate-level runs              scan flush, capture, reset and BIST pass
 ===========================  =======================================
 
-The sign-off figures come from the groups slack, electrical, parasitics,
-corners, logic and layout on the first build of r25. That build named the
-two branch nets of the port tree like their buffers, which stopped the
-netlist readers of the logic and layout groups, and the rebuild renamed the
-nets. The clocks, drc, function and deck groups were not run.
+The first build of r25 named the two branch nets of the port tree like
+their buffers, which stopped the netlist readers of the logic and layout
+groups and left those nets without parasitics (setup then read -100.1 ps at
+1,105 ends and hold met in func). The rebuild renamed the nets, and the
+sign-off figures above come from the groups slack, parasitics, logic, power
+and ir on it, and electrical, corners and routing on the first build. The
+clocks, drc, function and deck groups were not run. The scan chains now end
+on the crossbar's split compare registers, and the scan-end crossing entry
+of the top's sign-off configuration names them.

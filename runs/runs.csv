@@ -49,4 +49,4 @@ tau_slice,fix-t4,5173137-dirty,GDS,14,0,10,,0,15623,"4 threads: M5 straps at off
 tau_slice,outline,3f51b27,sign-off,20,0,9.6,,0,15623,"10 threads: tile 171.018 x 146.610 um (25,073 um2), 63.2% routed, SLVT 6.0%, static IR 0.43% VDD and VSS; full sign-off FAIL on record only (die and core area moved with the outline, then recorded); 107 of 270 DRC windows drawn over four runs (full, seeds 1 to 3), no marker"
 tau_top,pc3,7568141,ECO,-110,-24591,0.2,,0,,"new synthesis of this branch, 4 threads: port root set 10 ps late after the tree's repair, lane inputs out of the ECO's 20 ps hold margin (own margin 0 ps); routed branches did not come early, 207 port registers over 35.7 ps at SS (worst 62.1 ps, map lanes 0-2), lane inputs setup -70.9 ps at SS at 258 ends, hold -0.2 ps at 1 end; ECO hold buffers 3,255 (pc2 16,090); own spread report and flow timer; late root dropped afterwards"
 tau_top,r24,cba5d54-dirty,detailed route,-82,-3606,,48,6320,,"everything merged at 10 threads on the slice lowered to 146.610 um: 6,320 routing violations at the channel crossing beside the hub's south-east corner, extraction refused; WNS and TNS from the flow after global routing (runs/flow_top_r24.rst)"
-tau_top,r25,this commit,ECO,-100,-32990,-0.8,48,0,,"as r24 on the outline of r23, 10 threads: routed clean; setup at SS -100.1 ps at 1,105 ends (map_ready into the map ports), hold -0.8 ps at 3 ends in shift at FF; sign-off groups slack, electrical, parasitics, corners, logic, layout; own static IR hub VSS 2.95%, slice 0.33%"
+tau_top,r25,this commit,ECO,-78,-18300,-13.9,48,0,,"as r24 on the outline of r23, 10 threads: routed clean; setup at SS -77.7 ps at 863 ends and hold at FF -13.9 ps at 424 ends, all map_ready into the map ports; sign-off groups slack, electrical, parasitics, corners, logic, layout; own static IR hub VSS 2.95%, slice 0.33%"

@@ -35,7 +35,7 @@ timing view and are estimates, and so are power and IR drop.
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, every check, mode and corner; the die-area goal is listed open | sign-off, slice |
 | Sign-off, top | SIGNOFF PASS | **not signed off**: slack misses (r25); full run last on r23 | runs/flow_top_r24.rst, runs/signoff_tau_top.txt |
 | Core clock, slice | 714 ps | +19.6 ps setup, +9.6 ps hold | sign-off slack |
-| Core clock, top | 714 ps | setup **-100.1 ps** at 1,105 endpoints at SS, all map_ready into the rebuilt map ports; hold met in func and mbist, **-0.8 ps** at 3 ends in shift at FF (r25) | sign-off slack |
+| Core clock, top | 714 ps | setup **-77.7 ps** at 863 endpoints at SS and hold **-13.9 ps** at 424 endpoints at FF, all map_ready into the rebuilt map ports; map_data[433] 1.0 ps over its output budget (r25) | sign-off slack |
 | test_tdo output budget | 5 ns | met: test_tdo is now launched on the rising edge (embedded TAP) | sign-off slack |
 | Placed timing, top | within 5% (-36 ps) | -3.2 ps setup, +5.3 ps hold (r25) | `make place-timing` |
 | Frame time, balanced ranges | 7N + M + 400 | 7,378 cycles for N = 1,010, M = 929 (bound 8,399) | bench run workload |
@@ -72,13 +72,14 @@ check, hand-off views with a manifest, and the make signoff summary.
 Open, each with its figure in `signoff/pending`:
 
 - Setup at the top: the rebuilt map port lets map_ready select all 66 output
-  flops, and 1,105 endpoints miss by up to 100 ps at SS (run r25). The map
+  flops, and 863 endpoints miss by up to 77.7 ps at SS (run r25). The map
   port needs a structure in which map_ready reaches few loads.
 - The lower slice tile: the top did not route on it (run r24, 6,320
   violations at the channel crossing beside the hub's south-east corner),
   so the tile stays at 149.850 um and both die-area goals and the 63%
   utilization are open.
-- Hold in shift at FF: -0.8 ps at three current-lane inputs.
+- Hold at FF: -13.9 ps at 424 endpoints (map_ready into the map ports) and
+  map_data[433] 1.0 ps over its output budget at SS.
 - IR: the own check at 1.25 times both peaks misses only in the hub on VSS
   (2.95%); sign-off's ir, clocks and drc checks have not been run on the
   new grid and clock tree, and the top's full sign-off run was not repeated.

@@ -96,6 +96,12 @@ unit-test:
 hub-test:
 	bash tb/hub/run_hub.sh
 
+# Bench includes written from the RTL port lists; script-test fails when a
+# committed one no longer matches the RTL
+.PHONY: bench-ports
+bench-ports:
+	python3 scripts/bench_ports.py
+
 # ============================================================================
 # Sign-off
 # ============================================================================
@@ -335,6 +341,7 @@ place-timing:
 .PHONY: help
 help:
 	@echo "Checks:      lint model-test script-test bench signoff-function"
+	@echo "Benches:     bench-ports (includes from the RTL port lists)"
 	@echo "Synthesis:   synth-slice synth-top equiv-slice equiv-top"
 	@echo "Layout:      the targets of flow/flow.mk, check-floorplan"
 	@echo "Sign-off:    early-slice early-top signoff-slice signoff-top signoff (every exit criterion)"

@@ -5,103 +5,19 @@ module tau_top_tb;
 
   import tau_bench_pkg::*;
 
-  localparam int TEST_CHAINS  = 2 * SLICES + tau_pkg::TOP_CHAINS;
+  localparam int CHAINS       = 2 * SLICES + tau_pkg::TOP_CHAINS;
   localparam int SOURCE_DEPTH = 4608;
   localparam int SINK_DEPTH   = 4608;
 
   // --------------------------------------------------------------------------
-  // Ports of the design
-  // --------------------------------------------------------------------------
-  logic                    clk_core = 1'b0;
-  logic                    rst_core_n = 1'b0;
-  logic [SLICES-1:0]       cur_valid = '0;
-  logic [SLICES-1:0]       cur_ready;
-  logic [SLICES-1:0]       cur_last = '0;
-  logic [64*SLICES-1:0]    cur_data = '0;
-  logic [SLICES-1:0]       map_valid;
-  logic [SLICES-1:0]       map_ready = '0;
-  logic [SLICES-1:0]       map_last;
-  logic [64*SLICES-1:0]    map_data;
-
-  logic                    clk_bus = 1'b0;
-  logic                    rst_bus_n = 1'b0;
-  logic                    s_axi_awvalid = 1'b0;
-  logic                    s_axi_awready;
-  logic [11:0]             s_axi_awaddr = '0;
-  logic [2:0]              s_axi_awprot = '0;
-  logic                    s_axi_wvalid = 1'b0;
-  logic                    s_axi_wready;
-  logic [31:0]             s_axi_wdata = '0;
-  logic [3:0]              s_axi_wstrb = '0;
-  logic                    s_axi_bvalid;
-  logic                    s_axi_bready = 1'b0;
-  logic [1:0]              s_axi_bresp;
-  logic                    s_axi_arvalid = 1'b0;
-  logic                    s_axi_arready;
-  logic [11:0]             s_axi_araddr = '0;
-  logic [2:0]              s_axi_arprot = '0;
-  logic                    s_axi_rvalid;
-  logic                    s_axi_rready = 1'b0;
-  logic [31:0]             s_axi_rdata;
-  logic [1:0]              s_axi_rresp;
-  logic                    irq;
-
-  logic                    test_clk = 1'b0;
-  logic                    test_trst_n = 1'b0;
-  logic                    test_tms = 1'b1;
-  logic                    test_tdi = 1'b0;
-  logic                    test_tdo;
-  logic                    test_mode = 1'b0;
-  logic                    test_se = 1'b0;
-  logic [TEST_CHAINS-1:0]  test_si = '0;
-  logic [TEST_CHAINS-1:0]  test_so;
-
-  // --------------------------------------------------------------------------
   // Design
   // --------------------------------------------------------------------------
-  tau_top dut (
-    .clk_core      (clk_core),
-    .rst_core_n    (rst_core_n),
-    .cur_valid     (cur_valid),
-    .cur_ready     (cur_ready),
-    .cur_last      (cur_last),
-    .cur_data      (cur_data),
-    .map_valid     (map_valid),
-    .map_ready     (map_ready),
-    .map_last      (map_last),
-    .map_data      (map_data),
-    .clk_bus       (clk_bus),
-    .rst_bus_n     (rst_bus_n),
-    .s_axi_awvalid (s_axi_awvalid),
-    .s_axi_awready (s_axi_awready),
-    .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_awprot  (s_axi_awprot),
-    .s_axi_wvalid  (s_axi_wvalid),
-    .s_axi_wready  (s_axi_wready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (s_axi_bready),
-    .s_axi_bresp   (s_axi_bresp),
-    .s_axi_arvalid (s_axi_arvalid),
-    .s_axi_arready (s_axi_arready),
-    .s_axi_araddr  (s_axi_araddr),
-    .s_axi_arprot  (s_axi_arprot),
-    .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (s_axi_rready),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp),
-    .irq           (irq),
-    .test_clk      (test_clk),
-    .test_trst_n   (test_trst_n),
-    .test_tms      (test_tms),
-    .test_tdi      (test_tdi),
-    .test_tdo      (test_tdo),
-    .test_mode     (test_mode),
-    .test_se       (test_se),
-    .test_si       (test_si),
-    .test_so       (test_so)
-  );
+  `include "tau_top_inputs.svh"
+  `include "tau_top_outputs.svh"
+
+  logic [SLICES-1:0] map_ready = '0;
+
+  tau_top dut (.*);
 
   // --------------------------------------------------------------------------
   // Run state

@@ -37,47 +37,11 @@ module tau_top_gate_tb #(
   // --------------------------------------------------------------------------
   // Ports
   // --------------------------------------------------------------------------
-  logic                    clk_core = 1'b0;
-  logic                    clk_bus = 1'b0;
-  logic                    rst_core_n = 1'b0;
-  logic                    rst_bus_n = 1'b0;
-  logic [SLICES-1:0]       cur_valid = '0;
-  logic [SLICES-1:0]       cur_ready;
-  logic [SLICES-1:0]       cur_last = '0;
-  logic [64*SLICES-1:0]    cur_data = '0;
-  logic [SLICES-1:0]       map_valid;
-  logic [SLICES-1:0]       map_ready = '1;
-  logic [SLICES-1:0]       map_last;
-  logic [64*SLICES-1:0]    map_data;
-  logic                    s_axi_awvalid = 1'b0;
-  logic                    s_axi_awready;
-  logic [11:0]             s_axi_awaddr = '0;
-  logic [2:0]              s_axi_awprot = '0;
-  logic                    s_axi_wvalid = 1'b0;
-  logic                    s_axi_wready;
-  logic [31:0]             s_axi_wdata = '0;
-  logic [3:0]              s_axi_wstrb = '0;
-  logic                    s_axi_bvalid;
-  logic                    s_axi_bready = 1'b0;
-  logic [1:0]              s_axi_bresp;
-  logic                    s_axi_arvalid = 1'b0;
-  logic                    s_axi_arready;
-  logic [11:0]             s_axi_araddr = '0;
-  logic [2:0]              s_axi_arprot = '0;
-  logic                    s_axi_rvalid;
-  logic                    s_axi_rready = 1'b0;
-  logic [31:0]             s_axi_rdata;
-  logic [1:0]              s_axi_rresp;
-  logic                    irq;
-  logic                    test_clk = 1'b0;
-  logic                    test_trst_n = 1'b0;
-  logic                    test_tms = 1'b1;
-  logic                    test_tdi = 1'b0;
-  logic                    test_tdo;
-  logic                    test_mode = 1'b0;
-  logic                    test_se = 1'b0;
-  logic [CHAINS-1:0]       test_si = '0;
-  logic [CHAINS-1:0]       test_so;
+  // Included from the project's root, where the benches are built
+  `include "tb/tau_top_inputs.svh"
+  `include "tb/tau_top_outputs.svh"
+
+  logic [SLICES-1:0] map_ready = '1;
 
   tau_top dut (.*);
 

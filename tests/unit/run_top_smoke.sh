@@ -11,6 +11,9 @@ bench=tau_top_smoke_tb
 work=$build/$bench
 mkdir -p "$work"
 
+# The bench names its includes from the root
+cd "$root"
+
 # Sources
 sources=("$root/rtl/common/tau_pkg.sv")
 for file in "$root"/rtl/common/*.sv "$root"/rtl/slice/*.sv "$root"/rtl/top/*.sv \

@@ -35,89 +35,13 @@ module tau_top_smoke_tb;
   // --------------------------------------------------------------------------
   // Design under test
   // --------------------------------------------------------------------------
-  logic                    clk_core = 1'b0;
-  logic                    clk_bus  = 1'b0;
-  logic                    test_clk = 1'b0;
-  logic                    rst_core_n;
-  logic                    rst_bus_n;
-  logic [SLICES-1:0]       cur_valid;
-  logic [SLICES-1:0]       cur_ready;
-  logic [SLICES-1:0]       cur_last;
-  logic [64*SLICES-1:0]    cur_data;
-  logic [SLICES-1:0]       map_valid;
-  logic [SLICES-1:0]       map_ready;
-  logic [SLICES-1:0]       map_last;
-  logic [64*SLICES-1:0]    map_data;
-  logic                    s_axi_awvalid;
-  logic                    s_axi_awready;
-  logic [11:0]             s_axi_awaddr;
-  logic                    s_axi_wvalid;
-  logic                    s_axi_wready;
-  logic [31:0]             s_axi_wdata;
-  logic [3:0]              s_axi_wstrb;
-  logic                    s_axi_bvalid;
-  logic                    s_axi_bready;
-  logic [1:0]              s_axi_bresp;
-  logic                    s_axi_arvalid;
-  logic                    s_axi_arready;
-  logic [11:0]             s_axi_araddr;
-  logic                    s_axi_rvalid;
-  logic                    s_axi_rready;
-  logic [31:0]             s_axi_rdata;
-  logic [1:0]              s_axi_rresp;
-  logic                    irq;
-  logic                    test_trst_n;
-  logic                    test_tms;
-  logic                    test_tdi;
-  logic                    test_tdo;
-  logic                    test_mode;
-  logic                    test_se;
-  logic [CHAINS-1:0]       test_si;
-  logic [CHAINS-1:0]       test_so;
+  // Included from the project's root, where the benches are built
+  `include "tb/tau_top_inputs.svh"
+  `include "tb/tau_top_outputs.svh"
 
-  tau_top dut (
-    .clk_core      (clk_core),
-    .rst_core_n    (rst_core_n),
-    .cur_valid     (cur_valid),
-    .cur_ready     (cur_ready),
-    .cur_last      (cur_last),
-    .cur_data      (cur_data),
-    .map_valid     (map_valid),
-    .map_ready     (map_ready),
-    .map_last      (map_last),
-    .map_data      (map_data),
-    .clk_bus       (clk_bus),
-    .rst_bus_n     (rst_bus_n),
-    .s_axi_awvalid (s_axi_awvalid),
-    .s_axi_awready (s_axi_awready),
-    .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_awprot  (3'd0),
-    .s_axi_wvalid  (s_axi_wvalid),
-    .s_axi_wready  (s_axi_wready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (s_axi_bready),
-    .s_axi_bresp   (s_axi_bresp),
-    .s_axi_arvalid (s_axi_arvalid),
-    .s_axi_arready (s_axi_arready),
-    .s_axi_araddr  (s_axi_araddr),
-    .s_axi_arprot  (3'd0),
-    .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (s_axi_rready),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp),
-    .irq           (irq),
-    .test_clk      (test_clk),
-    .test_trst_n   (test_trst_n),
-    .test_tms      (test_tms),
-    .test_tdi      (test_tdi),
-    .test_tdo      (test_tdo),
-    .test_mode     (test_mode),
-    .test_se       (test_se),
-    .test_si       (test_si),
-    .test_so       (test_so)
-  );
+  logic [SLICES-1:0] map_ready;
+
+  tau_top dut (.*);
 
   // --------------------------------------------------------------------------
   // Clocks

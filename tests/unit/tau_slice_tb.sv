@@ -15,88 +15,15 @@ module tau_slice_tb;
   // ---------------------------------------------------------------------------
   // Clock, reset and device
   // ---------------------------------------------------------------------------
-  logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  // Included from the project's root, where the benches are built
+  `include "tb/slice/tau_slice_inputs.svh"
+  `include "tb/slice/tau_slice_outputs.svh"
 
-  logic        cur_valid = 1'b0;
-  logic        cur_ready;
-  logic        cur_last = 1'b0;
-  logic [63:0] cur_data = '0;
-  logic        map_valid;
-  logic        map_ready = 1'b1;
-  logic        map_last;
-  logic [63:0] map_data;
-  logic        xb_tx_valid;
-  logic [63:0] xb_tx_data;
-  logic        xb_tx_credit = 1'b0;
-  logic        xb_rx_valid = 1'b0;
-  logic [63:0] xb_rx_data = '0;
-  logic        xb_rx_credit;
-  logic        ctl_start = 1'b0;
-  logic        ctl_release = 1'b0;
-  logic        ctl_sent;
-  logic        ctl_rx_idle;
-  logic        ctl_done;
-  logic [3:0]  ctl_stat_sel = 4'd0;
-  logic [15:0] ctl_stat_data;
-  logic        ctl_flag_overflow;
-  logic        ctl_flag_order;
-  logic        ctl_flag_merge;
-  logic        cfg_valid = 1'b0;
-  logic [4:0]  cfg_addr = '0;
-  logic [31:0] cfg_data = '0;
-  logic        mbist_start = 1'b0;
-  logic        mbist_buffer = 1'b0;
-  logic        mbist_abort = 1'b0;
-  logic        mbist_clear = 1'b0;
-  logic        mbist_busy;
-  logic        mbist_done;
-  logic [15:0] mbist_fail;
-  logic [1:0]  test_so;
+  logic map_ready = 1'b1;
 
   always #(PERIOD / 2) clk = !clk;
 
-  tau_slice dut (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .cur_valid         (cur_valid),
-    .cur_ready         (cur_ready),
-    .cur_last          (cur_last),
-    .cur_data          (cur_data),
-    .map_valid         (map_valid),
-    .map_ready         (map_ready),
-    .map_last          (map_last),
-    .map_data          (map_data),
-    .xb_tx_valid       (xb_tx_valid),
-    .xb_tx_data        (xb_tx_data),
-    .xb_tx_credit      (xb_tx_credit),
-    .xb_rx_valid       (xb_rx_valid),
-    .xb_rx_data        (xb_rx_data),
-    .xb_rx_credit      (xb_rx_credit),
-    .ctl_start         (ctl_start),
-    .ctl_release       (ctl_release),
-    .ctl_sent          (ctl_sent),
-    .ctl_rx_idle       (ctl_rx_idle),
-    .ctl_done          (ctl_done),
-    .ctl_stat_sel      (ctl_stat_sel),
-    .ctl_stat_data     (ctl_stat_data),
-    .ctl_flag_overflow (ctl_flag_overflow),
-    .ctl_flag_order    (ctl_flag_order),
-    .ctl_flag_merge    (ctl_flag_merge),
-    .cfg_valid         (cfg_valid),
-    .cfg_addr          (cfg_addr),
-    .cfg_data          (cfg_data),
-    .mbist_start       (mbist_start),
-    .mbist_buffer      (mbist_buffer),
-    .mbist_abort       (mbist_abort),
-    .mbist_clear       (mbist_clear),
-    .mbist_busy        (mbist_busy),
-    .mbist_done        (mbist_done),
-    .mbist_fail        (mbist_fail),
-    .test_se           (1'b0),
-    .test_si           (2'b00),
-    .test_so           (test_so)
-  );
+  tau_slice dut (.*);
 
   // ---------------------------------------------------------------------------
   // Checks

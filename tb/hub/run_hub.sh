@@ -9,6 +9,9 @@ build=${HUB_BUILD:-$root/build/hub}
 jobs=${HUB_JOBS:-2}
 sizes=${*:-8 5}
 
+# The bench names its includes from the root
+cd "$root"
+
 sources=(
   "$root/rtl/common/tau_pkg.sv"
   "$root/rtl/common/tau_clock_gate.sv"

@@ -60,66 +60,19 @@ module tau_hub_tb;
   // --------------------------------------------------------------------------
   // Device under test
   // --------------------------------------------------------------------------
-  logic [209:0]         boundary;
-  logic [SLICES-1:0]    in_valid;
-  logic [64*SLICES-1:0] in_data;
-  logic [SLICES-1:0]    in_credit;
-  logic [SLICES-1:0]    out_valid;
-  logic [64*SLICES-1:0] out_data;
-  logic [SLICES-1:0]    out_credit;
-  logic                 empty;
+  // Included from the project's root, where the benches are built
+  `include "tb/hub/tau_xbar_signals.svh"
+  `include "tb/hub/tau_lane_pipe_signals.svh"
 
   tau_xbar #(.SLICES(SLICES)) dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_se    (1'b0),
-    .boundary   (boundary),
-    .in_valid   (in_valid),
-    .in_data    (in_data),
-    .in_credit  (in_credit),
-    .out_valid  (out_valid),
-    .out_data   (out_data),
-    .out_credit (out_credit),
-    .empty      (empty)
+    .test_se (1'b0),
+    .*
   );
 
-  logic [SLICES-1:0]    cur_valid;
-  logic [SLICES-1:0]    cur_ready;
-  logic [SLICES-1:0]    cur_last;
-  logic [64*SLICES-1:0] cur_data;
-  logic [SLICES-1:0]    map_valid;
-  logic [SLICES-1:0]    map_ready;
-  logic [SLICES-1:0]    map_last;
-  logic [64*SLICES-1:0] map_data;
-  logic [SLICES-1:0]    slice_cur_valid;
-  logic [SLICES-1:0]    slice_cur_ready;
-  logic [SLICES-1:0]    slice_cur_last;
-  logic [64*SLICES-1:0] slice_cur_data;
-  logic [SLICES-1:0]    slice_map_valid;
-  logic [SLICES-1:0]    slice_map_ready;
-  logic [SLICES-1:0]    slice_map_last;
-  logic [64*SLICES-1:0] slice_map_data;
-
   tau_lane_pipe #(.SLICES(SLICES)) lanes (
-    .clk               (clk),
-    .test_se           (1'b0),
-    .rst_core_async_n  (!core_reset_active),
-    .cur_valid         (cur_valid),
-    .cur_ready         (cur_ready),
-    .cur_last          (cur_last),
-    .cur_data          (cur_data),
-    .map_valid         (map_valid),
-    .map_ready         (map_ready),
-    .map_last          (map_last),
-    .map_data          (map_data),
-    .slice_cur_valid   (slice_cur_valid),
-    .slice_cur_ready   (slice_cur_ready),
-    .slice_cur_last    (slice_cur_last),
-    .slice_cur_data    (slice_cur_data),
-    .slice_map_valid   (slice_map_valid),
-    .slice_map_ready   (slice_map_ready),
-    .slice_map_last    (slice_map_last),
-    .slice_map_data    (slice_map_data)
+    .test_se          (1'b0),
+    .rst_core_async_n (!core_reset_active),
+    .*
   );
 
   // --------------------------------------------------------------------------

@@ -97,8 +97,8 @@ GATE_CAPTURE_SEED      ?= 1
 GATE_SLICE_PATTERNS    ?= 16
 GATE_TOP_PATTERNS      ?= 8
 
-GATE_SLICE_SCAN_FILES = tests/gate/tau_slice_scan_tb.sv $(GATE_SLICE_NETLIST) sim/fakeram_256x64.sv -v $(GATE_CELLS)
-GATE_TOP_SCAN_FILES   = tests/gate/tau_top_scan_tb.sv $(GATE_NETLIST_FILES)
+GATE_SLICE_SCAN_FILES = tests/gate/tau_slice_scan_tb.sv tests/gate/tau_scan_run.sv $(GATE_SLICE_NETLIST) sim/fakeram_256x64.sv -v $(GATE_CELLS)
+GATE_TOP_SCAN_FILES   = tests/gate/tau_top_scan_tb.sv tests/gate/tau_scan_run.sv $(GATE_NETLIST_FILES)
 
 # $(1) run folder, $(2) netlist to trace, further options
 gate_trace_slice = python3 tests/gate/scan_chains.py --netlist $(2) --module tau_slice --chains 2 \

@@ -14,8 +14,6 @@ module tau_slice_scan_tb;
   logic       test_clk = 1'b0;
   logic       test_se;
   logic [1:0] test_si;
-  logic       done;
-  logic       failed;
 
   `include "tb/slice/tau_slice_outputs.svh"
 
@@ -27,44 +25,13 @@ module tau_slice_scan_tb;
     .*
   );
 
-`ifdef SCAN_CAPTURE
-  tau_scan_capture #(
+  tau_scan_run #(
     .CHAINS     (2),
-    .INPUT_BITS ($bits(slice_inputs_t))
-  ) u_capture (
-    .test_clk (test_clk),
-    .test_se  (test_se),
-    .test_si  (test_si),
-    .test_so  (test_so),
-    .inputs   (stimulus),
-    .done     (done),
-    .failed   (failed)
+    .INPUT_BITS ($bits(slice_inputs_t)),
+    .LEVEL      ("tau_slice")
+  ) u_run (
+    .inputs (stimulus),
+    .*
   );
-
-  localparam string CHECK = "scan capture";
-`else
-  assign test_se = 1'b1;
-  assign stimulus = '0;
-
-  tau_scan_checker #(.CHAINS(2)) u_checker (
-    .test_clk (test_clk),
-    .test_si  (test_si),
-    .test_so  (test_so),
-    .done     (done),
-    .failed   (failed)
-  );
-
-  localparam string CHECK = "scan flush";
-`endif
-
-  initial begin
-    wait (done);
-    if (failed) begin
-      $error("GATE FAIL  tau_slice %s", CHECK);
-    end else begin
-      $display("GATE PASS  tau_slice %s", CHECK);
-    end
-    $finish;
-  end
 
 endmodule

@@ -28,51 +28,17 @@ module tau_top_scan_tb #(
 
   `include "tb/tau_top_outputs.svh"
 
-  logic done;
-  logic failed;
-
   always #(TEST_PERIOD_NS / 2) test_clk = ~test_clk;
 
   tau_top dut (.*);
 
-`ifdef SCAN_CAPTURE
-  tau_scan_capture #(
+  tau_scan_run #(
     .CHAINS     (CHAINS),
-    .INPUT_BITS ($bits(top_inputs_t))
-  ) u_capture (
-    .test_clk (test_clk),
-    .test_se  (test_se),
-    .test_si  (test_si),
-    .test_so  (test_so),
-    .inputs   (stimulus),
-    .done     (done),
-    .failed   (failed)
+    .INPUT_BITS ($bits(top_inputs_t)),
+    .LEVEL      ("tau_top")
+  ) u_run (
+    .inputs (stimulus),
+    .*
   );
-
-  localparam string CHECK = "scan capture";
-`else
-  assign test_se = 1'b1;
-  assign stimulus = '0;
-
-  tau_scan_checker #(.CHAINS(CHAINS)) u_checker (
-    .test_clk (test_clk),
-    .test_si  (test_si),
-    .test_so  (test_so),
-    .done     (done),
-    .failed   (failed)
-  );
-
-  localparam string CHECK = "scan flush";
-`endif
-
-  initial begin
-    wait (done);
-    if (failed) begin
-      $error("GATE FAIL  tau_top %s", CHECK);
-    end else begin
-      $display("GATE PASS  tau_top %s", CHECK);
-    end
-    $finish;
-  end
 
 endmodule

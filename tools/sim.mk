@@ -5,6 +5,8 @@
 #   make bench                   every run in Verilator
 #   make bench-four-state             every run in Poppy, four-state
 #   make bench-run TEST=resets   one run in Verilator (SEED=N for another seed)
+#   make bench-slice             every run of the slice bench in Verilator
+#   make bench-slice-four-state  every run of the slice bench in Poppy
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -104,3 +106,67 @@ bench-four-state: $(POPPY_LIST)
 	done; \
 	echo "$$failed of $(words $(BENCH_TESTS)) runs missed in Poppy"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Slice testbench, in both simulators
+# ----------------------------------------------------------------------------
+# The runs are those that the slice's sign-off configuration lists for its
+# own bench.
+SLICE_BENCH_DIR    ?= $(BENCH_DIR)/slice
+SLICE_BENCH_CONFIG := signoff/tau_slice.toml
+SLICE_BENCH_FILES  := tb/slice/tau_slice_ref_pkg.sv tb/slice/tau_slice_tb.sv
+SLICE_RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/tau_slice.json'))['files']))")
+
+slice_bench_plusargs = python3 -c "import tomllib; bench = tomllib.load(open('$(SLICE_BENCH_CONFIG)', 'rb'))['extra_bench'][0]; \
+  print('\n'.join(bench['plusargs']))"
+SLICE_VERILATOR_BIN := $(SLICE_BENCH_DIR)/verilator/Vtau_slice_tb
+
+$(SLICE_VERILATOR_BIN): $(SLICE_RTL_FILES) $(SIM_MODELS) $(SLICE_BENCH_FILES) $(wildcard tb/slice/*.svh)
+	mkdir -p $(SLICE_BENCH_DIR)/verilator
+	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-INITIALDLY \
+	  -Itb/slice --top-module tau_slice_tb -Mdir $(SLICE_BENCH_DIR)/verilator \
+	  $(SLICE_RTL_FILES) $(SIM_MODELS) $(SLICE_BENCH_FILES) \
+	  > $(SLICE_BENCH_DIR)/verilator/build.log 2>&1 || (tail -40 $(SLICE_BENCH_DIR)/verilator/build.log; exit 1)
+
+.PHONY: bench-slice bench-slice-four-state
+
+bench-slice: $(SLICE_VERILATOR_BIN)
+	mkdir -p $(SLICE_BENCH_DIR)/logs
+	@failed=0; count=0; \
+	while read -r plusargs; do \
+	  test=$${plusargs%% *}; test=$${test#+test=}; log=$(SLICE_BENCH_DIR)/logs/$$test.log; count=$$((count + 1)); \
+	  $(SLICE_VERILATOR_BIN) $$plusargs +seed=$(SEED) +period_ns=$(PERIOD_NS) 2>&1 | grep -v "^- " > $$log; \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "pass  $$test"; \
+	  else \
+	    echo "MISS  $$test, see $$log"; grep "BENCH ERROR" $$log | head -5; failed=$$((failed + 1)); \
+	  fi; \
+	done < <($(slice_bench_plusargs)); \
+	echo "$$failed of $$count slice runs missed"; \
+	test $$failed -eq 0 -a $$count -gt 0
+
+SLICE_POPPY_LIST := $(SLICE_BENCH_DIR)/poppy/files.f
+
+$(SLICE_POPPY_LIST): $(SLICE_RTL_FILES) $(SIM_MODELS) $(SLICE_BENCH_FILES) $(wildcard tb/slice/*.svh)
+	mkdir -p $(SLICE_BENCH_DIR)/poppy
+	printf '%s\n' $(SLICE_RTL_FILES) $(SIM_MODELS) -I tb/slice $(SLICE_BENCH_FILES) > $@
+
+bench-slice-four-state: $(SLICE_POPPY_LIST)
+	@failed=0; count=0; \
+	while read -r plusargs; do \
+	  test=$${plusargs%% *}; test=$${test#+test=}; log=$(SLICE_BENCH_DIR)/poppy/$$test.log; count=$$((count + 1)); \
+	  poppy sim -f $(SLICE_POPPY_LIST) --timescale 1ns/1ps --top tau_slice_tb --seed $(SEED) \
+	    --threads $(BENCH_JOBS) --build-threads $(BENCH_JOBS) --cache $(SLICE_BENCH_DIR)/poppy/cache \
+	    --stop-after-errors 100000 $$plusargs +seed=$(SEED) +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^poppy:' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "pass  $$test"; \
+	  else \
+	    echo "MISS  $$test (exit $$status), see $$log"; \
+	    grep "BENCH ERROR\|ERROR:" $$log | sort | uniq -c | sort -rn | head -5; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done < <($(slice_bench_plusargs)); \
+	echo "$$failed of $$count slice runs missed in Poppy"; \
+	test $$failed -eq 0 -a $$count -gt 0

@@ -340,7 +340,7 @@ place-timing:
 # ============================================================================
 .PHONY: help
 help:
-	@echo "Checks:      lint model-test script-test bench signoff-function"
+	@echo "Checks:      lint model-test script-test bench bench-slice signoff-function"
 	@echo "Benches:     bench-ports (includes from the RTL port lists)"
 	@echo "Synthesis:   synth-slice synth-top equiv-slice equiv-top"
 	@echo "Layout:      the targets of flow/flow.mk, check-floorplan"

@@ -81,6 +81,21 @@ bench: $(VERILATOR_BIN)
 # own, so the limit is lifted to see every run to its end.
 POPPY_LIST := $(BENCH_DIR)/poppy/files.f
 
+# One run and its verdict, in a loop that counts misses in failed and names
+# the run in the shell variables test, log and plusargs
+# $(1) top module, $(2) file list, $(3) cache folder
+poppy_run = poppy sim -f $(2) --timescale 1ns/1ps --top $(1) --seed $(SEED) \
+    --threads $(BENCH_JOBS) --build-threads $(BENCH_JOBS) --cache $(3) \
+    --stop-after-errors 100000 $$plusargs +seed=$(SEED) +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+  status=$$?; \
+  if [ $$status -eq 0 ] && [ "$$(grep -v '^poppy:' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+    echo "pass  $$test"; \
+  else \
+    echo "MISS  $$test (exit $$status), see $$log"; \
+    grep "BENCH ERROR\|ERROR:" $$log | sort | uniq -c | sort -rn | head -5; \
+    failed=$$((failed + 1)); \
+  fi
+
 $(POPPY_LIST): $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)/poppy
 	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(addprefix -v ,$(KIT_MODELS)) \
@@ -92,17 +107,7 @@ bench-four-state: $(POPPY_LIST)
 	for test in $(BENCH_TESTS); do \
 	  log=$(BENCH_DIR)/poppy/$$test.log; \
 	  plusargs="$$(python3 -c "import json; d = json.load(open('$(BENCH_DESIGN)')); print([p for p in d['bench']['plusargs'] if p.split()[0] == '+test=$$test'][0])")"; \
-	  poppy sim -f $(POPPY_LIST) --timescale 1ns/1ps --top tau_top_tb --seed $(SEED) \
-	    --threads $(BENCH_JOBS) --build-threads $(BENCH_JOBS) --cache $(BENCH_DIR)/poppy/cache \
-	    --stop-after-errors 100000 $$plusargs +seed=$(SEED) +period_ns=$(PERIOD_NS) > $$log 2>&1; \
-	  status=$$?; \
-	  if [ $$status -eq 0 ] && [ "$$(grep -v '^poppy:' $$log | tail -n 1)" = "BENCH PASS" ]; then \
-	    echo "pass  $$test"; \
-	  else \
-	    echo "MISS  $$test (exit $$status), see $$log"; \
-	    grep "BENCH ERROR\|ERROR:" $$log | sort | uniq -c | sort -rn | head -5; \
-	    failed=$$((failed + 1)); \
-	  fi; \
+	  $(call poppy_run,tau_top_tb,$(POPPY_LIST),$(BENCH_DIR)/poppy/cache); \
 	done; \
 	echo "$$failed of $(words $(BENCH_TESTS)) runs missed in Poppy"; \
 	test $$failed -eq 0
@@ -156,17 +161,7 @@ bench-slice-four-state: $(SLICE_POPPY_LIST)
 	@failed=0; count=0; \
 	while read -r plusargs; do \
 	  test=$${plusargs%% *}; test=$${test#+test=}; log=$(SLICE_BENCH_DIR)/poppy/$$test.log; count=$$((count + 1)); \
-	  poppy sim -f $(SLICE_POPPY_LIST) --timescale 1ns/1ps --top tau_slice_tb --seed $(SEED) \
-	    --threads $(BENCH_JOBS) --build-threads $(BENCH_JOBS) --cache $(SLICE_BENCH_DIR)/poppy/cache \
-	    --stop-after-errors 100000 $$plusargs +seed=$(SEED) +period_ns=$(PERIOD_NS) > $$log 2>&1; \
-	  status=$$?; \
-	  if [ $$status -eq 0 ] && [ "$$(grep -v '^poppy:' $$log | tail -n 1)" = "BENCH PASS" ]; then \
-	    echo "pass  $$test"; \
-	  else \
-	    echo "MISS  $$test (exit $$status), see $$log"; \
-	    grep "BENCH ERROR\|ERROR:" $$log | sort | uniq -c | sort -rn | head -5; \
-	    failed=$$((failed + 1)); \
-	  fi; \
+	  $(call poppy_run,tau_slice_tb,$(SLICE_POPPY_LIST),$(SLICE_BENCH_DIR)/poppy/cache); \
 	done < <($(slice_bench_plusargs)); \
 	echo "$$failed of $$count slice runs missed in Poppy"; \
 	test $$failed -eq 0 -a $$count -gt 0

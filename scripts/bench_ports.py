@@ -54,6 +54,8 @@ def read_ports(path, module):
             direction, width, name = match.group(1), match.group(2) or "", match.group(3)
             width = re.sub(r"\s+", "", width)
             ports.append((direction, WIDTHS.get(width, width), name))
+        elif re.match(r"^\s*(input|output|inout)\b", line):
+            raise PortError(f"{path}: {module} port not of the form 'input logic [...] name': {line.strip()}")
     else:
         raise PortError(f"{path}: the port list of {module} does not end")
     if not ports:

@@ -49,6 +49,13 @@ def test_scan_ports_take_the_bench_chain_count(ports):
     assert ports[-1] == ("output", "[CHAINS-1:0]", "test_so")
 
 
+def test_unread_port_is_an_error(tmp_path):
+    path = tmp_path / "tau_unit.sv"
+    path.write_text(MODULE.replace("input  logic                           rst_n,", "inout  wire rst_n,"))
+    with pytest.raises(bench_ports.PortError):
+        bench_ports.read_ports(path, "tau_unit")
+
+
 def test_missing_module_is_an_error(tmp_path):
     path = tmp_path / "other.sv"
     path.write_text(MODULE)

@@ -72,3 +72,108 @@ Only seed 1 and the clock period of 0.714 ns were run. The slice's own
 testbench (``tb/slice``) and the unit and hub benches were not run in the
 four-state simulator. Gate-level four-state runs of the laid-out netlists
 are made by ``make gate`` and are not part of this record.
+
+4 Port lists taken from the RTL
+===============================
+
+The benches declared the ports of their design by hand and connected them
+one line a port. The top's 41 ports stood in four benches, the slice's 39 in
+three, and the hub bench repeated the port lists of the crossbar and the lane
+pipelines. ``scripts/bench_ports.py`` now writes these declarations from the
+RTL port lists into includes under ``tb/``: the inputs at their start values,
+the outputs, the functional inputs as one packed vector for the scan benches,
+and the hub's unit signals. Every bench connects its design by name (``.*``),
+and each still declares map_ready, whose start value differs between them.
+The flush and capture instances and the verdict, which both scan benches
+wrote out alike, are now in ``tests/gate/tau_scan_run.sv``. Start values,
+stimulus and checks are unchanged. The one exception is the smoke bench,
+whose inputs had no start value and now start at the values that its first
+step sets at time zero. It runs in the two-state simulator, where that
+changes nothing.
+
+The duplicate report (``duplicates``, which lists pairs of places that share
+six or more identical or same-shape lines) gave the counts in the following
+table, on commit ``b74d5e3`` and after this change. A bench-side pair has at
+least one side in ``tb/``, ``tests/unit`` or ``tests/gate``.
+
+===============================  ======  =====
+Pairs                            Before  After
+===============================  ======  =====
+all                              188     144
+bench-side                       71      27
+bench-side, against the RTL      29      2
+bench-side, identical lines      27      7
+===============================  ======  =====
+
+Note that the report reads no ``.svh`` file, so the generated includes and
+the hand-written ones (``tau_tb_runs.svh`` and the others) are counted on
+neither side, before or after. The bench-side pairs that remain are bench
+logic (the hub bench's lane sources and sinks, steps of the slice bench, the
+functions that the two reference packages share, the unit benches' pass
+counters) and declarations of the same shape. None of them is a port list or
+an instance connection. The two pairs against the RTL are of the same shape
+only: the capture module's port list against the top's, and the bench
+package's TAP codes against the TAP.
+
+Every run in the following table used seed 1 and a core clock of 0.714 ns,
+on the RTL of commit ``b74d5e3``, first with the benches of that commit and
+then with those of this change. Equal means equal logs line for line, apart
+from the simulators' own statistics and source line numbers. The slice bench
+targets were added with this change and were run on the old benches too.
+
+===========================  ===============================  ===================
+Check                        Before                           After
+===========================  ===============================  ===================
+make lint                    pass                             pass
+make model-test              42 passed                        42 passed
+make script-test             72 passed                        79 passed, with
+                                                              seven tests of the
+                                                              generator
+make unit-test               transform 27,997, merge 7,989,   equal
+                             slice 81 and 4 checks passed
+top smoke bench              51 checks passed                 equal
+make hub-test                8 and 5 slices, 10 passed each,  equal
+                             latency 8 cycles
+make bench                   12 of 12 runs pass               equal
+make bench-four-state        12 of 12 runs pass, workload     equal
+                             frame 7,378 cycles
+make bench-slice             8 of 8 runs pass                 equal
+make bench-slice-four-state  8 of 8 runs pass                 equal
+make gate, routed netlists   flush, capture, reset, reset on  equal
+                             RTL, BIST and BIST with a fault
+                             pass
+gate-reset, synthesized      pass, 946 core cycles checked    equal
+gate-bist, synthesized       bist and bist_fault pass,        equal
+                             11,709 core cycles checked
+===========================  ===============================  ===================
+
+``make -k gate`` ran on the routed netlists of both levels (``6_final.v``)
+that an earlier layout run had left, copied aside so that both runs read the
+same files. The capture runs of the slice report, for
+example::
+
+    CAPTURE PASS  chain 0 of 2942 flops: 46629 bits compared, captured 14374 zeros and 4075 ones (9132 changed), 28180 held by a closed clock gate, 443 unknown
+    CAPTURE PASS  chain 1 of 2942 flops: 47065 bits compared, captured 10264 zeros and 3934 ones (6513 changed), 32867 held by a closed clock gate, 7 unknown
+    GATE PASS  tau_slice scan capture
+
+The synthesized rows ran the reset and BIST targets with ``GATE_TOP_NETLIST``
+and ``GATE_SLICE_NETLIST`` set to the netlists of ``make synth-slice
+synth-top``, on which every gate-level bench also elaborates. After the
+change, the sign-off command's design and bench groups passed at both levels
+(17 of 17 bench items, ``bench_frame_cycles`` 7,378), and its lock check had
+no lock to compare with.
+
+The slice bench draws other stimulus in the two simulators from the same
+seed in four runs (aging, frames, reset and stalls), as the top bench did
+before commit ``6c2a8c7``, both before and after this change::
+
+    two-state   NOTE  frame 2: read 475, sent 450, received 504, current 240, output 577, 3943 cycles
+    four-state  NOTE  frame 2: read 475, sent 450, received 504, current 240, output 578, 3948 cycles
+
+Every run passes in both, and the draws were left as they are. One call of
+the kind that section 2 describes is in the aging run
+(``morton(random_range(0, 511), ...)``).
+
+Not run: the layout flow (the routed netlists were those already built, and
+the RTL is unchanged), the sign-off command's coverage, mutant and
+gate-level groups, and the unit and hub benches in the four-state simulator.

@@ -28,10 +28,12 @@ export GDS_ALLOW_EMPTY = fakeram_256x64
 # ============================================================================
 # Width: four macro pairs of 2 x 16.72 um with an 8.64 um pin channel, three
 # 0.54 um gaps between pairs and a 0.54 um core margin on each side.
-# Height: the two macro rows of 42 um and the logic band between them,
-# sized from the cell area so that the routed slice reaches 63%.
-export DIE_AREA        = 0 0 171.018 149.850
-export CORE_AREA       = 0.540 0.540 170.478 149.310
+# Height: the two macro rows of 42 um and the logic band between them, 539
+# rows of 0.27 um in all (145.530 um) and a 0.54 um margin at each end. The
+# routed slice of 551 rows filled 61.7%, and 12 rows less bring the same cells
+# to 63.1% of the core.
+export DIE_AREA        = 0 0 171.018 146.610
+export CORE_AREA       = 0.540 0.540 170.478 146.070
 export FOOTPRINT_TCL   = $(FLOW_SLICE)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_COMMON)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SLICE)/macros.tcl

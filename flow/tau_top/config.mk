@@ -28,9 +28,11 @@ export GDS_ALLOW_EMPTY = fakeram_256x64
 # ============================================================================
 # L outline on a grid of 4 x 3 slice tiles with 12 um channels, the notch
 # over the east three tiles of the north row. Tile origins step from the
-# channel on the site and track grids, so no channel exceeds 12 um.
-export DIE_AREA        = 0 0  744.024 0  744.024 335.418  195.006 335.418  195.006 497.082  0 497.082
-export CORE_AREA       = 0.540 0.540  743.484 0.540  743.484 334.878  194.466 334.878  194.466 496.542  0.540 496.542
+# channel on the site and track grids, so no channel exceeds 12 um. With
+# tiles of 171.018 x 146.610 um the bounding box is 744.024 x 487.698 um and
+# the notch starts at (195.006, 329.106).
+export DIE_AREA        = 0 0  744.024 0  744.024 329.106  195.006 329.106  195.006 487.698  0 487.698
+export CORE_AREA       = 0.540 0.540  743.484 0.540  743.484 328.566  194.466 328.566  194.466 487.158  0.540 487.158
 export FOOTPRINT_TCL   = $(FLOW_TOP)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_COMMON)/scan_swap.tcl
 export MACRO_PLACE_HALO    = 1.08 1.08

@@ -6,22 +6,22 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN tau_slice ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 171018 149850 ) ;
+DIEAREA ( 0 0 ) ( 171018 146610 ) ;
 COMPONENTS 19 ;
-    - u_run_buffers.g_bank\[0\].u_bank.u_ram fakeram_256x64 + FIXED ( 540 107280 ) FN ;
+    - u_run_buffers.g_bank\[0\].u_bank.u_ram fakeram_256x64 + FIXED ( 540 104064 ) FN ;
     - u_run_buffers.g_bank\[10\].u_bank.u_ram fakeram_256x64 + FIXED ( 43146 552 ) S ;
     - u_run_buffers.g_bank\[11\].u_bank.u_ram fakeram_256x64 + FIXED ( 68526 552 ) FS ;
     - u_run_buffers.g_bank\[12\].u_bank.u_ram fakeram_256x64 + FIXED ( 85806 552 ) S ;
     - u_run_buffers.g_bank\[13\].u_bank.u_ram fakeram_256x64 + FIXED ( 111132 552 ) FS ;
     - u_run_buffers.g_bank\[14\].u_bank.u_ram fakeram_256x64 + FIXED ( 128412 552 ) S ;
     - u_run_buffers.g_bank\[15\].u_bank.u_ram fakeram_256x64 + FIXED ( 153738 552 ) FS ;
-    - u_run_buffers.g_bank\[1\].u_bank.u_ram fakeram_256x64 + FIXED ( 25920 107280 ) N ;
-    - u_run_buffers.g_bank\[2\].u_bank.u_ram fakeram_256x64 + FIXED ( 43146 107280 ) FN ;
+    - u_run_buffers.g_bank\[1\].u_bank.u_ram fakeram_256x64 + FIXED ( 25920 104064 ) N ;
+    - u_run_buffers.g_bank\[2\].u_bank.u_ram fakeram_256x64 + FIXED ( 43146 104064 ) FN ;
     - u_run_buffers.g_bank\[3\].u_bank.u_ram fakeram_256x64 + FIXED ( 68526 552 ) FS ;
-    - u_run_buffers.g_bank\[4\].u_bank.u_ram fakeram_256x64 + FIXED ( 85806 107280 ) FN ;
-    - u_run_buffers.g_bank\[5\].u_bank.u_ram fakeram_256x64 + FIXED ( 111132 107280 ) N ;
-    - u_run_buffers.g_bank\[6\].u_bank.u_ram fakeram_256x64 + FIXED ( 128412 107280 ) FN ;
-    - u_run_buffers.g_bank\[7\].u_bank.u_ram fakeram_256x64 + FIXED ( 153738 107280 ) N ;
+    - u_run_buffers.g_bank\[4\].u_bank.u_ram fakeram_256x64 + FIXED ( 85806 104064 ) FN ;
+    - u_run_buffers.g_bank\[5\].u_bank.u_ram fakeram_256x64 + FIXED ( 111132 104064 ) N ;
+    - u_run_buffers.g_bank\[6\].u_bank.u_ram fakeram_256x64 + FIXED ( 128412 104064 ) FN ;
+    - u_run_buffers.g_bank\[7\].u_bank.u_ram fakeram_256x64 + FIXED ( 153738 104064 ) N ;
     - u_run_buffers.g_bank\[8\].u_bank.u_ram fakeram_256x64 + FIXED ( 540 552 ) S ;
     - u_run_buffers.g_bank\[9\].u_bank.u_ram fakeram_256x64 + FIXED ( 25920 552 ) FS ;
     - scan_first SDFHx1_ASAP7_75t_R + PLACED ( 80000 70200 ) N ;

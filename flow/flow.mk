@@ -169,6 +169,10 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256 $(TOP_RESULTS)/3_place.def
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256 $(TOP_RESULTS)/4_cts.odb
 	$(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) do-grt do-route
 
+# Global route alone, to judge the channels before detailed routing
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route.sha256 $(TOP_RESULTS)/4_cts.odb
+	$(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) do-grt
+
 # ECO passes on the routed top
 # Each pass in TOP_ECO_PASSES gets a session that repairs the routed layout
 # against one set of constraints: flow/tau_top/eco_PASS.sdc where it exists,
@@ -247,10 +251,11 @@ port-wire-top:
 	  cat $(TOP_REPORTS)/port_wire_$$corner.txt; \
 	done
 
-.PHONY: floorplan-top place-top cts-top route-top eco-top final-top abstract-top
+.PHONY: floorplan-top place-top cts-top grt-top route-top eco-top final-top abstract-top
 floorplan-top: $(TOP_RESULTS)/2_floorplan.def
 place-top: $(TOP_RESULTS)/3_place.def
 cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
 route-top: $(TOP_RESULTS)/5_route.odb
 eco-top: $(TOP_RESULTS)/6_1_fill.odb
 final-top: $(TOP_RESULTS)/6_final.def

@@ -129,6 +129,86 @@ foreach x $channel_x {
 utl::info FLW 946 "Soft blockages at $crossings channel crossings."
 
 # ============================================================================
+# Crossbar region
+# ============================================================================
+# At the placement density the top's cells need more room than the hub tile
+# has, and the placer spilled crossbar stages into the link channels at the
+# hub's corners, where their pins and local nets took the tracks of the
+# slices' links. The crossbar is held in the hub by a region. Global
+# placement keeps other cells out of a region, so it leaves a band of 90
+# rows along the hub's north edge for the register file, frame control, BIST,
+# TAP and the stages of lanes 6 and 7, which cross the hub: about 1,900 um2
+# with their buffers, at the placement density.
+set hub_x    [lindex $column_x 1]
+set hub_y    [lindex $row_y 1]
+set hub_band [expr {90 * 0.27}]
+set region [odb::dbRegion_create $block crossbar]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($hub_x * $micron)}] [expr {round($hub_y * $micron)}] \
+  [expr {round(($hub_x + $slice_width) * $micron)}] \
+  [expr {round(($hub_y + $slice_height - $hub_band) * $micron)}]
+# The link registers at the ingress and the egress registers stay free, so
+# that they can stand out toward the far slices.
+set edge_registers {
+  u_xbar.*.u_ingress.link_entry* u_xbar.*.u_ingress.link_valid* u_xbar.*.u_ingress.u_gate_link*
+  u_xbar.*.u_dest.out_data* u_xbar.*.u_dest.out_valid* u_xbar.*.u_dest.u_gate_egress*
+}
+set group [odb::dbGroup_create $region crossbar]
+set members 0
+set free 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match {u_xbar.*} $name]} {
+    continue
+  }
+  set edge 0
+  foreach pattern $edge_registers {
+    if {[string match $pattern $name]} {
+      set edge 1
+      break
+    }
+  }
+  if {$edge} {
+    incr free
+  } else {
+    $group addInst $inst
+    incr members
+  }
+}
+utl::info FLW 947 [format "Crossbar region over the hub tile below a band of %.2f um: %d cells, %d edge registers free." \
+  $hub_band $members $free]
+
+# ============================================================================
+# South row link segments
+# ============================================================================
+# Between the top of a south-row slice's pin group and the crossing above
+# it, a vertical channel carries every link of its slices to the hub. The
+# channel between slices 3 and 4 takes two slices' links there, 454 wires of
+# its 770 vertical tracks, and the one between slices 2 and 3 takes slice
+# 2's links and the map lanes of slices 0 and 1. Lane FIFOs and stages that
+# the placer put into these segments spread their internal nets along them
+# and overflowed them. A soft blockage keeps global placement out of each
+# segment.
+set pins_top 0.0
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set pins_top [expr {max($pins_top, double([$box yMax]) / $micron)}]
+    }
+  }
+}
+set segment_bottom [expr {[lindex $row_y 0] + $pins_top}]
+set segment_top    [lindex $channel_y 1]
+for {set column 1} {$column < 4} {incr column} {
+  create_blockage -region [list [lindex $channel_x $column] $segment_bottom \
+    [lindex $column_x $column] $segment_top] -soft
+}
+utl::info FLW 948 [format "Soft blockages over the south row's link segments from y = %.3f um." $segment_bottom]
+
+# ============================================================================
 # Pins
 # ============================================================================
 source [file join [file dirname [info script]] pins.tcl]

@@ -19,13 +19,17 @@ set_io_pin_constraint -pin_names $north -region [format "top:0-%.3f" $notch_x]
 # Each lane takes one stretch of its edge, in the order of the slices along
 # that edge, so that its register stage at the pins lies in one place and as
 # near its slice as the edge allows. West edge from north to south: slices
-# in column 0, then those of the middle row, then the south row. South edge
-# from west to east: column 0, then each column with its south slice first.
+# in column 0, then those of the middle row, then the south row from east to
+# west. Lane 3 takes the bottom stretch because its slice's pins face the
+# channel between slices 3 and 4: from a stretch at 122 to 183 um its FIFO
+# was placed in the channel between slices 2 and 3, and from the bottom the
+# shortest way runs along the south ring. South edge from west to east:
+# column 0, then each column with its south slice first.
 set die_width  [expr {[$die xMax] / double($micron)}]
 set die_height [expr {[$die yMax] / double($micron)}]
 set edge_margin 2.0
 
-set west_order  {0 1 7 6 2 3 4 5}
+set west_order  {0 1 7 6 2 5 4 3}
 set south_order {0 1 2 3 7 4 6 5}
 
 proc lane_pins {prefix lane} {

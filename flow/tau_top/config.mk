@@ -41,7 +41,7 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export TAPCELL_TCL     = $(FLOW_COMMON)/taps.tcl
 export TAP_ROW_MIN_WIDTH = 4
 export PDN_TCL         = $(FLOW_TOP)/grid.tcl
-export POST_PDN_TCL    = $(FLOW_COMMON)/floorplan_report.tcl
+export POST_PDN_TCL    = $(FLOW_TOP)/grid_post.tcl
 
 # ============================================================================
 # Routing layers

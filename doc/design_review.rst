@@ -86,9 +86,8 @@ about its fix. No later finding has been recorded.
        clock tree, repair and scan.
      - minor
      - Tile sized for 63% on the routed slice.
-     - utilization check on the routed slice: 63.2% on a tile of
-       146.610 um (run outline), not yet kept because the top did not
-       route on that outline (run r24); 61.7% on the tile in use
+     - utilization check on the routed slice: 63.2% on the tile of
+       146.610 um (run outline); the top routes on it (run grid)
    * - R8
      - A checkerboard of bumps meets each net's M9 strap only every 100 um.
      - minor

@@ -7,15 +7,15 @@ Windflower-TAU integration notes
 
 Windflower-TAU is delivered as one hardened top level, ``tau_top``, which
 contains eight copies of the hardened ``tau_slice`` partition. The block's die
-is an L-shaped polygon with a bounding box of 744.024 x 497.082 um. A notch of
-549.018 x 161.664 um, 24.0% of the bounding box, is cut from its north-east
+is an L-shaped polygon with a bounding box of 744.024 x 487.698 um. A notch of
+549.018 x 158.592 um, 24.0% of the bounding box, is cut from its north-east
 corner for the SoC's safety-monitor island, so the outline runs through
-(0, 0), (0, 497.082), (195.006, 497.082), (195.006, 335.418),
-(744.024, 335.418) and (744.024, 0) um. Its function, floorplan and budgets
+(0, 0), (0, 487.698), (195.006, 487.698), (195.006, 329.106),
+(744.024, 329.106) and (744.024, 0) um. Its function, floorplan and budgets
 are given in the specification, and its ports and registers in the interface
 specification. This document lists what the chip must provide and observe
 around the block. Figures from the layout are from run r23 unless a figure
-names another run.
+names another run; the outline is that of the lowered slice.
 
 2 Pins
 ======

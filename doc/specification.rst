@@ -706,7 +706,7 @@ its partial frame. The block itself resets all of its lane state.
 10.1 Slice tile
 ---------------
 
-The slice tile is 171.018 x 149.850 um, with a core margin of 0.54 um on every
+The slice tile is 171.018 x 146.610 um, with a core margin of 0.54 um on every
 side. Run buffer 0 lines the north edge and run buffer 1 the south edge, eight
 macros each, in four pairs whose pin edges face each other across an 8.64 um
 channel. The transform, sort and merge logic fills the band between the two
@@ -718,21 +718,20 @@ Item                   Derivation                           Size
 Macro row width        4 x (2 x 16.72 + 8.64) + 3 x 0.54,   169.938 um
                        on 3,147 placement sites
 Tile width             169.938 + 2 x 0.54                   171.018 um
-Core height            2 x 42.0 macros + 2 x 2.16 keep-out  148.770 um
-                       + 60.4 logic band, on 551 rows
-Tile height            148.770 + 2 x 0.54                   149.850 um
+Core height            2 x 42.0 macros + 2 x 2.16 keep-out  145.530 um
+                       + 57.2 logic band, on 539 rows
+Tile height            145.530 + 2 x 0.54                   146.610 um
 =====================  ===================================  ===============
 
 The logic band is sized from the routed slice at the target of 63%
 utilization, counted as macros, cells and taps over the core. The first
 routed slice, on 551 rows, held 589 clock buffers and 2,761 hold buffers,
 because the macros are clocked early (section 8.1). Its macros (11,236 um^2),
-cells and taps took 15,609 um^2, 61.7% of a core of 25,282 um^2. A band 12
-rows (3.24 um) lower, a core of 24,731 um^2 and a tile of 25,073 um^2, routed
-at 63.2% as a slice, but the top built on it (run r24) left 6,320 routing
-violations at the channel crossing beside the hub's south-east corner. The
-tile is kept at 149.850 um until that crossing routes on the lower
-outline.
+cells and taps took 15,609 um^2, 61.7% of a core of 25,282 um^2. The band was
+then lowered by 12 rows (3.24 um), to a core of 24,731 um^2 that the same
+cells fill to 63.1%, and a tile of 25,073 um^2. The routed slice of run
+outline fills 63.2%, and the top routes on this tile with no violation
+(run grid, section 10.3).
 
 Every slice pin sits on the east edge of the tile in orientation N, the edge
 that faces the hub, on M4 and M6. The crossbar pins are at the north end of
@@ -747,7 +746,7 @@ The die is the L outline itself, a polygon of six corners on a grid of 4
 columns by 3 rows of tiles. Every tile is surrounded by channels of about
 12 um, between tiles, along the die edges and along the edges of the notch.
 The tiles step on the placement site grid in x and on the track grid in y, so
-the channels measure 11.814 to 12.000 um. The notch takes the east three tiles
+the channels measure 11.904 to 12.000 um. The notch takes the east three tiles
 of the north row, where the SoC's safety-monitor island sits. Tiles are named
 (column, row), with (0,0) at the south-west corner. The main dimensions are
 derived in the following table.
@@ -757,11 +756,11 @@ Item                   Derivation                      Size
 =====================  ==============================  ================
 Bounding box width     4 x 171.018 + 59.952 in 5       744.024 um
                        channels
-Bounding box height    3 x 149.850 + 47.532 in 4       497.082 um
+Bounding box height    3 x 146.610 + 47.868 in 4       487.698 um
                        channels
-Notch                  from (195.006, 335.418) to the  549.018 x
-                       north-east corner               161.664 um
-Notch share            88,756 / 369,841 um^2           24.0%
+Notch                  from (195.006, 329.106) to the  549.018 x
+                       north-east corner               158.592 um
+Notch share            87,070 / 362,859 um^2           24.0%
 =====================  ==============================  ================
 
 The hub takes tile (1,1), next to the notch, and the slices take the other
@@ -803,7 +802,7 @@ or in the channels.
 
 Each lane takes one eighth of its edge, in the order of the slices along
 that edge, so that its pin stage lies in one place. From north to south the
-west edge carries current-frame lanes 0, 1, 7, 6, 2, 3, 4 and 5, and from
+west edge carries current-frame lanes 0, 1, 7, 6, 2, 5, 4 and 3, and from
 west to east the south edge carries map lanes 0, 1, 2, 3, 7, 4, 6 and 5. The
 pins are fixed before placement.
 
@@ -815,6 +814,22 @@ horizontal and a vertical channel, where the wiring of up to four tiles
 turns, a soft blockage keeps global placement off the crossing and one
 channel width around it, while taps, tree buffers and repair buffers may
 still stand there.
+
+The channels that carry the links are kept for wires. The vertical channel
+between two hub-facing pin edges carries both slices' links from the top of
+their pin groups to the crossing above: between slices 3 and 4 that is 454
+wires, and the channel has about 770 vertical tracks on M3, M5 and M7. A
+soft blockage keeps global placement out of these link segments in every
+vertical channel of the south row. The crossbar is held in the hub tile by a
+placement region, because at the placement density of 0.50 the top's cells
+need more room than the hub has, and crossbar stages would otherwise spread
+into the channels at the hub's corners. The region leaves a band of 90 rows
+along the hub's north edge for the register file, frame control, BIST, TAP
+and the stages of lanes 6 and 7, which cross the hub. The link registers at
+the ingresses and the egress registers stay outside the region, so that they
+can be placed toward the far slices. Current-frame lane 3 takes the bottom
+stretch of the west edge, so that its shortest way to slice 3 runs along the
+south ring and not through the link segments.
 
 Over a slice the top has only M7, which is vertical, so the top routes
 horizontally only in channels, on M2, M4 and M6. A 12 um channel has 250 M4

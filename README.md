@@ -40,7 +40,7 @@ timing view and are estimates, and so are power and IR drop.
 | Placed timing, top | within 5% (-36 ps) | -3.2 ps setup, +5.3 ps hold (r25) | `make place-timing` |
 | Frame time, balanced ranges | 7N + M + 400 | 7,378 cycles for N = 1,010, M = 929 (bound 8,399) | bench run workload |
 | Crossbar latency, no contention | at most 8 cycles | 8 cycles | hub bench |
-| Slice utilization | 63% routed | **61.7%**; a tile 12 rows lower routed at 63.2% but the top did not route on it (run r24) | `make check-routed` |
+| Slice utilization | 63% routed | **61.7%** on r25's tile; 63.2% on the tile 12 rows lower (run outline), on which the top now routes clean (run grid), not yet signed off | `make check-routed` |
 | Die area goals | slice 25,150, top 363,500 um^2 | **25,627** and **369,841** um^2 (open) | sign-off goals |
 | Top channels | at most 12 um | 11.814 to 12.000 um | `make check-routed` |
 | SLVT share | at most 28% | slice 5.4%, top 3.6% (placed) | `make place-timing` |
@@ -74,10 +74,10 @@ Open, each with its figure in `signoff/pending`:
 - Setup at the top: the rebuilt map port lets map_ready select all 66 output
   flops, and 863 endpoints miss by up to 77.7 ps at SS (run r25). The map
   port needs a structure in which map_ready reaches few loads.
-- The lower slice tile: the top did not route on it (run r24, 6,320
-  violations at the channel crossing beside the hub's south-east corner),
-  so the tile stays at 149.850 um and both die-area goals and the 63%
-  utilization are open.
+- The lower slice tile: the top now routes on it with no overflow and no
+  router violation (run grid, runs/flow_top_outline.rst), but neither level
+  has been signed off on it, so both die-area goals and the 63% utilization
+  stay open until that run.
 - Hold at FF: -13.9 ps at 424 endpoints (map_ready into the map ports) and
   map_data[433] 1.0 ps over its output budget at SS.
 - IR: the own check at 1.25 times both peaks misses only in the hub on VSS
@@ -98,11 +98,12 @@ the ingresses' range compares); test_tdo launched on the rising edge (review
 finding R26, sign-off slack of run r23).
 
 The outline that the slice and the channels give is: slice tile 171.018 x
-149.850 um; top die an L polygon of 281,084 um^2 in a bounding box
-of 744.024 x 497.082 um, the notch from (195.006, 335.418) to the north-east
-corner; channels 11.814 to 12.000 um. The routed slice fills 61.7% of its
-core; a tile 12 rows lower was built (run r24) but the top did not route on
-it.
+146.610 um; top die an L polygon of 275,789 um^2 in a bounding box
+of 744.024 x 487.698 um, the notch from (195.006, 329.106) to the north-east
+corner; channels 11.904 to 12.000 um. The routed slice fills 63.2% of its
+core (run outline), and the top on this tile routes with no violation (run
+grid, runs/flow_top_outline.rst); the figures in the table above are those
+of run r25 on the earlier tile of 149.850 um until sign-off is run again.
 
 ## Use
 

@@ -166,14 +166,43 @@ of its list: the paths from the crossbar's region to the far slices are
 longer than when the stages spread into the channels. Hold is not repaired
 at this stage (GRT_HOLD_MARGIN) and is left to the ECO stage.
 
+Run ``grid`` was then taken through the ECO stage, the final report and GDS
+(``make final-top``, 19 minutes). Each of the four ECO passes ended with no
+router violation, and extraction read the layout. The flow's final report
+is compared with the old outline's build of the same netlist in the
+following table.
+
+==============================  ==================  ==================
+Figure                          Old outline         grid
+==============================  ==================  ==================
+Setup WNS, final report         -102.2 ps           -243.5 ps
+Setup TNS, final report         -35.7 ns            -62.7 ns
+Hold after the func ECO pass    0.0 ps              -7.1 ps (lane
+                                                    inputs)
+==============================  ==================  ==================
+
+The worst ends on ``grid`` are two scan inputs reached from the AXI4-Lite
+registers (-243.5 and -202.2 ps, timed only because the flow leaves the
+scan enable free) and then the lane ports: map_valid[7] -158.2 ps,
+cur_ready[1] -149.5 ps and map_data outputs down to -130.0 ps, where the
+old outline's worst was map_data[433] at -102.2 ps. On map_valid[7] the
+port register's clock arrives at 983 ps (801 ps on the old outline): the
+core tree's mean arrival is about 115 ps later, and the port tree's root
+took 10 delay cells to follow it, where it took 5. The output path itself
+is also 105 ps longer. This was not looked into further.
+
+The early sign-off check (``make early-top TOP_RUN=grid``) passed on the
+placed layout of ``grid``: placement (taps), exceptions, constrained and
+sdc; lock was not applicable from this work tree.
+
 5 Not run
 =========
 
-The ECO stage, the final report, GDS, sign-off, the gate-level runs, flat
-timing and the static IR check were not run on ``grid``, so the top's
-setup and hold after extraction, its IR drop on the lowered grid and the
-die-area goals at sign-off are not known. runs/signoff.csv still holds the
-areas of the tile of 149.850 um, so sign-off's record check will report the
-moved areas until they are recorded again. The slice was rebuilt on this
-branch (0 router violations, 63% utilization in the flow's report) but not
-signed off again.
+Sign-off, the gate-level runs, flat timing, equivalence of the routed
+netlist and the static IR check were not run on ``grid``, so its timing at
+sign-off, its IR drop on the lowered grid and the die-area goals at
+sign-off are not known. The setup loss after the ECO stage is open.
+runs/signoff.csv still holds the areas of the tile of 149.850 um, so
+sign-off's record check will report the moved areas until they are
+recorded again. The slice was rebuilt on this branch (0 router violations,
+63% utilization in the flow's report) but not signed off again.

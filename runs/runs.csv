@@ -57,4 +57,4 @@ tau_top,region,24ba564-dirty,global route,-402,-77700,,230,,,"4 threads: crossba
 tau_top,band,24ba564-dirty,global route,-209,-32248,,4,,,"4 threads: region below a band of 90 rows, lane 3 at the bottom of the west edge; 534 over at the first route, lane FIFOs in the channel between slices 2 and 3; 4 gcell edges over at the end"
 tau_top,segments,24ba564-dirty,global route,-163,-19542,,0,,,"4 threads: band, crossbar link and egress registers free, soft blockages over the south row's link segments; no overflow at any stage, tightest 117%"
 tau_top,routed,90c0b84,detailed route,-163,-19542,,0,512,,"4 threads: as segments; all 512 router markers V6 cut spacing on VDD and VSS, partial arrays of the slices' macro grid beside the top's M6 straps"
-tau_top,grid,c2cd2b6,detailed route,-176,-21151,,0,0,,"4 threads: partial V6 arrays removed after the grid (256); routed clean; WNS and TNS from the flow after global routing (runs/flow_top_outline.rst)"
+tau_top,grid,c2cd2b6,GDS,-244,-62663,-7.1,0,0,,"4 threads: partial V6 arrays removed after the grid (256); routed clean, ECO passes clean; global route -175.5 ps, TNS -21,151 ps; final report -243.5 ps, scan inputs and lane ports (old outline -102.2 ps); hold -7.1 ps at lane inputs after the ECO; not signed off (runs/flow_top_outline.rst)"

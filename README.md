@@ -77,7 +77,8 @@ Open, each with its figure in `signoff/pending`:
 - The lower slice tile: the top now routes on it with no overflow and no
   router violation (run grid, runs/flow_top_outline.rst), but neither level
   has been signed off on it, so both die-area goals and the 63% utilization
-  stay open until that run.
+  stay open until that run. The flow's final report on it reads setup
+  -243.5 ps, against -102.2 ps on the old outline, mostly on the lane ports.
 - Hold at FF: -13.9 ps at 424 endpoints (map_ready into the map ports) and
   map_data[433] 1.0 ps over its output budget at SS.
 - IR: the own check at 1.25 times both peaks misses only in the hub on VSS

@@ -50,3 +50,11 @@ tau_slice,outline,3f51b27,sign-off,20,0,9.6,,0,15623,"10 threads: tile 171.018 x
 tau_top,pc3,7568141,ECO,-110,-24591,0.2,,0,,"new synthesis of this branch, 4 threads: port root set 10 ps late after the tree's repair, lane inputs out of the ECO's 20 ps hold margin (own margin 0 ps); routed branches did not come early, 207 port registers over 35.7 ps at SS (worst 62.1 ps, map lanes 0-2), lane inputs setup -70.9 ps at SS at 258 ends, hold -0.2 ps at 1 end; ECO hold buffers 3,255 (pc2 16,090); own spread report and flow timer; late root dropped afterwards"
 tau_top,r24,cba5d54-dirty,detailed route,-82,-3606,,48,6320,,"everything merged at 10 threads on the slice lowered to 146.610 um: 6,320 routing violations at the channel crossing beside the hub's south-east corner, extraction refused; WNS and TNS from the flow after global routing (runs/flow_top_r24.rst)"
 tau_top,r25,this commit,ECO,-78,-18300,-13.9,48,0,,"as r24 on the outline of r23, 10 threads: routed clean; setup at SS -77.7 ps at 863 ends and hold at FF -13.9 ps at 424 ends, all map_ready into the map ports; sign-off groups slack, electrical, parasitics, corners, logic, layout; own static IR hub VSS 2.95%, slice 0.33%"
+tau_slice,branch,24ba564-dirty,GDS,14,0,,,0,15623,"4 threads: tile 171.018 x 146.610 um again, rebuilt with the scan swap keeping placement groups; same views as run outline (runs/flow_top_outline.rst)"
+tau_top,lowered,24ba564,global route,-242,-4915,,688,,,"4 threads: the lowered slice with the old floorplan; 1,090 tracks over at the first route, tightest 130% at (393.3, 169.9); crossbar stages and lane FIFOs in the channels at the hub's south-east crossing (runs/flow_top_outline.rst)"
+tau_top,links,24ba564-dirty,global route,,,,8731,,,"4 threads: soft blockages over every channel but the rings; crossbar and lane stages pushed into the south ring, wire length 1.97 m, global routing stopped; dropped"
+tau_top,region,24ba564-dirty,global route,-402,-77700,,230,,,"4 threads: crossbar in a region over the whole hub; 113 over at the first route, now at the channel between slices 2 and 3; lane 7's stage to slice 7 -401.6 ps"
+tau_top,band,24ba564-dirty,global route,-209,-32248,,4,,,"4 threads: region below a band of 90 rows, lane 3 at the bottom of the west edge; 534 over at the first route, lane FIFOs in the channel between slices 2 and 3; 4 gcell edges over at the end"
+tau_top,segments,24ba564-dirty,global route,-163,-19542,,0,,,"4 threads: band, crossbar link and egress registers free, soft blockages over the south row's link segments; no overflow at any stage, tightest 117%"
+tau_top,routed,90c0b84,detailed route,-163,-19542,,0,512,,"4 threads: as segments; all 512 router markers V6 cut spacing on VDD and VSS, partial arrays of the slices' macro grid beside the top's M6 straps"
+tau_top,grid,c2cd2b6,GDS,-244,-62663,-7.1,0,0,,"4 threads: partial V6 arrays removed after the grid (256); routed clean, ECO passes clean; global route -175.5 ps, TNS -21,151 ps; final report -243.5 ps, scan inputs and lane ports (old outline -102.2 ps); hold -7.1 ps at lane inputs after the ECO; not signed off (runs/flow_top_outline.rst)"

@@ -82,10 +82,18 @@ export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_R
 # are timed as synchronous, so its root is delayed to the core tree's latency.
 export CLOCK_BALANCE          = clk_bus clk_core
 export CLOCK_DELAY_CELL       = BUFx4_ASAP7_75t_R
-# The lane port stages hang on a tree of their own (port_clock.tcl), whose
-# root is driven from the core tree net found within the tap range of it.
-export PORT_CLOCK_BUFFER      = BUFx12f_ASAP7_75t_SL
+# Each lane port stage hangs on a branch of its own (port_clock.tcl), fed
+# from a core tree net within the tap range, in microns, and brought to the
+# core mean within the offset goal, in ps, where a tap allows. The branch
+# buffers are of the core tree's threshold voltage, so that they scale with
+# it from FF to SS.
+export PORT_CLOCK_BUFFER      = BUFx12f_ASAP7_75t_R
+export PORT_CLOCK_TREE_CELLS  = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R \
+                                BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 export PORT_CLOCK_TAP_RANGE   = 60
+export PORT_CLOCK_OFFSET_GOAL = 4
+export PORT_CLOCK_WIRE_WEIGHT = 0.5
+export PORT_CLOCK_TAP_TRIALS  = 6
 export HOLD_SLACK_MARGIN      = 4
 export SETUP_SLACK_MARGIN     = 0
 export SKIP_LAST_GASP         = 1

@@ -5,3 +5,6 @@
 # repair see the port registers on it.
 source [file join [file dirname [info script]] port_clock.tcl]
 source [file join [file dirname [info script]] .. common cts_post.tcl]
+
+# Port branches trimmed after the repair
+port_clock_trim

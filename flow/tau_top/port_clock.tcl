@@ -2,23 +2,22 @@
 # port_clock.tcl  Clock tree of the lane port stages
 # ----------------------------------------------------------------------------
 # The port budgets count from the mean arrival of clk_core, so every port
-# register must be clocked close to that mean. The core tree balances them
-# only coarsely against its gated branches, so the port registers get a tree
-# of their own. Its root stands beside the clock multiplexer and drives one
-# branch buffer for each edge, placed amid that edge's port stages: the west
-# edge (current lanes) and the south edge (map lanes). The tree builder
-# balances each branch over its edge's registers alone. The earlier branch
-# is then delayed to the later one, and the root is driven from the core
-# tree net, near it, whose arrival brings the port registers to the mean at
-# the slow and fast corners.
+# register must be clocked close to that mean at every corner. Each lane's
+# port stage in each direction gets a branch of its own: a buffer amid the
+# stage's registers, with those registers as its only sinks, balanced among
+# them by the tree builder. A tap buffer beside a core tree net feeds the
+# branch, through delay cells where the tap leaves it early. The branches
+# are of the core tree's threshold voltage, so that they scale with it from
+# FF to SS. A single tree from one root beside the clock multiplexer, in
+# SLVT, came 60 ps before the core mean at SS and 5 ps after it at FF (run
+# r25); in RVT it came 40 ps late at both corners, since its trunk crossed
+# the die (run r26).
 
 set block   [ord::get_db_block]
 set micron  [$block getDbUnitsPerMicron]
 set corners $::env(CORNERS)
 set buffer_master [[ord::get_db] findMaster $::env(PORT_CLOCK_BUFFER)]
 set ::port_clock_delays 0
-dict set edge_of cur west
-dict set edge_of map south
 
 # Rise arrival of a pin at one corner, midway between early and late
 proc rise_arrival {pin corner} {
@@ -37,10 +36,10 @@ proc mean_arrival {pins corner} {
   return [expr {$total / [llength $pins]}]
 }
 
-# Buffers and the tree builder's inverters
+# Buffers and the tree builder's inverters, CKINVDC among them
 proc is_buffer {inst} {
   set name [[$inst getMaster] getName]
-  expr {[string match -nocase "*buf*" $name] || [string match INV* $name]}
+  expr {[string match -nocase "*buf*" $name] || [string match -nocase "*inv*" $name]}
 }
 
 # Nets of a tree from its root net down, stopping at clock gates
@@ -91,85 +90,39 @@ proc remove_delay_cell {input} {
   odb::dbNet_destroy $net
 }
 
-# Delays an input until the gap that the command measure returns is least:
-# one cell gives the step, the count that the step asks for follows at
-# once, and single cells settle the rest. Returns the count and the gap.
-proc delay_input {input measure} {
-  set gap [{*}$measure]
-  if {$gap >= 0} {
-    return [list 0 $gap]
+# Moves a tap buffer onto a core tree net, beside the net's driver
+proc move_tap {tap_buffer net} {
+  set input [$tap_buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
   }
-  add_delay_cell $input
-  estimate_parasitics -placement
-  set after [{*}$measure]
-  set step [expr {$after - $gap}]
-  if {$step <= 0 || abs($after) >= abs($gap)} {
-    remove_delay_cell $input
-    estimate_parasitics -placement
-    return [list 0 $gap]
-  }
-  set count [expr {1 + max(0, int(round(-$after / $step)))}]
-  for {set index 1} {$index < $count} {incr index} {
-    add_delay_cell $input
-  }
-  estimate_parasitics -placement
-  set gap [{*}$measure]
-  while {$gap < -$step / 2} {
-    add_delay_cell $input
-    incr count
-    estimate_parasitics -placement
-    set gap [{*}$measure]
-  }
-  while {$gap > $step / 2 && $count > 0} {
-    remove_delay_cell $input
-    incr count -1
-    estimate_parasitics -placement
-    set gap [{*}$measure]
-  }
-  return [list $count $gap]
+  $input connect $net
+  $tap_buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+  $tap_buffer setPlacementStatus PLACED
 }
 
 # ============================================================================
 # Port stage sinks
 # ============================================================================
-# cts_pre.tcl cut the clock pins in ::port_clock_sinks.
-set registers {west {} south {}}
+# cts_pre.tcl cut the clock pins in ::port_clock_sinks. One branch serves one
+# lane in one direction.
+set registers {}
 foreach entry $::port_clock_sinks {
   lassign $entry name direction
-  dict lappend registers [dict get $edge_of $direction] "$name/CLK"
-}
-set ::port_clock_registers $registers
-
-# Branch points at the middle of each edge's stages, on the sink nearest it
-set sums {west {0 0 0} south {0 0 0}}
-foreach entry $::port_clock_sinks {
-  lassign $entry name direction
-  lassign [[$block findInst $name] getLocation] x y
-  set edge [dict get $edge_of $direction]
-  lassign [dict get $sums $edge] sum_x sum_y count
-  dict set sums $edge [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [incr count]]
-}
-foreach edge {west south} {
-  lassign [dict get $sums $edge] sum_x sum_y count
-  set middle_x [expr {$sum_x / $count}]
-  set middle_y [expr {$sum_y / $count}]
-  set best 1e18
-  foreach entry $::port_clock_sinks {
-    if {[dict get $edge_of [lindex $entry 1]] ne $edge} {
-      continue
-    }
-    lassign [[$block findInst [lindex $entry 0]] getLocation] x y
-    set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
-    if {$distance < $best} {
-      set best $distance
-      dict set branch_at $edge [list $x $y]
-    }
+  if {![regexp {g_lane\\?\[(\d+)\\?\]} $name -> lane]} {
+    utl::error FLW 985 "No lane in the port stage register $name."
   }
+  dict lappend registers "${direction}_$lane" $name
+}
+set ::port_clock_registers {}
+dict for {group names} $registers {
+  dict set ::port_clock_registers $group [lmap name $names {string cat $name /CLK}]
 }
 
-# Core tree root
+# Core tree
 # The net behind the clock multiplexer, reached from the clock port through
-# the cells that stand alone on each net before the first tree buffer.
+# the cells that stand alone on each net before the first tree buffer, and
+# every buffered net below it.
 set port [lindex [get_property [get_clocks clk_core] sources] 0]
 set core_net [[$block findBTerm [get_name $port]] getNet]
 for {set hop 0} {$hop < 4} {incr hop} {
@@ -184,136 +137,263 @@ for {set hop 0} {$hop < 4} {incr hop} {
   }
   set core_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
 }
-lassign [[[$core_net getFirstOutput] getInst] getLocation] root_x root_y
-set candidates [tree_nets $core_net]
+# Only nets with a rising clk_core edge can be tapped; a net behind an odd
+# number of inverters has none.
+set candidates {}
+foreach net [tree_nets $core_net] {
+  set driver [$net getFirstOutput]
+  if {![catch {rise_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" [lindex $corners 0]}]} {
+    lappend candidates $net
+  }
+}
 
 # ============================================================================
-# Root, trunk and branches
+# Branches
 # ============================================================================
-set root [odb::dbInst_create $block $buffer_master port_clock_root]
-set root_net [odb::dbNet_create $block port_clock]
-$root_net setSigType CLOCK
-[$root findITerm A] connect $core_net
-[$root findITerm Y] connect $root_net
-$root setLocation $root_x $root_y
-$root setPlacementStatus PLACED
+# A branch buffer stands on the register nearest the middle of its stage and
+# starts on the core tree net driven nearest to it. Started on the root net,
+# the branches loaded that net across the die, and its slew made every
+# branch's own latency read about 150 ps too long at SS.
+set tree_nets {}
+dict for {group names} $registers {
+  set sum_x 0
+  set sum_y 0
+  foreach name $names {
+    lassign [[$block findInst $name] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set middle_x [expr {$sum_x / [llength $names]}]
+  set middle_y [expr {$sum_y / [llength $names]}]
+  set best 1e18
+  foreach name $names {
+    lassign [[$block findInst $name] getLocation] x y
+    set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set at [list $x $y]
+    }
+  }
 
-set tree_nets [list [$root_net getName]]
-foreach edge {west south} {
-  set branch [odb::dbInst_create $block $buffer_master port_clock_$edge]
-  set net [odb::dbNet_create $block port_clock_${edge}_tree]
+  set branch [odb::dbInst_create $block $buffer_master port_clock_$group]
+  set net [odb::dbNet_create $block port_clock_${group}_tree]
   $net setSigType CLOCK
-  [$branch findITerm A] connect $root_net
+  set nearest 1e18
+  foreach candidate $candidates {
+    lassign [[[$candidate getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - [lindex $at 0]) + abs($y - [lindex $at 1])}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set start $candidate
+    }
+  }
   [$branch findITerm Y] connect $net
-  $branch setLocation {*}[dict get $branch_at $edge]
+  $branch setLocation {*}$at
   $branch setPlacementStatus PLACED
+
+  # A tap buffer beside the tapped net's driver carries the branch's wire,
+  # so that the core tree net sees one short load. Tapped straight, the long
+  # wires slowed the core tree's buffers and with them other branches by up
+  # to 50 ps at SS (run r27).
+  set tap_buffer [odb::dbInst_create $block $buffer_master port_clock_tap_$group]
+  set feed [odb::dbNet_create $block port_clock_tap_${group}_net]
+  $feed setSigType CLOCK
+  [$tap_buffer findITerm Y] connect $feed
+  [$branch findITerm A] connect $feed
+  move_tap $tap_buffer $start
+  dict set tap_buffer_of $group $tap_buffer
+  foreach name $names {
+    [[$block findInst $name] findITerm CLK] connect $net
+  }
   lappend tree_nets [$net getName]
-  dict set branch_of $edge $branch
+  dict set branch_of $group $branch
+  dict set branch_at $group $at
 }
 
-# Registers on their branch
-foreach entry $::port_clock_sinks {
-  lassign $entry name direction
-  [[$block findInst $name] findITerm CLK] connect [$block findNet port_clock_[dict get $edge_of $direction]_tree]
-}
-
-clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $tree_nets
+clock_tree_synthesis {*}$::env(CTS_ARGS) -buf_list $::env(PORT_CLOCK_TREE_CELLS) \
+  -root_buf $::env(PORT_CLOCK_BUFFER) -clk_nets $tree_nets
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ============================================================================
-# Branch balance
+# Taps and delays
 # ============================================================================
-# Mean west arrival less mean south arrival, over the corners
-proc branch_gap {} {
-  set gap 0.0
-  foreach corner $::env(CORNERS) {
-    set gap [expr {$gap + [mean_arrival [dict get $::port_clock_registers west] $corner] \
-                        - [mean_arrival [dict get $::port_clock_registers south] $corner]}]
-  }
-  return [expr {$gap / [llength $::env(CORNERS)]}]
-}
-
-set gap [branch_gap]
-if {$gap > 0} {
-  set early south
-  set measure {expr -[branch_gap]}
-} else {
-  set early west
-  set measure branch_gap
-}
-lassign [delay_input [[dict get $branch_of $early] findITerm A] $measure] cells after
-utl::info FLW 983 [format "Port branch %s delayed by %d cells: gap %.1f ps, then %.1f ps." \
-  $early $cells [expr {abs($gap)}] [expr {abs($after)}]]
-
-# ============================================================================
-# Root tap
-# ============================================================================
-# The tree below the root stays as built, so its latency from the root's
-# input is kept, and the root moves to the core tree net whose arrival
-# brings the port registers nearest the mean at both corners. Only nets
-# driven within PORT_CLOCK_TAP_RANGE of the root are taken (twice that, and
-# so on, where none is), so the root's input wire stays short.
-set all_ports [concat [dict get $registers west] [dict get $registers south]]
+# Each branch keeps its latency from the tapped net and gets a number of
+# delay cells ahead of it. The core mean is mostly registers behind clock
+# gates and grows more from FF to SS than a branch of buffers and wire does,
+# while a delay cell grows more than either, so a tap and a count of delay
+# cells can bring a branch to the mean at both corners. For every core tree
+# net driven within PORT_CLOCK_TAP_RANGE of the branch, the count that leaves
+# the least worst offset over the corners is found. The range doubles, twice
+# at most, while the best leaves more than PORT_CLOCK_OFFSET_GOAL. The nets
+# that score best, with PORT_CLOCK_WIRE_WEIGHT ps for each micron of wire,
+# are tried on the branch, because the estimate leaves out the tap buffer's
+# wire: a tap 500 um away read 340 ps more at SS than estimated (run r27).
 foreach corner $corners {
-  set mean($corner)  [mean_clock_arrival clk_core $corner]
-  set below($corner) [expr {[mean_arrival $all_ports $corner] - [rise_arrival port_clock_root/A $corner]}]
+  set mean($corner) [mean_clock_arrival clk_core $corner]
 }
-set range [expr {$::env(PORT_CLOCK_TAP_RANGE) * $micron}]
-set near {}
-while {![llength $near]} {
-  foreach net $candidates {
-    lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    if {abs($x - $root_x) + abs($y - $root_y) <= $range} {
-      lappend near $net
+
+# The core mean is taken afresh only where asked, since it reads every
+# register of the die.
+proc group_offset {group corner {core ""}} {
+  if {$core eq ""} {
+    set core [mean_clock_arrival clk_core $corner]
+  }
+  expr {[mean_arrival [dict get $::port_clock_registers $group] $corner] - $core}
+}
+
+# Count of delay cells, from low to forty, that gives the least worst offset
+proc best_count {offsets steps {low 0}} {
+  set best_count 0
+  set best_worst 1e18
+  for {set count $low} {$count <= 40} {incr count} {
+    set worst 0.0
+    foreach offset $offsets step $steps {
+      set worst [expr {max($worst, abs($offset + $count * $step))}]
+    }
+    if {$worst < $best_worst} {
+      set best_worst $worst
+      set best_count $count
     }
   }
-  set range [expr {2 * $range}]
+  return [list $best_count $best_worst]
 }
-set best 1e18
-foreach net $near {
-  set driver [$net getFirstOutput]
-  set pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-  # A net behind an odd number of inverters has no rising clk_core edge.
-  set worst 0.0
+
+set goal [expr {$::env(PORT_CLOCK_OFFSET_GOAL)}]
+dict for {group branch} $branch_of {
+  set input [$branch findITerm A]
+
+  # One delay cell's step at each corner
   foreach corner $corners {
-    if {[catch {rise_arrival $pin $corner} arrival]} {
-      set worst 1e18
-      break
+    set mean($corner) [mean_clock_arrival clk_core $corner]
+  }
+  set before [lmap corner $corners {group_offset $group $corner $mean($corner)}]
+  add_delay_cell $input
+  estimate_parasitics -placement
+  set steps [lmap corner $corners offset $before {expr {[group_offset $group $corner $mean($corner)] - $offset}}]
+  dict set ::port_clock_steps $group $steps
+  remove_delay_cell $input
+  estimate_parasitics -placement
+
+  # Latency below the tapped net's driver, tap buffer and its wire included
+  set tap_buffer [dict get $tap_buffer_of $group]
+  set start_driver [[[$tap_buffer findITerm A] getNet] getFirstOutput]
+  set start_pin "[[$start_driver getInst] getName]/[[$start_driver getMTerm] getName]"
+  set below {}
+  foreach corner $corners {
+    dict set below $corner [expr {[mean_arrival [dict get $::port_clock_registers $group] $corner] \
+                                  - [rise_arrival $start_pin $corner]}]
+  }
+  lassign [dict get $branch_at $group] branch_x branch_y
+  set range [expr {$::env(PORT_CLOCK_TAP_RANGE) * $micron}]
+  set best 1e18
+  set scored {}
+  for {set round 0} {$round < 3 && $best > $goal} {incr round} {
+    foreach net $candidates {
+      set driver [$net getFirstOutput]
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {abs($x - $branch_x) + abs($y - $branch_y)}]
+      if {$distance > $range || [lsearch -exact -index 2 $scored $net] >= 0} {
+        continue
+      }
+      set pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+      set offsets [lmap corner $corners {expr {[rise_arrival $pin $corner] + [dict get $below $corner] - $mean($corner)}}]
+      lassign [best_count $offsets $steps] count worst
+      set best [expr {min($best, $worst)}]
+      lappend scored [list [expr {$worst + $::env(PORT_CLOCK_WIRE_WEIGHT) * $distance / double($micron)}] $count $net]
     }
-    set off [expr {$arrival + $below($corner) - $mean($corner)}]
-    set worst [expr {max($worst, abs($off))}]
+    set range [expr {2 * $range}]
   }
-  if {$worst < $best} {
-    set best $worst
-    set tap $net
+  if {![llength $scored]} {
+    utl::error FLW 986 "No core tree net to tap for port branch $group."
   }
-}
-[$root findITerm A] disconnect
-[$root findITerm A] connect $tap
-estimate_parasitics -placement
 
-# Port registers against the core mean, over the corners; what the tap
-# leaves early is made up with delay cells ahead of the root.
-proc root_gap {} {
-  set ports [concat [dict get $::port_clock_registers west] [dict get $::port_clock_registers south]]
-  set gap 0.0
+  # Trials
+  set best 1e18
+  foreach entry [lrange [lsort -real -index 0 $scored] 0 [expr {$::env(PORT_CLOCK_TAP_TRIALS) - 1}]] {
+    set net [lindex $entry 2]
+    move_tap $tap_buffer $net
+    estimate_parasitics -placement
+    set offsets [lmap corner $corners {group_offset $group $corner $mean($corner)}]
+    lassign [best_count $offsets $steps] count worst
+    if {$worst < $best} {
+      set best $worst
+      set tap $net
+      set tap_count $count
+    }
+  }
+  move_tap $tap_buffer $tap
+  for {set index 0} {$index < $tap_count} {incr index} {
+    add_delay_cell $input
+  }
+  estimate_parasitics -placement
+
+  # The tap's wire moves the branch a little: one cell more or less where
+  # that leaves less
+  set cells $tap_count
+  set offsets [lmap corner $corners {group_offset $group $corner}]
+  lassign [best_count $offsets $steps] change worst
+  for {set index 0} {$index < $change} {incr index} {
+    add_delay_cell $input
+    incr cells
+  }
+  if {$change == 0 && $cells > 0} {
+    set fewer [lmap offset $offsets step $steps {expr {$offset - $step}}]
+    set worst_now   [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+    set worst_fewer [tcl::mathfunc::max {*}[lmap offset $fewer {expr {abs($offset)}}]]
+    if {$worst_fewer < $worst_now} {
+      remove_delay_cell $input
+      incr cells -1
+    }
+  }
+  estimate_parasitics -placement
+
+  set report {}
+  foreach corner $corners {
+    lappend report [format "%s %+.1f" $corner [group_offset $group $corner]]
+  }
+  utl::info FLW 984 [format "Port branch %s on %s (%d nets scored), %d delay cells; against the core mean (ps): %s." \
+    $group [$tap getName] [llength $scored] $cells [join $report {, }]]
+}
+set_dont_touch [get_cells {port_clock_* port_clock_delay_*}]
+set ::port_clock_branches $branch_of
+
+# ============================================================================
+# Trim
+# ============================================================================
+# Timing repair and legalization after the tree move the branches by up to
+# 20 ps at SS (run r28), so cts_post.tcl calls this once they are done: each
+# branch gains or loses the delay cells ahead of it that leave the least
+# worst offset over the corners.
+proc port_clock_trim {} {
+  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
-    set gap [expr {$gap + [mean_arrival $ports $corner] - [mean_clock_arrival clk_core $corner]}]
+    set mean($corner) [mean_clock_arrival clk_core $corner]
   }
-  return [expr {$gap / [llength $::env(CORNERS)]}]
-}
-lassign [delay_input [$root findITerm A] root_gap] cells after
-set_dont_touch [get_cells {port_clock_root port_clock_west port_clock_south port_clock_delay_*}]
-
-set offsets {}
-foreach corner $corners {
-  set core [mean_clock_arrival clk_core $corner]
-  foreach edge {west south} {
-    lappend offsets [format "%s %s %+.1f" $corner $edge [expr {[mean_arrival [dict get $registers $edge] $corner] - $core}]]
+  dict for {group branch} $::port_clock_branches {
+    set input [$branch findITerm A]
+    set cells 0
+    set net [$input getNet]
+    while {[string match port_clock_delay_* [[[$net getFirstOutput] getInst] getName]]} {
+      incr cells
+      set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    set offsets [lmap corner $::env(CORNERS) {group_offset $group $corner $mean($corner)}]
+    lassign [best_count $offsets [dict get $::port_clock_steps $group] [expr {-$cells}]] change worst
+    unset_dont_touch [get_cells [$branch getName]]
+    for {set index 0} {$index < $change} {incr index} {
+      set_dont_touch [get_cells [[add_delay_cell $input] getName]]
+    }
+    for {set index 0} {$index < -$change} {incr index} {
+      unset_dont_touch [get_cells [[[[$input getNet] getFirstOutput] getInst] getName]]
+      remove_delay_cell $input
+    }
+    set_dont_touch [get_cells [$branch getName]]
+    utl::info FLW 987 [format "Port branch %s trimmed by %+d delay cells: %s ps before, %.1f ps expected." \
+      $group $change [join [lmap offset $offsets {format %+.1f $offset}] /] $worst]
   }
+  detailed_placement
+  estimate_parasitics -placement
 }
-utl::info FLW 984 [format "Port root on %s (%d nets within %.0f um), %d delay cells; branch means against the core mean (ps): %s." \
-  [$tap getName] [llength $near] [expr {$range / 2.0 / $micron}] $cells [join $offsets {, }]]

@@ -22,7 +22,13 @@ proc rise_arrival {pin} {
 }
 
 # Port registers by branch, from each branch net down through its buffers
-set branches {port_clock_west port_clock_south}
+set branches {}
+foreach inst [$block getInsts] {
+  if {[regexp {^port_clock_(cur|map)_\d+$} [$inst getName]]} {
+    lappend branches [$inst getName]
+  }
+}
+set branches [lsort -dictionary $branches]
 foreach branch $branches {
   set sinks($branch) {}
   set nets [list [[[$block findInst $branch] findITerm Y] getNet]]
@@ -55,11 +61,12 @@ proc mean_of {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# Global route guides of the root and branch nets by layer
+# Global route guides of the branch nets by layer
 set guide_lines {}
-foreach name [concat port_clock $branches] {
+foreach branch $branches {
+  set name [[[$block findInst $branch] findITerm Y] getNet]
   set lengths {}
-  foreach guide [[$block findNet $name] getGuides] {
+  foreach guide [$name getGuides] {
     set box [$guide getBox]
     dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
   }
@@ -67,7 +74,7 @@ foreach name [concat port_clock $branches] {
   dict for {layer length} $lengths {
     lappend text [format "%s %.1f" $layer [expr {$length / double([$block getDbUnitsPerMicron])}]]
   }
-  lappend guide_lines "guides of $name (um): [join $text {, }]"
+  lappend guide_lines "guides of [$name getName] (um): [join $text {, }]"
 }
 
 # Arrivals, estimated then extracted
@@ -82,8 +89,7 @@ foreach source {estimated extracted} {
     read_spef $::env(RESULTS_DIR)/$::env(WIRE_SPEF)
   }
   set mean [mean_clock_arrival clk_core]
-  set line [format "%s %s: core mean %.1f, root A %+.1f, root Y %+.1f" $corner $source $mean \
-    [expr {[rise_arrival port_clock_root/A] - $mean}] [expr {[rise_arrival port_clock_root/Y] - $mean}]]
+  set line [format "%s %s: core mean %.1f" $corner $source $mean]
   foreach branch $branches {
     append line [format ", %s A %+.1f, sinks %+.1f" $branch \
       [expr {[rise_arrival $branch/A] - $mean}] [expr {[mean_of $sinks($branch)] - $mean}]]

@@ -61,6 +61,14 @@ if {$::port_buffers_added > 0} {
   }
 }
 
+# Level hook
+# A level can trim its clock on the extracted layout in one pass before the
+# repair, which then routes those changes with its own (ECO_CLOCK_TCL, run
+# in the pass that ECO_CLOCK_MODE names).
+if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_MODE) eq $::env(ECO_CLOCK_MODE)} {
+  source $::env(ECO_CLOCK_TCL)
+}
+
 # Repair
 if {[info exists ::env(ECO_LANE_INPUTS)]} {
   source [file join [file dirname [info script]] eco_lane_inputs.tcl]

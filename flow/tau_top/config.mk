@@ -127,3 +127,9 @@ export ECO_LANE_INPUTS       = cur_valid* cur_last* cur_data* map_ready*
 # The flow's extraction read these paths 5.3 ps better than sign-off did
 # in run r23, so their own margin is 6 ps.
 export ECO_LANE_HOLD_MARGIN  = 6
+# The lane port branches are trimmed on the extracted layout in the first
+# pass (eco_port_clock.tcl); a branch later than the late limit, in ps, with
+# no delay cell to take out is fed from further up the core tree.
+export ECO_CLOCK_TCL         = $(FLOW_TOP)/eco_port_clock.tcl
+export ECO_CLOCK_MODE        = scan_enable
+export ECO_CLOCK_LATE        = 10

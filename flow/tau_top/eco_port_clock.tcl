@@ -1,0 +1,203 @@
+# ----------------------------------------------------------------------------
+# eco_port_clock.tcl  Port branch delays trimmed on the routed layout
+# ----------------------------------------------------------------------------
+# The tree stage sets each lane port branch against the core mean on
+# placement parasitics, and routing then moved the branches by -33 to +22 ps
+# at SS (run r28), which left two lanes more than 5% of the period early.
+# The first ECO pass therefore trims the delay cells ahead of every branch
+# once more, on the extracted layout, before its repair, which routes the
+# changed nets with its own.
+
+set block   [ord::get_db_block]
+set corners $::env(CORNERS)
+set master  [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
+
+proc rise_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 6 [get_pins $pin]}
+  if {![regexp {\(clk_core \^\) r ([0-9][0-9.]*):([0-9][0-9.]*)} $text -> early late]} {
+    utl::error FLW 961 "No clk_core arrival at $pin."
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Register clock pins below a branch buffer
+proc branch_sinks {branch} {
+  set sinks {}
+  set nets [list [[$branch findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend sinks "[$inst getName]/CLK"
+        }
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
+proc branch_offset {sinks corner core} {
+  set total 0.0
+  foreach pin $sinks {
+    set total [expr {$total + [rise_arrival $pin $corner]}]
+  }
+  expr {$total / [llength $sinks] - $core}
+}
+
+# ============================================================================
+# Offsets and steps
+# ============================================================================
+foreach corner $corners {
+  set mean($corner) [mean_clock_arrival clk_core $corner]
+}
+set branches {}
+foreach inst [$block getInsts] {
+  if {[regexp {^port_clock_(cur|map)_\d+$} [$inst getName]]} {
+    lappend branches $inst
+  }
+}
+if {[llength $branches] != 16} {
+  utl::error FLW 962 "Found [llength $branches] port branches, not 16."
+}
+
+# One delay cell's step at each corner, read on one branch; the new cell's
+# nets have no parasitics yet, so the step is the cell's alone.
+set probe [lindex $branches 0]
+set probe_sinks [branch_sinks $probe]
+set before [lmap corner $corners {branch_offset $probe_sinks $corner $mean($corner)}]
+$probe setDoNotTouch 0
+set cell [odb::dbInst_create $block $master port_clock_trim_probe]
+set net  [odb::dbNet_create $block port_clock_trim_probe_net]
+$net setSigType CLOCK
+set input [$probe findITerm A]
+set feed [$input getNet]
+[$cell findITerm A] connect $feed
+$input disconnect
+$input connect $net
+[$cell findITerm Y] connect $net
+$cell setLocation {*}[$probe getLocation]
+$cell setPlacementStatus PLACED
+set steps [lmap corner $corners offset $before {expr {[branch_offset $probe_sinks $corner $mean($corner)] - $offset}}]
+$input disconnect
+$input connect $feed
+odb::dbInst_destroy $cell
+odb::dbNet_destroy $net
+
+# ============================================================================
+# Trim
+# ============================================================================
+# Each branch gains or loses the delay cells that leave the least worst
+# offset over the corners. New cells stand on the branch buffer and are
+# legalized with every other cell locked.
+set added {}
+set trims 0
+foreach branch $branches {
+  set sinks [branch_sinks $branch]
+  set offsets [lmap corner $corners {branch_offset $sinks $corner $mean($corner)}]
+  set input [$branch findITerm A]
+
+  # Delay cells ahead of the branch, nearest first
+  set chain {}
+  set net [$input getNet]
+  while {[regexp {^port_clock_(delay|trim)_} [[[$net getFirstOutput] getInst] getName]]} {
+    set inst [[$net getFirstOutput] getInst]
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+
+  # A branch that is late with no delay cell left moves its tap buffer up
+  # the core tree, past inverters in pairs, until it is early at every
+  # corner, and delay cells then bring it back.
+  set tap_buffer [$block findInst port_clock_tap_[string range [$branch getName] 11 end]]
+  set moves 0
+  while {![llength $chain] && [tcl::mathfunc::max {*}$offsets] > $::env(ECO_CLOCK_LATE) && $moves < 4} {
+    set net [[$tap_buffer findITerm A] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    set upstream [[$driver findITerm A] getNet]
+    if {[string match -nocase *inv* [[$driver getMaster] getName]]} {
+      set driver [[$upstream getFirstOutput] getInst]
+      set upstream [[$driver findITerm A] getNet]
+    }
+    if {![string match clkbuf_* [$driver getName]]} {
+      break
+    }
+    $tap_buffer setDoNotTouch 0
+    [$tap_buffer findITerm A] disconnect
+    [$tap_buffer findITerm A] connect $upstream
+    $tap_buffer setDoNotTouch 1
+    incr moves
+    set offsets [lmap corner $corners {branch_offset $sinks $corner $mean($corner)}]
+    utl::info FLW 964 [format "Port branch %s: tap moved up to %s, %s ps." [$branch getName] \
+      [$upstream getName] [join [lmap offset $offsets {format %+.1f $offset}] /]]
+  }
+
+  set best_change 0
+  set best_worst 1e18
+  for {set change [expr {-[llength $chain]}]} {$change <= 10} {incr change} {
+    set worst [tcl::mathfunc::max {*}[lmap offset $offsets step $steps {expr {abs($offset + $change * $step)}}]]
+    if {$worst < $best_worst} {
+      set best_worst $worst
+      set best_change $change
+    }
+  }
+
+  $branch setDoNotTouch 0
+  for {set index 0} {$index < -$best_change} {incr index} {
+    set inst [lindex $chain $index]
+    $inst setDoNotTouch 0
+    set out_net [[$inst findITerm Y] getNet]
+    set in_net  [[$inst findITerm A] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+  }
+  for {set index 0} {$index < $best_change} {incr index} {
+    set name [format "port_clock_trim_%d" [incr trims]]
+    set cell [odb::dbInst_create $block $master $name]
+    set net  [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$cell findITerm Y] connect $net
+    $cell setLocation {*}[$branch getLocation]
+    $cell setPlacementStatus PLACED
+    lappend added $cell
+  }
+  $branch setDoNotTouch 1
+
+  utl::info FLW 963 [format "Port branch %s: %+d delay cells, %s ps before, %.1f ps expected." \
+    [$branch getName] $best_change [join [lmap offset $offsets {format %+.1f $offset}] /] $best_worst]
+}
+
+# Legalization of the new cells alone
+if {[llength $added]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $added {
+    $inst setDoNotTouch 1
+  }
+}

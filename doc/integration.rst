@@ -72,9 +72,10 @@ synchronously behind the reset synchronizers.
 
 Each port's budget is the part of its clock period that the chip may use
 outside the block. It is counted from the mean arrival of the port's clock at
-the block's own port registers, not from the clock pin, so the chip must
-balance its launch and capture clocks against that arrival. The budgets are
-listed in the following table.
+the block's registers, not from the clock pin, so the chip must balance its
+launch and capture clocks against that arrival. Every port register is
+clocked within 5% of the period (35.7 ps for clk_core) of that mean at each
+corner. The budgets are listed in the following table.
 
 =====================================  =========  ========  ========
 Ports                                  Clock      Input     Output

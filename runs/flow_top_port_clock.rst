@@ -434,3 +434,118 @@ run (``signoff run --only slack,clocks``) on any pc3 layout, and a look at
 why map lanes 0 to 2 came late after routing. A cure of the shift itself
 would need the tree stage's estimate to foretell extraction on the port
 branches, which was not tried.
+
+5 A branch per lane direction (runs r26 to r28)
+===============================================
+
+5.1 Cause
+---------
+
+On run r25 the port registers hung on one tree from a root beside the clock
+multiplexer, with two edge branches. Its buffers were SLVT, because the
+tree builder took them from the library of the root buffer, while the core
+tree is RVT. SLVT scales less from FF to SS, so the port registers came
+near the core mean at FF and early at SS (mean arrival midway between early
+and late, from the final layout and its SPEF, one session a corner):
+
+==========  ==========  ====================  ====================
+Corner      Core mean   current port regs     map port regs
+==========  ==========  ====================  ====================
+FF          463.1 ps    -9 to -4 ps           +3 to +7 ps
+SS          801.0 ps    -66 to -64 ps         -61 to -55 ps
+==========  ==========  ====================  ====================
+
+Early at SS, every lane input lost that much setup, and the shift pass of
+the ECO, whose hold check at SS saw the early port registers against the
+late mean, laid up to six hold buffers (245 ps at SS) on map_data outputs
+that then missed setup in func mode. map_ready also carried five hold
+buffers from the tree stage. With the root buffer and tree cells in RVT
+(run r26), the two corners agreed, but the trunk across the die left the
+port registers 35 to 47 ps late at both corners even with the root fed
+straight from the multiplexer, so no tap could bring them to the mean.
+
+5.2 Change
+----------
+
+Each lane direction now has a branch of its own (16 in all): an RVT buffer
+amid the stage's registers, with the registers as its only sinks, fed by a
+tap buffer beside a core tree net. For each branch every core tree net
+within 60 um (up to 240 um) is scored by the offset that it gives at SS and
+FF with the best count of delay cells, weighted by 0.5 ps a micron of tap
+wire, and the six best are tried on the branch. The delay cells scale more
+from FF to SS than the branch and the core tree do, so a tap and a count
+together meet the mean at both corners. After the tree stage's timing
+repair each branch is trimmed again by adding or removing delay cells.
+
+Two trials shaped it. Run r27 connected the branches straight to the
+tapped nets and started them all on the root net. The root net's slew made
+every branch's own latency read 150 ps too long, and taps 500 um away read
+340 ps more on their wire than estimated. Connected straight to a nearby
+mid-level net, the branches' wires slowed the core tree's buffers
+(clkbuf_9_4__f reached 176 ps of slew) and moved lanes 0 to 3 by 50 ps at
+SS after the repair. Run r28 starts each branch on the nearest core tree
+net, feeds it through a tap buffer and trims it after the repair.
+
+Run r28 left two lanes more than 35.7 ps early at SS after routing, and
+sign-off put two registers of map lane 1 at 35.707 ps late. Run r29 adds a
+trim on the extracted layout to the first ECO pass
+(flow/tau_top/eco_port_clock.tcl): each branch gains or loses delay cells,
+and a branch still more than 10 ps late with none to take out moves its tap
+buffer one level up the core tree. The pass's repair routes the changes
+with its own, with no router violation. On r29 it added one cell to five
+branches and moved the taps of map lanes 0 and 1, and expected every branch
+within 18 ps at SS and FF:
+
+.. code-block:: text
+
+   [INFO FLW-0963] Port branch port_clock_cur_0: +1 delay cells, -35.8/-3.4 ps before, 16.1 ps expected.
+   [INFO FLW-0964] Port branch port_clock_map_1: tap moved up to clknet_leaf_30__1913_, +3.5/+7.0 ps.
+   [INFO FLW-0963] Port branch port_clock_map_5: +1 delay cells, -37.9/-1.4 ps before, 18.0 ps expected.
+
+5.3 Results
+-----------
+
+Runs r28 and r29 are the layouts of commits ce40425 and 8de2fa6
+(``make final-top abstract-top``, 10 threads, the slice of run r25
+unchanged). The spread report (``make port-spread-top``) gives the port
+registers against the core mean, and sign-off's slack and clocks groups
+(runs/signoff_tau_top_r29.txt) judge the same layouts:
+
+==========================  ===============  ===============  ===============
+Figure                      r25 final        r28 final        r29 final
+==========================  ===============  ===============  ===============
+port registers SS (spread)  -66 to -55 ps    -39.9 to +35.3,  -22.2 to +13.2,
+                                             107 over         0 over
+port registers FF (spread)  -9 to +7 ps      -11.5 to +26.3   -10.9 to +19.4
+sign-off port skew          not run          2 registers at   pass
+                                             35.707 ps
+sign-off setup SS           -77.7 ps, 863    -68.8 ps, 280    -72.5 ps, 331
+                            ends, 18.3 ns    ends, 4.37 ns    ends, 6.01 ns
+sign-off hold FF            -13.9 ps, 424    -8.1 ps, 145     -10.6 ps, 320
+                            ends             ends             ends
+sign-off output budgets     -1.0 ps          -1.1 ps (1)      pass
+sign-off recovery           pass             -8.1 ps (1)      -5.9 ps (1)
+flat timing SS / FF hold    -103.5 / -1.4    not run          -54.4 / -1.6
+==========================  ===============  ===============  ===============
+
+The r25 spread figures were read with a session of the same kind on its
+final layout. Every lane's map_ready and current inputs are now timed
+against port registers near the mean, and the map_data outputs carry no
+hold buffers, so the map ports no longer lead. The worst setup ends of r29
+are slice outputs into the clock-gate enables of the current lanes' first
+stages (slice 3's cur_ready, -72.5 ps), which the port clocks do not touch,
+then the lane inputs into their port registers and the crossbar egresses
+into the slices. The worst hold ends are the current inputs of lane 4,
+whose branch sits 20.6 ps before the mean at SS and 5.8 ps after it at FF:
+no count of delay cells centres it at both, and the trim leaves such a
+branch alone. The recovery miss is rst_core_n into lane 4's reset
+synchronizer, whose bound of one period ignores clock latency; its route
+changed with the layout.
+
+5.4 Not run
+-----------
+
+The function group (bench, coverage, mutants, gate-level runs) and the lock
+and record groups were not run on r28 or r29; the drc group is recorded in
+runs/signoff_tau_top_r29.txt where it was run. The trim was not tried with
+a re-tap for branches whose corners pull apart, such as lane 4's.

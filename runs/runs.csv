@@ -49,4 +49,8 @@ tau_slice,fix-t4,5173137-dirty,GDS,14,0,10,,0,15623,"4 threads: M5 straps at off
 tau_slice,outline,3f51b27,sign-off,20,0,9.6,,0,15623,"10 threads: tile 171.018 x 146.610 um (25,073 um2), 63.2% routed, SLVT 6.0%, static IR 0.43% VDD and VSS; full sign-off FAIL on record only (die and core area moved with the outline, then recorded); 107 of 270 DRC windows drawn over four runs (full, seeds 1 to 3), no marker"
 tau_top,pc3,7568141,ECO,-110,-24591,0.2,,0,,"new synthesis of this branch, 4 threads: port root set 10 ps late after the tree's repair, lane inputs out of the ECO's 20 ps hold margin (own margin 0 ps); routed branches did not come early, 207 port registers over 35.7 ps at SS (worst 62.1 ps, map lanes 0-2), lane inputs setup -70.9 ps at SS at 258 ends, hold -0.2 ps at 1 end; ECO hold buffers 3,255 (pc2 16,090); own spread report and flow timer; late root dropped afterwards"
 tau_top,r24,cba5d54-dirty,detailed route,-82,-3606,,48,6320,,"everything merged at 10 threads on the slice lowered to 146.610 um: 6,320 routing violations at the channel crossing beside the hub's south-east corner, extraction refused; WNS and TNS from the flow after global routing (runs/flow_top_r24.rst)"
-tau_top,r25,this commit,ECO,-78,-18300,-13.9,48,0,,"as r24 on the outline of r23, 10 threads: routed clean; setup at SS -77.7 ps at 863 ends and hold at FF -13.9 ps at 424 ends, all map_ready into the map ports; sign-off groups slack, electrical, parasitics, corners, logic, layout; own static IR hub VSS 2.95%, slice 0.33%"
+tau_top,r25,b74d5e3,ECO,-78,-18300,-13.9,48,0,,"as r24 on the outline of r23, 10 threads: routed clean; setup at SS -77.7 ps at 863 ends and hold at FF -13.9 ps at 424 ends, all map_ready into the map ports; sign-off groups slack, electrical, parasitics, corners, logic, layout; own static IR hub VSS 2.95%, slice 0.33%"
+tau_top,r26,b74d5e3-dirty,tree stage,,,,,,,"10 threads: the port tree of r25 with RVT root and tree buffers; port registers +35 to +47 ps after the core mean at SS and FF at the tree stage, with the root on the multiplexer's own net; stopped during the ECO (runs/flow_top_port_clock.rst, section 5)"
+tau_top,r27,b74d5e3-dirty,GDS,-90,-8431,1.0,,0,,"10 threads: a branch per lane direction tapped straight from the core tree; taps up to 500 um away and loaded core nets moved branches by up to 80 ps after the tree stage; port registers -48 to +55 ps at SS after routing, 459 over 35.7 ps"
+tau_top,r28,ce40425,GDS,-69,-4372,-8.1,,0,,"10 threads: tap buffers, trials of the best six taps and a trim after the tree's repair; sign-off setup -68.8 ps at 280 ends (slice 3 cur_ready into lane 3's stage clock gate), hold -8.1 ps at 145, recovery -8.1 ps at 1, port skew 2 of 1,104 registers at 35.707 ps; sign-off ir pass; own IR hub VSS 2.92%"
+tau_top,r29,8de2fa6,GDS,-73,-6006,-10.6,,0,,"10 threads: r28 with the branches trimmed on the extracted layout in the first ECO pass (five given a delay cell, map lanes 0 and 1 fed from one level up); sign-off clocks pass (port skew), output budgets met; setup -72.5 ps at 331 ends, hold -10.6 ps at 320, recovery -5.9 ps at 1; own flat timing SS -54.4 ps, FF hold -1.6 ps; own IR hub VSS 2.92%; gate runs and routed equivalence pass"

@@ -39,3 +39,14 @@ ir-split:
 	python3 scripts/ir/static_ir.py --top-def $(IR_TOP_DEF) --slice-def $(IR_SLICE_DEF) \
 	  --slice-lef $(IR_SLICE_LEF) --bumps $(IR_BUMPS) --out $(IR_BUILD) \
 	  --threads $(IR_THREADS) --reuse --split $(IR_SPLIT)
+
+# Pictures of the maps at the BIST peak, the workload with the larger drop,
+# written over doc/images; each rail is red at its limit.
+.PHONY: ir-map
+ir-map:
+	for rail in VDD VSS; do \
+	  python3 scripts/ir/ir_map.py --csv $(IR_BUILD)/top/bist.$$rail.csv --rail $$rail --limit 2.5 \
+	    --output doc/images/tau_top_ir_$$rail.png || exit 1; \
+	  python3 scripts/ir/ir_map.py --csv $(IR_BUILD)/slice/bist_buffer0.$$rail.csv --rail $$rail --limit 0.5 \
+	    --bin 0.5 --output doc/images/tau_slice_ir_$$rail.png || exit 1; \
+	done

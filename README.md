@@ -12,6 +12,7 @@ registers, memory BIST controller and TAP) on an L-shaped die with a
 bump-fed power grid.
 
 <img src="doc/images/tau_top_routed.png" width="460" alt="Routed top level: eight slices around the hub tile, notch at the north-east">
+<img src="doc/images/tau_top_ir_VSS.png" width="370" alt="Static VSS drop of the top at the BIST peak, red at 2.5%: the hot spot lies in the hub's east half">
 
 The specification, interface, integration notes and review table are in
 `doc/`. The tools that run each step, and their versions, are listed in
@@ -19,9 +20,10 @@ The specification, interface, integration notes and review table are in
 
 ## Status against the targets
 
-The top's figures come from run r25, the layout that this commit builds, with
-the sign-off command's slack, electrical, parasitics, corners, logic and
-layout groups and the own checks run on it; the top's full sign-off run with
+The top's figures come from run r29, the layout that commit 8de2fa6 builds
+and this commit builds unchanged, with the sign-off command's slack, clocks,
+electrical, parasitics, corners, logic and layout groups and the own checks
+run on it (runs/signoff_tau_top_r29.txt); the top's full sign-off run with
 the function and deck groups was last made on run r23
 (runs/signoff_tau_top.txt). The slice's figures come from its full sign-off
 run on the layout that this commit builds (SIGNOFF PASS). Timing is at the
@@ -33,58 +35,66 @@ timing view and are estimates, and so are power and IR drop.
 | Target | Required | Measured | Where |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, every check, mode and corner; the die-area goal is listed open | sign-off, slice |
-| Sign-off, top | SIGNOFF PASS | **not signed off**: slack misses (r25); full run last on r23 | runs/flow_top_r24.rst, runs/signoff_tau_top.txt |
+| Sign-off, top | SIGNOFF PASS | **not signed off**: slack misses (r29); full run last on r23 | runs/signoff_tau_top_r29.txt, runs/signoff_tau_top.txt |
 | Core clock, slice | 714 ps | +19.6 ps setup, +9.6 ps hold | sign-off slack |
-| Core clock, top | 714 ps | setup **-77.7 ps** at 863 endpoints at SS and hold **-13.9 ps** at 424 endpoints at FF, all map_ready into the rebuilt map ports; map_data[433] 1.0 ps over its output budget (r25) | sign-off slack |
+| Core clock, top | 714 ps | setup **-72.5 ps** at 331 endpoints at SS (slice outputs into the current lanes' stage clock gates, lane inputs, crossbar egresses), hold **-10.6 ps** at 320 endpoints at FF (current-lane inputs), recovery **-5.9 ps** at rst_core_n into one lane synchronizer; every output budget met (r29) | sign-off slack |
 | test_tdo output budget | 5 ns | met: test_tdo is now launched on the rising edge (embedded TAP) | sign-off slack |
-| Placed timing, top | within 5% (-36 ps) | -3.2 ps setup, +5.3 ps hold (r25) | `make place-timing` |
+| Placed timing, top | within 5% (-36 ps) | -3.2 ps setup, +5.3 ps hold (r29) | `make place-timing` |
 | Frame time, balanced ranges | 7N + M + 400 | 7,378 cycles for N = 1,010, M = 929 (bound 8,399) | bench run workload |
 | Crossbar latency, no contention | at most 8 cycles | 8 cycles | hub bench |
-| Slice utilization | 63% routed | **61.7%**; a tile 12 rows lower routed at 63.2% but the top did not route on it (run r24) | `make check-routed` |
+| Slice utilization | 63% routed | **61.7%**; a tile 12 rows lower routed at 63.2%, and the top on it routed clean only with setup 141 ps worse (runs r24, grid) | `make check-routed`, runs/flow_top_outline.rst |
 | Die area goals | slice 25,150, top 363,500 um^2 | **25,627** and **369,841** um^2 (open) | sign-off goals |
 | Top channels | at most 12 um | 11.814 to 12.000 um | `make check-routed` |
-| SLVT share | at most 28% | slice 5.4%, top 3.6% (placed) | `make place-timing` |
-| Port register skew, top | 35.7 ps | own tree for the port registers; 28.2 ps at worst on its first build (pc2); not judged by sign-off on r25 | runs/flow_top_port_clock.rst |
-| IR drop at the workload, top | 2.5% | 3.33% / 2.88% on r23; on r25's grid not yet judged with the slices drawing their power (a run without the slice's own run read 0.66%), expected within the limit from the own check | sign-off ir |
-| Static IR at 1.25 x peak, slice | 0.5% | 0.33% VDD, 0.31% VSS (r25) | `make static-ir` |
-| Static IR at 1.25 x peak, top | 2.5% | every slice tile under 1%, hub VDD 1.99%, hub VSS **2.95%** (r25) | `make static-ir` |
-| Scan | chains flushed, capture shown | per-chain patterns and shift-capture-shift pass on both routed netlists (r25) | `make gate` |
+| SLVT share | at most 28% | slice 5.4%, top 3.6% placed and 9.6% routed (r29) | `make place-timing`, `make check-routed` |
+| Port register skew, top | 35.7 ps | pass at every corner: a clock branch per lane direction, trimmed on the extracted layout; -22.2 to +13.2 ps at SS and -10.9 to +19.4 ps at FF (r29) | sign-off clocks, runs/flow_top_port_clock.rst |
+| IR drop at the workload, top | 2.5% | pass with the slices drawing their own run's power (r28, r29) | sign-off ir |
+| Static IR at 1.25 x peak, slice | 0.5% | 0.33% VDD, 0.31% VSS (r29) | `make static-ir`, doc/images/tau_slice_ir_*.png |
+| Static IR at 1.25 x peak, top | 2.5% | every slice tile under 1.5%, channels 2.26%, hub VDD 1.99%, hub VSS **2.92%** (r29) | `make static-ir`, doc/images/tau_top_ir_*.png |
+| Scan | chains flushed, capture shown | per-chain patterns and shift-capture-shift pass on both routed netlists (r29) | `make gate` |
 | Reset, four-state | no control output unknown | pass on the routed netlists and the RTL; the whole top bench passes in four states | `make gate`, runs/bench_four_state.rst |
-| BIST through the TAP, routed | pass, faulty macro reported | pass; the planted fault shows as its status bit (r25) | `make gate` |
-| Equivalence | netlists equal the RTL | synthesized and routed netlists of both levels proved (r25) | `make equiv-final-top` |
+| BIST through the TAP, routed | pass, faulty macro reported | pass; the planted fault shows as its status bit (r29) | `make gate` |
+| Equivalence | netlists equal the RTL | synthesized and routed netlists of both levels proved (r29) | `make equiv-final-top` |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 20 of 20; slice 28 and 18 | sign-off mutants |
 | Size | about 225,000 cells with 8 slices (planned size corrected to the first synthesis; first estimate 305,000) | 8 x 21,910 slice cells and 54,924 at the top at synthesis, against ceilings of 43,000 and 100,000 | sign-off size |
 
 ## What is closed and what is open
 
-Closed in this pass: the lane port stages take no input into a clock-gate
-enable, every current lane has a stage behind its FIFO, the crossbar's
-boundary compares are split over two registers (8 cycles slice to slice),
-test_tdo is launched on the rising edge as an embedded TAP's output, the port
-registers have a clock tree of their own, the slice's M5 straps keep clear of
-the SRAM pin edges and its macro clock buffers are spread (slice IR 0.33%),
-the top grid has wider M9 groups and doubled M7 and M5 (own IR check now
-models the slices' supply pins as drawn; drop split by layer in
-runs/ir_split.rst), the flat timing check counts port budgets from the top's
-own registers, scan flush with per-chain patterns and a shift-capture-shift
-check, hand-off views with a manifest, and the make signoff summary.
+Closed in this pass: each lane direction's port registers hang on a clock
+branch of their own, tapped from the core tree near them through a tap
+buffer and trimmed on the extracted layout, so that the port registers sit
+within 35.7 ps of the core mean at every corner (sign-off clocks pass). The
+map ports no longer lead the setup list, the map_data outputs carry no hold
+buffers and meet their budget, and the own flat timing misses fell from
+-103.5 ps at 1,223 endpoints to -54.4 ps at 573 (runs/flow_top_port_clock.rst,
+section 5). Sign-off's ir group passes with the slices drawing their own
+power. The testbenches take their port lists from includes generated from
+the RTL (scripts/bench_ports.py), and the static IR maps are drawn as
+pictures (`make ir-map`). Closed earlier: the lane port stages take no
+input into a clock-gate enable, the crossbar's boundary compares are split
+over two registers (8 cycles slice to slice), test_tdo is launched on the
+rising edge, the slice's M5 straps keep clear of the SRAM pin edges and its
+macro clock buffers are spread, and the top grid has wider M9 groups and
+doubled M7 and M5.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup at the top: the rebuilt map port lets map_ready select all 66 output
-  flops, and 863 endpoints miss by up to 77.7 ps at SS (run r25). The map
-  port needs a structure in which map_ready reaches few loads.
-- The lower slice tile: the top did not route on it (run r24, 6,320
-  violations at the channel crossing beside the hub's south-east corner),
+- Setup at the top: 331 endpoints miss by up to 72.5 ps at SS (run r29).
+  The worst are slice outputs into the clock-gate enables of the current
+  lanes' first stages, timed against the gate's early clock, then the lane
+  inputs and the crossbar egresses into the slices.
+- Hold at FF: 320 current-lane inputs miss by up to 10.6 ps, worst in lane
+  4, whose port branch is early at SS and late at FF; the flow's extraction
+  reads these paths about 10 ps better than sign-off.
+- Recovery: rst_core_n into lane 4's reset synchronizer misses by 5.9 ps.
+- The lower slice tile: the top routes on it with the crossbar held in the
+  hub, but its setup after the ECO is 141 ps worse (runs/flow_top_outline.rst),
   so the tile stays at 149.850 um and both die-area goals and the 63%
   utilization are open.
-- Hold at FF: -13.9 ps at 424 endpoints (map_ready into the map ports) and
-  map_data[433] 1.0 ps over its output budget at SS.
 - IR: the own check at 1.25 times both peaks misses only in the hub on VSS
-  (2.95%); sign-off's ir, clocks and drc checks have not been run on the
-  new grid and clock tree, and the top's full sign-off run was not repeated.
-- The slice's sign-off deck samples its windows: 107 of 270 were drawn over
-  three seeds, the macro rows rarely.
+  (2.92%), at a hot spot under a VDD bump column, 50 um from the VSS columns
+  on either side (doc/images/tau_top_ir_VSS.png).
+- The top's deck (drc group) was last run in full on run r23; the slice's
+  sign-off deck samples its windows (107 of 270 drawn over four runs).
 - Seven mutants survive with reasons given in the benches' limits tables.
 
 ## RTL freeze
@@ -101,8 +111,9 @@ The outline that the slice and the channels give is: slice tile 171.018 x
 149.850 um; top die an L polygon of 281,084 um^2 in a bounding box
 of 744.024 x 497.082 um, the notch from (195.006, 335.418) to the north-east
 corner; channels 11.814 to 12.000 um. The routed slice fills 61.7% of its
-core; a tile 12 rows lower was built (run r24) but the top did not route on
-it.
+core; a tile 12 rows lower was built twice (run r24 and run grid), and the
+top on it missed routing once and setup by 141 ps more the second time. No
+RTL changed in this pass.
 
 ## Use
 

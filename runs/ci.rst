@@ -15,7 +15,12 @@ Commit      Where        Result    Duration
 f9be073     this host    fail      109 min (the top's ir row was not
                                    yet listed)
 1dfd09b     CI machine   pass      5,663 s (94 min)
+b74d5e3     CI machine   pass      6,501 s (108 min)
 ==========  ===========  ========  ====================================
 
 The run of f9be073 on this host shared the cores with other work, so its
 duration is an upper bound for that tree.
+
+The port branches added to the top's tree stage about 5 minutes of tap
+search at 10 threads on this host (run r29), and the trim in the first ECO
+pass under a minute, so the next run is expected near 115 minutes.

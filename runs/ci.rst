@@ -21,6 +21,6 @@ b74d5e3     CI machine   pass      6,501 s (108 min)
 The run of f9be073 on this host shared the cores with other work, so its
 duration is an upper bound for that tree.
 
-The port branches added to the top's tree stage about 5 minutes of tap
-search at 10 threads on this host (run r29), and the trim in the first ECO
-pass under a minute, so the next run is expected near 115 minutes.
+The port branches took the top's tree stage from 1.3 to 3.8 minutes of
+wall time at 10 threads on this host (run r29), and the trim in the first ECO
+pass adds under a minute, so the next run is expected near 112 minutes.

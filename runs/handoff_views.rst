@@ -84,3 +84,24 @@ which the views do not include.
 Not run: the comparison covers the functional mode only, since the views
 are written from the functional constraints, and it does not time the top's
 view, which has no level above it in this repository.
+
+5 Run r29
+=========
+
+``make handoff`` and ``make handoff-manifest`` were run again on the
+layouts of run r29 (commit 51972a6, the top with a clock branch per lane
+direction, the slice unchanged), in 35 s; the manifest now lists those
+views. The slice's view against the routed slice, with the top's margins,
+reads as follows (``build/handoff/port_timing/summary.txt``):
+
+.. code-block:: text
+
+   corner  check  ports  model - layout (min / max)
+   slow    setup    353     -0.8 (cur_ready) /    +2.0 (test_si[0])
+   slow    hold     353     -0.5 (test_so[1]) /    +0.0 (cfg_data[18])
+   typ     setup    353     -0.5 (xb_tx_data[0]) /    +2.0 (test_si[0])
+   typ     hold     353     -0.4 (test_so[1]) /    +0.0 (cur_data[26])
+   fast    setup    353     -0.4 (cfg_valid) /    +2.0 (test_si[0])
+   fast    hold     353     -0.3 (test_so[1]) /    +0.0 (cur_data[25])
+
+The top's SDC files were not read back, as before.

@@ -85,7 +85,7 @@ Not run: the comparison covers the functional mode only, since the views
 are written from the functional constraints, and it does not time the top's
 view, which has no level above it in this repository.
 
-5 Run r29
+4 Run r29
 =========
 
 ``make handoff`` and ``make handoff-manifest`` were run again on the

@@ -93,8 +93,11 @@ Open, each with its figure in `signoff/pending`:
 - IR: the own check at 1.25 times both peaks misses only in the hub on VSS
   (2.92%), at a hot spot under a VDD bump column, 50 um from the VSS columns
   on either side (doc/images/tau_top_ir_VSS.png).
-- The top's deck (drc group) was last run in full on run r23; the slice's
-  sign-off deck samples its windows (107 of 270 drawn over four runs).
+- The top's deck (drc group) passed on run r29 on the 750 of its 3,750
+  windows that the default draw takes, with no M4.S.2 marker left in the
+  slices; further draws are recorded in runs/signoff_tau_top_r29.txt where
+  they were run. The slice's deck samples its windows too (107 of 270 drawn
+  over four runs).
 - Seven mutants survive with reasons given in the benches' limits tables.
 
 ## RTL freeze

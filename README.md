@@ -23,8 +23,8 @@ The specification, interface, integration notes and review table are in
 The top's figures come from run r29, the layout that commit 8de2fa6 builds
 and this commit builds unchanged, with the sign-off command's slack, clocks,
 electrical, parasitics, corners, logic and layout groups and the own checks
-run on it (runs/signoff_tau_top_r29.txt); the top's full sign-off run with
-the function and deck groups was last made on run r23
+run on it, and its drc group (runs/signoff_tau_top_r29.txt); the top's full
+sign-off run with the function group was last made on run r23
 (runs/signoff_tau_top.txt). The slice's figures come from its full sign-off
 run on the layout that this commit builds (SIGNOFF PASS). Timing is at the
 slow corner (SS, 0.63 V, 100 C) and the fast corner with extracted
@@ -44,6 +44,7 @@ timing view and are estimates, and so are power and IR drop.
 | Crossbar latency, no contention | at most 8 cycles | 8 cycles | hub bench |
 | Slice utilization | 63% routed | **61.7%**; a tile 12 rows lower routed at 63.2%, and the top on it routed clean only with setup 141 ps worse (runs r24, grid) | `make check-routed`, runs/flow_top_outline.rst |
 | Die area goals | slice 25,150, top 363,500 um^2 | **25,627** and **369,841** um^2 (open) | sign-off goals |
+| Layout rules, top | no class beyond a stock block's | pass on the 750 of 3,750 windows drawn (r29) | sign-off drc |
 | Top channels | at most 12 um | 11.814 to 12.000 um | `make check-routed` |
 | SLVT share | at most 28% | slice 5.4%, top 3.6% placed and 9.6% routed (r29) | `make place-timing`, `make check-routed` |
 | Port register skew, top | 35.7 ps | pass at every corner: a clock branch per lane direction, trimmed on the extracted layout; -22.2 to +13.2 ps at SS and -10.9 to +19.4 ps at FF (r29) | sign-off clocks, runs/flow_top_port_clock.rst |
@@ -76,7 +77,7 @@ rising edge, the slice's M5 straps keep clear of the SRAM pin edges and its
 macro clock buffers are spread, and the top grid has wider M9 groups and
 doubled M7 and M5.
 
-Open, each with its figure in `signoff/pending`:
+Open (each miss has its figure in `signoff/pending`):
 
 - Setup at the top: 331 endpoints miss by up to 72.5 ps at SS (run r29).
   The worst are slice outputs into the clock-gate enables of the current
@@ -94,8 +95,9 @@ Open, each with its figure in `signoff/pending`:
   (2.92%), at a hot spot under a VDD bump column, 50 um from the VSS columns
   on either side (doc/images/tau_top_ir_VSS.png).
 - The top's deck (drc group) passed on run r29 on the 750 of its 3,750
-  windows that the default draw takes, with no M4.S.2 marker left in the
-  slices; further draws are recorded in runs/signoff_tau_top_r29.txt where
+  windows that the default draw takes, with no marker outside the classes
+  that stock blocks break too (run r23 had ten M4.S.2 markers inside slices
+  1 and 7); further draws are recorded in runs/signoff_tau_top_r29.txt where
   they were run. The slice's deck samples its windows too (107 of 270 drawn
   over four runs).
 - Seven mutants survive with reasons given in the benches' limits tables.

@@ -44,7 +44,7 @@ timing view and are estimates, and so are power and IR drop.
 | Crossbar latency, no contention | at most 8 cycles | 8 cycles | hub bench |
 | Slice utilization | 63% routed | **61.7%**; a tile 12 rows lower routed at 63.2%, and the top on it routed clean only with setup 141 ps worse (runs r24, grid) | `make check-routed`, runs/flow_top_outline.rst |
 | Die area goals | slice 25,150, top 363,500 um^2 | **25,627** and **369,841** um^2 (open) | sign-off goals |
-| Layout rules, top | no class beyond a stock block's | pass on the 750 of 3,750 windows drawn (r29) | sign-off drc |
+| Layout rules, top | no class beyond a stock block's | pass on two draws of 750 of the 3,750 windows (default and seed 1, r29) | sign-off drc |
 | Top channels | at most 12 um | 11.814 to 12.000 um | `make check-routed` |
 | SLVT share | at most 28% | slice 5.4%, top 3.6% placed and 9.6% routed (r29) | `make place-timing`, `make check-routed` |
 | Port register skew, top | 35.7 ps | pass at every corner: a clock branch per lane direction, trimmed on the extracted layout; -22.2 to +13.2 ps at SS and -10.9 to +19.4 ps at FF (r29) | sign-off clocks, runs/flow_top_port_clock.rst |
@@ -94,8 +94,8 @@ Open (each miss has its figure in `signoff/pending`):
 - IR: the own check at 1.25 times both peaks misses only in the hub on VSS
   (2.92%), at a hot spot under a VDD bump column, 50 um from the VSS columns
   on either side (doc/images/tau_top_ir_VSS.png).
-- The top's deck (drc group) passed on run r29 on the 750 of its 3,750
-  windows that the default draw takes, with no marker outside the classes
+- The top's deck (drc group) passed on run r29 on two draws of 750 of its
+  3,750 windows (default and seed 1), with no marker outside the classes
   that stock blocks break too (run r23 had ten M4.S.2 markers inside slices
   1 and 7); further draws are recorded in runs/signoff_tau_top_r29.txt where
   they were run. The slice's deck samples its windows too (107 of 270 drawn

@@ -83,6 +83,14 @@ Open (each miss has its figure in `signoff/pending`):
   The worst are slice outputs into the clock-gate enables of the current
   lanes' first stages, timed against the gate's early clock, then the lane
   inputs and the crossbar egresses into the slices.
+  Run r31 (branch `close`, not merged: runs/flow_top_r31.rst) keeps the
+  slice's ready off the last current stage's clock gates, repeats the port
+  branches' tap wires and mends the lane inputs' hold with SLVT buffers;
+  its sign-off slack group alone reads setup -37.8 ps at 131 endpoints,
+  hold -4.5 ps and recovery -2.5 ps. Its other groups and the own checks
+  were not run, so main still builds run r29. Placement regions for the
+  lane ports and the far slices' links were tried (r30a to r30f) and did
+  not route.
 - Hold at FF: 320 current-lane inputs miss by up to 10.6 ps, worst in lane
   4, whose port branch is early at SS and late at FF; the flow's extraction
   reads these paths about 10 ps better than sign-off.

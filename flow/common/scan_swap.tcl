@@ -53,15 +53,20 @@ foreach inst [$block getInsts] {
   }
 
   # The scan flop has more pins, so the instance is created anew under the
-  # same name and takes over the nets of D, CLK and QN.
+  # same name and takes over the nets of D, CLK and QN and the placement
+  # group, if any.
   set nets {}
   foreach pin {D CLK QN} {
     lappend nets $pin [[$inst findITerm $pin] getNet]
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block $scan_master $name]
   if {$scan_inst == "NULL"} {
     utl::error FLW 923 "Could not create scan flop $name."
+  }
+  if {$group != "NULL"} {
+    $group addInst $scan_inst
   }
   foreach {pin net} $nets {
     if {$net != "NULL"} {

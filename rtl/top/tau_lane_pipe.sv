@@ -134,8 +134,13 @@ module tau_lane_pipe #(
       .count     (cur_fifo_count)
     );
 
+    // The last stage takes the slice's ready, which leaves the slice late in
+    // the cycle, so it keeps that ready off its clock gates.
     for (genvar stage = 0; stage < CUR_COUNT; stage++) begin : g_cur_stage
-      tau_skid #(.WIDTH(WIDTH)) u_cur_stage (
+      tau_skid #(
+        .WIDTH      (WIDTH),
+        .LATE_READY (stage == CUR_COUNT - 1)
+      ) u_cur_stage (
         .clk       (clk),
         .rst_n     (cur_rst_n),
         .test_se   (test_se),

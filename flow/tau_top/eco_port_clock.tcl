@@ -140,10 +140,12 @@ foreach branch $branches {
       [$upstream getName] [join [lmap offset $offsets {format %+.1f $offset}] /]]
   }
 
+  # Offsets against the direction's aim at each corner (port_clock.tcl)
+  set aims $::env(PORT_CLOCK_AIM_[string toupper [string range [$branch getName] 11 13]])
   set best_change 0
   set best_worst 1e18
   for {set change [expr {-[llength $chain]}]} {$change <= 10} {incr change} {
-    set worst [tcl::mathfunc::max {*}[lmap offset $offsets step $steps {expr {abs($offset + $change * $step)}}]]
+    set worst [tcl::mathfunc::max {*}[lmap offset $offsets step $steps aim $aims {expr {abs($offset - $aim + $change * $step)}}]]
     if {$worst < $best_worst} {
       set best_worst $worst
       set best_change $change

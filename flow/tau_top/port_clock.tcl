@@ -90,7 +90,8 @@ proc remove_delay_cell {input} {
   odb::dbNet_destroy $net
 }
 
-# Moves a tap buffer onto a core tree net, beside the net's driver
+# Moves a tap buffer onto a core tree net, beside the net's driver, and lays
+# the repeaters of its wire again
 proc move_tap {tap_buffer net} {
   set input [$tap_buffer findITerm A]
   if {[$input getNet] ne "NULL"} {
@@ -99,6 +100,145 @@ proc move_tap {tap_buffer net} {
   $input connect $net
   $tap_buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
   $tap_buffer setPlacementStatus PLACED
+  lay_feed $tap_buffer
+}
+
+# ============================================================================
+# Repeaters of a tap's wire
+# ============================================================================
+# A tap buffer 200 um from its branch drove the wire alone (lanes 0 and 4 in
+# run r29): its delay, 72 ps at FF and 88 ps at SS, was mostly the wire's,
+# which grows far less from FF to SS than a cell's. That branch therefore
+# came early at SS and late at FF against the core mean, which is mostly
+# cells, and the current-lane inputs behind it missed setup at SS and hold
+# at FF at once; the sign-off extraction also read that one wire 15 ps
+# slower than the flow's. Repeaters every PORT_CLOCK_REPEAT_SPAN along the
+# wire's path keep each piece short, so that the branch is cells like the
+# core tree. The path is the L of the two from the tap to the branch that
+# crosses less of the slices, and a repeater that would stand on a slice or
+# in the notch moves to the nearest edge outside it.
+
+# Boxes placement cannot use: each slice with its halo, and the notch
+set ::port_clock_keepout {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [expr {round($::env(PORT_CLOCK_KEEPOUT) * $micron)}]
+    lappend ::port_clock_keepout [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                                      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set die_box [$block getDieArea]
+lassign $::env(PORT_CLOCK_NOTCH) notch_x notch_y
+lappend ::port_clock_keepout [list [expr {round($notch_x * $micron)}] [expr {round($notch_y * $micron)}] \
+                                  [$die_box xMax] [$die_box yMax]]
+
+# Length of a segment inside the keep-out boxes
+proc blocked_length {x0 y0 x1 y1} {
+  set length 0
+  foreach box $::port_clock_keepout {
+    lassign $box bx0 by0 bx1 by1
+    if {$y0 == $y1} {
+      if {$y0 > $by0 && $y0 < $by1} {
+        set length [expr {$length + max(0, min(max($x0, $x1), $bx1) - max(min($x0, $x1), $bx0))}]
+      }
+    } elseif {$x0 > $bx0 && $x0 < $bx1} {
+      set length [expr {$length + max(0, min(max($y0, $y1), $by1) - max(min($y0, $y1), $by0))}]
+    }
+  }
+  return $length
+}
+
+# A point moved out of any keep-out box to its nearest edge
+proc outside {x y} {
+  foreach box $::port_clock_keepout {
+    lassign $box bx0 by0 bx1 by1
+    if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+      set moves [list [list [expr {$x - $bx0}] $bx0 $y] [list [expr {$bx1 - $x}] $bx1 $y] \
+                      [list [expr {$y - $by0}] $x $by0] [list [expr {$by1 - $y}] $x $by1]]
+      if {$by1 >= [[[ord::get_db_block] getDieArea] yMax]} {
+        set moves [lrange $moves 0 2]
+      }
+      lassign [lindex [lsort -integer -index 0 $moves] 0] _ x y
+    }
+  }
+  return [list $x $y]
+}
+
+proc lay_feed {tap_buffer} {
+  set block  [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::env(PORT_CLOCK_REPEATER)]
+
+  # Repeaters laid before come out
+  set net [[$tap_buffer findITerm Y] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set first [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match port_clock_feed_* [$first getName]]} {
+      break
+    }
+    set out_net [[$first findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $out_net
+  }
+
+  # Path to the first cell downstream
+  set input [lindex $loads 0]
+  lassign [$tap_buffer getLocation] x0 y0
+  lassign [[$input getInst] getLocation] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int(ceil($length / ($::env(PORT_CLOCK_REPEAT_SPAN) * $micron))) - 1}]
+  if {$count < 1} {
+    return
+  }
+  set x_first [expr {[blocked_length $x0 $y0 $x1 $y0] + [blocked_length $x1 $y0 $x1 $y1]}]
+  set y_first [expr {[blocked_length $x0 $y0 $x0 $y1] + [blocked_length $x0 $y1 $x1 $y1]}]
+  set tap_name [string range [$tap_buffer getName] 15 end]
+
+  # Laid from the branch end back to the tap, each ahead of the last
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set walk [expr {$length * $index / ($count + 1)}]
+    set dx [expr {abs($x1 - $x0)}]
+    set sx [expr {$x1 >= $x0 ? 1 : -1}]
+    set sy [expr {$y1 >= $y0 ? 1 : -1}]
+    set dy [expr {abs($y1 - $y0)}]
+    if {$x_first <= $y_first} {
+      if {$walk <= $dx} {
+        set point [list [expr {$x0 + $sx * $walk}] $y0]
+      } else {
+        set point [list $x1 [expr {$y0 + $sy * ($walk - $dx)}]]
+      }
+    } else {
+      if {$walk <= $dy} {
+        set point [list $x0 [expr {$y0 + $sy * $walk}]]
+      } else {
+        set point [list [expr {$x0 + $sx * ($walk - $dy)}] $y1]
+      }
+    }
+    set name "port_clock_feed_${tap_name}_$index"
+    set cell [odb::dbInst_create $block $master $name]
+    set feed [odb::dbNet_create $block ${name}_net]
+    $feed setSigType CLOCK
+    [$cell findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $feed
+    [$cell findITerm Y] connect $feed
+    $cell setLocation {*}[outside {*}[lmap value $point {expr {round($value)}}]]
+    $cell setPlacementStatus PLACED
+    set input [$cell findITerm A]
+  }
 }
 
 # ============================================================================
@@ -261,6 +401,16 @@ proc best_count {offsets steps {low 0}} {
   return [list $best_count $best_worst]
 }
 
+# Offsets less each direction's aim at each corner. A lane input has its
+# whole window from the reference register at the mean: hold at FF wants the
+# port registers early and setup at SS wants them late, and the outputs of
+# the map ports want them early at SS. PORT_CLOCK_AIM_CUR and
+# PORT_CLOCK_AIM_MAP give the aim in ps at each corner of CORNERS.
+proc aimed {group offsets} {
+  set aims $::env(PORT_CLOCK_AIM_[string toupper [lindex [split $group _] 0]])
+  lmap offset $offsets aim $aims {expr {$offset - $aim}}
+}
+
 set goal [expr {$::env(PORT_CLOCK_OFFSET_GOAL)}]
 dict for {group branch} $branch_of {
   set input [$branch findITerm A]
@@ -300,7 +450,7 @@ dict for {group branch} $branch_of {
       }
       set pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
       set offsets [lmap corner $corners {expr {[rise_arrival $pin $corner] + [dict get $below $corner] - $mean($corner)}}]
-      lassign [best_count $offsets $steps] count worst
+      lassign [best_count [aimed $group $offsets] $steps] count worst
       set best [expr {min($best, $worst)}]
       lappend scored [list [expr {$worst + $::env(PORT_CLOCK_WIRE_WEIGHT) * $distance / double($micron)}] $count $net]
     }
@@ -317,7 +467,7 @@ dict for {group branch} $branch_of {
     move_tap $tap_buffer $net
     estimate_parasitics -placement
     set offsets [lmap corner $corners {group_offset $group $corner $mean($corner)}]
-    lassign [best_count $offsets $steps] count worst
+    lassign [best_count [aimed $group $offsets] $steps] count worst
     if {$worst < $best} {
       set best $worst
       set tap $net
@@ -333,7 +483,7 @@ dict for {group branch} $branch_of {
   # The tap's wire moves the branch a little: one cell more or less where
   # that leaves less
   set cells $tap_count
-  set offsets [lmap corner $corners {group_offset $group $corner}]
+  set offsets [aimed $group [lmap corner $corners {group_offset $group $corner}]]
   lassign [best_count $offsets $steps] change worst
   for {set index 0} {$index < $change} {incr index} {
     add_delay_cell $input
@@ -381,7 +531,7 @@ proc port_clock_trim {} {
       set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
     }
     set offsets [lmap corner $::env(CORNERS) {group_offset $group $corner $mean($corner)}]
-    lassign [best_count $offsets [dict get $::port_clock_steps $group] [expr {-$cells}]] change worst
+    lassign [best_count [aimed $group $offsets] [dict get $::port_clock_steps $group] [expr {-$cells}]] change worst
     unset_dont_touch [get_cells [$branch getName]]
     for {set index 0} {$index < $change} {incr index} {
       set_dont_touch [get_cells [[add_delay_cell $input] getName]]

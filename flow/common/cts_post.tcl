@@ -210,7 +210,26 @@ if {[info exists ::env(CLOCK_BALANCE)]} {
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+if {[info exists ::env(LANE_HOLD_DONT_USE)]} {
+  # Hold at the lane inputs
+  # A lane input's hold delay at FF costs about 2.5 times as much setup at
+  # SS in an RVT buffer and about 1.7 times in an SLVT one, and the inputs
+  # hold their whole window from one register at the mean (run r29: 4 RVT
+  # hold buffers, 91 ps at FF and 230 ps at SS, ahead of lane 4's port).
+  # Their nets are held out of the general repair, and a hold repair that
+  # may not use the cells in LANE_HOLD_DONT_USE then mends them alone.
+  set lane_inputs [get_ports $::env(ECO_LANE_INPUTS)]
+  set lane_nets [get_nets -of_objects [get_fanout -from $lane_inputs -flat]]
+  set_dont_touch $lane_nets
+  repair_timing_helper
+  unset_dont_touch $lane_nets
+  set_dont_use $::env(LANE_HOLD_DONT_USE)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  unset_dont_use $::env(LANE_HOLD_DONT_USE)
+  set_dont_use $::env(DONT_USE_CELLS)
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -35,7 +35,16 @@ if {$lane_hold eq ""} {
 if {$lane_hold ne "" && $lane_hold < $::env(ECO_LANE_HOLD_MARGIN)} {
   set margin $::env(ECO_HOLD_MARGIN)
   set ::env(ECO_HOLD_MARGIN) $::env(ECO_LANE_HOLD_MARGIN)
+  # The lane inputs' hold cells are of the kinds that the tree stage gives
+  # them (LANE_HOLD_DONT_USE, see cts_post.tcl).
+  if {[info exists ::env(LANE_HOLD_DONT_USE)]} {
+    set_dont_use $::env(LANE_HOLD_DONT_USE)
+  }
   source $::env(ECO_REPAIR_TCL)
+  if {[info exists ::env(LANE_HOLD_DONT_USE)]} {
+    unset_dont_use $::env(LANE_HOLD_DONT_USE)
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
   set ::env(ECO_HOLD_MARGIN) $margin
   utl::info FLW 993 [format "Lane inputs after their repair: worst hold %.1f ps." [lane_hold_slack $lane_inputs]]
 }

@@ -33,6 +33,13 @@ export DIE_AREA        = 0 0  744.024 0  744.024 335.418  195.006 335.418  195.0
 export CORE_AREA       = 0.540 0.540  743.484 0.540  743.484 334.878  194.466 334.878  194.466 496.542  0.540 496.542
 export FOOTPRINT_TCL   = $(FLOW_TOP)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_COMMON)/scan_swap.tcl
+# Regions of the registers at the pins (regions.tcl): a band of rows along
+# the die edge for the lane ports, filled to the given share, and the channel
+# beside a slice's pins from the first distance below its lowest pin to the
+# second above its highest, in microns
+export REGION_EDGE_ROWS    = 16
+export REGION_EDGE_FILL    = 0.3
+export REGION_PIN_REACH    = 40 0
 export MACRO_PLACE_HALO    = 1.08 1.08
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
@@ -93,6 +100,18 @@ export PORT_CLOCK_TREE_CELLS  = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP
 export PORT_CLOCK_TAP_RANGE   = 60
 export PORT_CLOCK_OFFSET_GOAL = 4
 export PORT_CLOCK_WIRE_WEIGHT = 0.5
+# A tap's wire takes a repeater every span, in microns, kept this far off
+# the slices and off the notch, whose south-west corner is given here.
+export PORT_CLOCK_REPEATER    = BUFx6f_ASAP7_75t_R
+export PORT_CLOCK_REPEAT_SPAN = 60
+export PORT_CLOCK_KEEPOUT     = 1.6
+export PORT_CLOCK_NOTCH       = 195.006 335.418
+# Aim of each direction's branches against the core mean, in ps at each
+# corner of CORNERS: the current ports a little late at SS and early at FF,
+# for their inputs' setup and hold; the map ports early at FF for the hold
+# of map_ready, and on the mean at SS, where their outputs leave 18 ps.
+export PORT_CLOCK_AIM_CUR     = 6 -6
+export PORT_CLOCK_AIM_MAP     = 0 -6
 export PORT_CLOCK_TAP_TRIALS  = 6
 export HOLD_SLACK_MARGIN      = 4
 export SETUP_SLACK_MARGIN     = 0
@@ -127,6 +146,9 @@ export ECO_LANE_INPUTS       = cur_valid* cur_last* cur_data* map_ready*
 # The flow's extraction read these paths 5.3 ps better than sign-off did
 # in run r23, so their own margin is 6 ps.
 export ECO_LANE_HOLD_MARGIN  = 6
+# Buffers that the lane inputs' hold repair may not use, at the tree stage
+# and in the ECO: all but SLVT, whose delay grows least from FF to SS.
+export LANE_HOLD_DONT_USE    = BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L HB*_ASAP7_75t_R HB*_ASAP7_75t_L
 # The lane port branches are trimmed on the extracted layout in the first
 # pass (eco_port_clock.tcl); a branch later than the late limit, in ps, with
 # no delay cell to take out is fed from further up the core tree.

@@ -16,6 +16,7 @@ f9be073     this host    fail      109 min (the top's ir row was not
                                    yet listed)
 1dfd09b     CI machine   pass      5,663 s (94 min)
 b74d5e3     CI machine   pass      6,501 s (108 min)
+ae0e576     CI machine   pass      3,909 s (65 min)
 ==========  ===========  ========  ====================================
 
 The run of f9be073 on this host shared the cores with other work, so its
@@ -23,4 +24,7 @@ duration is an upper bound for that tree.
 
 The port branches took the top's tree stage from 1.3 to 3.8 minutes of
 wall time at 10 threads on this host (run r29), and the trim in the first ECO
-pass adds under a minute, so the next run is expected near 112 minutes.
+pass adds under a minute, so the run of ae0e576 was expected near 112
+minutes; it took 65, so the CI machine's time varies by more than the
+flow's changes, and the 150-minute limit keeps a margin of more than 40
+minutes on both runs of record.

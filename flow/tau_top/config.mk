@@ -33,13 +33,6 @@ export DIE_AREA        = 0 0  744.024 0  744.024 335.418  195.006 335.418  195.0
 export CORE_AREA       = 0.540 0.540  743.484 0.540  743.484 334.878  194.466 334.878  194.466 496.542  0.540 496.542
 export FOOTPRINT_TCL   = $(FLOW_TOP)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_COMMON)/scan_swap.tcl
-# Regions of the registers at the pins (regions.tcl): a band of rows along
-# the die edge for the lane ports, filled to the given share, and the channel
-# beside a slice's pins from the first distance below its lowest pin to the
-# second above its highest, in microns
-export REGION_EDGE_ROWS    = 16
-export REGION_EDGE_FILL    = 0.3
-export REGION_PIN_REACH    = 40 0
 export MACRO_PLACE_HALO    = 1.08 1.08
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08

@@ -114,20 +114,35 @@ foreach branch $branches {
     set net [[$inst findITerm A] getNet]
   }
 
-  # A branch that is late with no delay cell left moves its tap buffer up
-  # the core tree, past inverters in pairs, until it is early at every
-  # corner, and delay cells then bring it back.
+  # A branch that is late against its aim at every corner with no delay
+  # cell left moves its tap buffer up the core tree, onto nets that carry
+  # the rising edge only, and delay cells then bring it back. A branch late
+  # at one corner and early at the other stays: moving it up makes the
+  # early corner worse. (Run r31 first moved one tap past a buffer behind
+  # an inverter, onto the falling edge.)
+  set aims $::env(PORT_CLOCK_AIM_[string toupper [string range [$branch getName] 11 13]])
   set tap_buffer [$block findInst port_clock_tap_[string range [$branch getName] 11 end]]
   set moves 0
-  while {![llength $chain] && [tcl::mathfunc::max {*}$offsets] > $::env(ECO_CLOCK_LATE) && $moves < 4} {
+  while {![llength $chain] && [tcl::mathfunc::min {*}[lmap offset $offsets aim $aims {expr {$offset - $aim}}]] > $::env(ECO_CLOCK_LATE) && $moves < 4} {
     set net [[$tap_buffer findITerm A] getNet]
-    set driver [[$net getFirstOutput] getInst]
-    set upstream [[$driver findITerm A] getNet]
-    if {[string match -nocase *inv* [[$driver getMaster] getName]]} {
+    set upstream $net
+    for {set hop 0} {$hop < 2} {incr hop} {
       set driver [[$upstream getFirstOutput] getInst]
+      if {![string match clkbuf_* [$driver getName]]} {
+        set upstream ""
+        break
+      }
       set upstream [[$driver findITerm A] getNet]
+      set up_driver [$upstream getFirstOutput]
+      if {$up_driver eq "NULL"} {
+        set upstream ""
+        break
+      }
+      if {![catch {rise_arrival "[[$up_driver getInst] getName]/[[$up_driver getMTerm] getName]" [lindex $corners 0]}]} {
+        break
+      }
     }
-    if {![string match clkbuf_* [$driver getName]]} {
+    if {$upstream eq "" || [catch {rise_arrival "[[[$upstream getFirstOutput] getInst] getName]/[[[$upstream getFirstOutput] getMTerm] getName]" [lindex $corners 0]}]} {
       break
     }
     $tap_buffer setDoNotTouch 0
@@ -141,7 +156,6 @@ foreach branch $branches {
   }
 
   # Offsets against the direction's aim at each corner (port_clock.tcl)
-  set aims $::env(PORT_CLOCK_AIM_[string toupper [string range [$branch getName] 11 13]])
   set best_change 0
   set best_worst 1e18
   for {set change [expr {-[llength $chain]}]} {$change <= 10} {incr change} {

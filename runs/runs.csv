@@ -62,3 +62,10 @@ tau_top,r26,b74d5e3-dirty,tree stage,,,,,,,"10 threads: the port tree of r25 wit
 tau_top,r27,b74d5e3-dirty,GDS,-90,-8431,1.0,,0,,"10 threads: a branch per lane direction tapped straight from the core tree; taps up to 500 um away and loaded core nets moved branches by up to 80 ps after the tree stage; port registers -48 to +55 ps at SS after routing, 459 over 35.7 ps"
 tau_top,r28,ce40425,GDS,-69,-4372,-8.1,,0,,"10 threads: tap buffers, trials of the best six taps and a trim after the tree's repair; sign-off setup -68.8 ps at 280 ends (slice 3 cur_ready into lane 3's stage clock gate), hold -8.1 ps at 145, recovery -8.1 ps at 1, port skew 2 of 1,104 registers at 35.707 ps; sign-off ir pass; own IR hub VSS 2.92%"
 tau_top,r29,8de2fa6,GDS,-73,-6006,-10.6,,0,,"10 threads: r28 with the branches trimmed on the extracted layout in the first ECO pass (five given a delay cell, map lanes 0 and 1 fed from one level up); sign-off clocks pass (port skew), output budgets met; setup -72.5 ps at 331 ends, hold -10.6 ps at 320, recovery -5.9 ps at 1; own flat timing SS -54.4 ps, FF hold -1.6 ps; own IR hub VSS 2.92%; gate runs and routed equivalence pass"
+tau_top,r30a,410aeb7-dirty,tree stage,-327,-3977,16.5,,,,"10 threads: trial with placement regions for every lane port and its reset synchronizers at the pins and every slice's link and last stage beside its pins; placement -326.8 ps, rst_core_n into lane 5's map synchronizer; stopped by a script error at the tree stage (runs/flow_top_r31.rst)"
+tau_top,r30b,410aeb7-dirty,global route,,,,145%,,,"10 threads: synchronizers free; global route overflow over the shared channel of slices 3 and 4"
+tau_top,r30c,410aeb7-dirty,global route,,,,125%,,,"10 threads: slices 3 and 4 free with a soft blockage above their pins; overflow at (374, 141) um; lane 3's map port -73 ps at the tree stage"
+tau_top,r30d,410aeb7-dirty,global route,,,,118%,,,"10 threads: stage-less map lanes free; within capacity; stopped for rst_core_n (-162 ps by the router's timing)"
+tau_top,r30e,410aeb7-dirty,detailed route,,,,,6195,,"10 threads: synchronizers free; 6,166 of the violations in slice 0's channel at the notch"
+tau_top,r30f,410aeb7-dirty,global route,,,,128%,,,"10 threads: slice regions for slices 5 and 6 only; overflow at (187, 132) um over slice 2's channel"
+tau_top,r31,57eb422,GDS,-38,-2222,-4.5,,0,,"10 threads: r29 with LATE_READY stages, repeated tap wires, branch aims and SLVT lane hold, no regions; placed +29.3 ps; flow timer after the ECO -32.8 ps setup, +0.3 ps hold (r29: -55.3, 0.0); sign-off slack group only: setup -37.8 ps at 131 ends, hold -4.5 ps at 63, recovery -2.5 ps; other groups and own checks not run; not merged (runs/flow_top_r31.rst)"

@@ -17,6 +17,7 @@ f9be073     this host    fail      109 min (the top's ir row was not
 1dfd09b     CI machine   pass      5,663 s (94 min)
 b74d5e3     CI machine   pass      6,501 s (108 min)
 ae0e576     CI machine   pass      3,909 s (65 min)
+ec128e6     CI machine   pass      4,313 s (72 min)
 ==========  ===========  ========  ====================================
 
 The run of f9be073 on this host shared the cores with other work, so its

@@ -73,7 +73,8 @@ reason = "in shift the resets are timed against test_clk like every other port a
 [[crossing]]
 scheme = "other"
 from   = ["g_slice[*].u_slice.test_so", "u_xbar.g_ingress[*].u_ingress.bound_copy",
-          "u_xbar.g_ingress[*].u_ingress.split_entry", "u_xbar.g_ingress[*].u_ingress.link_entry"]
+          "u_xbar.g_ingress[*].u_ingress.split_entry", "u_xbar.g_ingress[*].u_ingress.link_entry",
+          "u_xbar.g_ingress[*].u_ingress.g_slot[*].entry"]
 to     = ["test_so"]
 modes  = ["func", "mbist"]
 reason = "scan chain ends; test_se is held at 0 in this mode, and shift mode times the chains on test_clk"

@@ -32,7 +32,7 @@ CRITERIA = [
     ("scan_flush_top", "Scan shift flush through every chain, routed top with its slices", "step",
      ["build/gate/scan_top/run.log"], []),
     ("scan_capture", "Scan shift-capture-shift on the routed netlists", "step",
-     ["build/gate/scan_capture/run.log"], []),
+     ["build/gate/capture_slice/run.log", "build/gate/capture_top/run.log"], []),
     ("bist_tap", "Memory BIST through the TAP on the final top netlist, and its planted fault", "step",
      ["build/gate/bist/run.log", "build/gate/bist_fault/run.log"], []),
     ("reset_netlist", "No control output unknown after reset, routed netlists", "step",

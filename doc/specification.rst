@@ -900,8 +900,13 @@ of lane k are capture_valid, capture_data and ready_q of
 ``u_lane_pipe.g_lane[k].u_cur_port`` and main_valid, main_data and skid_valid
 of ``u_lane_pipe.g_lane[k].u_map_port``, 134 flops a lane, together with
 sync_q[1] and pipe_q[1] of the lane's two reset synchronizers, which drive
-the reset gates. The registers of one lane direction are listed in the
-following table.
+the reset gates. The last current stage before each slice is built with
+LATE_READY: its banks are gated by what could load (skid_valid or accept,
+and accept), and the slice's cur_ready only selects between new and held
+data in front of the flops, because a clock-gate enable is timed against the
+gate's early clock and the slice's ready arrives late in the cycle. The
+banks change on the same cycles as in the plain stage. The registers of one
+lane direction are listed in the following table.
 
 =========  ===================  ==========================================  =====
 Direction  Instance             Registers                                   Flops

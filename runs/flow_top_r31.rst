@@ -103,9 +103,9 @@ the far-slice and map-port misses stay with the ECO.
 Run r31 is run r29 with the changes of section 2 and without regions, at 10
 threads (commit given in runs/runs.csv).
 
-Run r31 is built by commit 57eb422 (branch ``close``, not merged into
-main in this pass; section 5); its ECO stage ran again after the fix of
-that commit, from the same routed layout.
+Run r31 is built by commit 57eb422 (branch ``close``, merged into main as
+baf9363; section 5); its ECO stage ran again after the fix of that
+commit, from the same routed layout.
 
 =========================  ==========================  ==========================
 Figure                     r29 (commit 8de2fa6)        r31 (commit 57eb422)
@@ -137,13 +137,65 @@ The sign-off command's design, bench and mutants groups passed on the RTL
 with LATE_READY (commit e492897, -j 4, 14 min): bench 17 of 17 items, the
 frame at 7,378 cycles as before, mutants 2 of 2 items.
 
-5 Not done
-==========
+5 Merge and checks on run r31
+=============================
 
-- Sign-off of run r31 ran only its slack group; clocks (port skew), logic,
-  layout, electrical, parasitics, corners, ir and drc were not run on it.
-- The own checks (gate simulations, flat timing, static IR, equivalence of
-  the routed netlist, hand-off views) were not run on r31.
-- Because these were not run, the changes of section 2 stay on branch
-  ``close`` and main keeps building run r29's layout; the pending list and
-  the README still describe run r29.
+The changes of section 2 were merged into main (baf9363). A run of make ci
+from a clean checkout on this host rebuilt both levels at 10 threads to the
+same layouts as run r31 (6_final.def identical by checksum) and ran the own
+checks on them; make signoff then rebuilt them once more, again identical
+(runs/signoff_release.rst). Their results on run r31:
+
+================================  ============================================
+Check                             Result on run r31
+================================  ============================================
+placed timing, top                +29.3 ps setup, +4.3 ps hold, SLVT 4.3%
+routed checks                     channels 11.814 to 12.000 um, SLVT 13.5%
+                                  (top) and 9.5% (slice)
+equivalence, routed netlists      both levels proved
+gate simulations                  scan flush, shift-capture-shift, reset,
+                                  BIST and its planted fault pass
+flat timing                       func and mbist at SS -33.1 ps at 415 ends;
+                                  hold met in every mode (+0.5 ps in shift)
+static IR, 1.25 x both peaks      hub VSS 2.65%, channel east of the hub VDD
+                                  2.66%; slices under 1.5%, slice 0.33%
+sign-off, top                     setup -37.8 ps (131 ends), hold -4.5 ps
+                                  (63), recovery -2.5 ps, port skew 36.8 ps
+                                  at FF in lane 5's map port; drc, routing,
+                                  ir, electrical and the function groups
+                                  pass
+================================  ============================================
+
+Port skew, which passed on run r29, fails on lane 5's map branch at FF by
+1.1 ps. The ECO's trim (commit 57eb422) feeds a late branch from higher up
+the core tree only when it is late at every corner, and this branch came
+late at FF alone. The crossing check found a scan chain end in a crossbar
+slot register, which was then listed (26acf7c).
+
+The port registers' clock arrivals against the core mean on run r31, by
+branch and corner, as the flow's own extraction reads them (make
+port-spread-top; core means SS 810.3 ps, TT 594.7 ps, FF 468.8 ps), are given in the following
+table. Every branch is within 35.7 ps by this extraction; sign-off's own
+extraction puts lane 5's map branch 36.8 ps after its mean at FF, about
+13 ps later than here.
+
+=========  ==================  ==================  ==================
+Branch     SS min / max (ps)   TT min / max (ps)   FF min / max (ps)
+=========  ==================  ==================  ==================
+cur 0      +4.0 / +7.0         +9.5 / +12.3        +11.9 / +15.1
+cur 1      -18.3 / -12.6       -8.7 / -4.4         -3.7 / -0.4
+cur 2      -2.2 / +1.8         +7.6 / +10.5        +12.4 / +14.5
+cur 3      +1.2 / +4.3         +8.7 / +10.4        +11.8 / +13.7
+cur 4      +16.8 / +20.0       +16.8 / +20.7       +16.5 / +20.7
+cur 5      +8.5 / +9.7         +6.6 / +7.7         +5.1 / +6.4
+cur 6      -3.4 / +4.3         +7.9 / +11.3        +10.8 / +16.4
+cur 7      -10.3 / -9.2        -3.8 / -2.6         -0.9 / +0.7
+map 0      +1.6 / +2.8         +6.4 / +7.7         +8.1 / +9.5
+map 1      +8.1 / +10.3        +3.3 / +5.5         +0.7 / +2.9
+map 2      +2.1 / +4.6         +10.8 / +13.3       +14.5 / +17.1
+map 3      +15.0 / +16.9       +4.3 / +6.6         -2.0 / +0.6
+map 4      -8.2 / -4.1         -6.2 / -3.6         -5.8 / -4.1
+map 5      +5.5 / +6.9         +16.3 / +19.0       +19.2 / +23.5
+map 6      -19.7 / -18.1       -8.9 / -7.0         -4.8 / -2.5
+map 7      +4.2 / +5.3         +0.2 / +1.0         -2.6 / -1.7
+=========  ==================  ==================  ==================

@@ -257,9 +257,9 @@ SRAMs' typical-only model and assumed activity, so they are estimates.
 =========================  ==========  ==========  ==================================
 Workload                   Block       One slice   Source
 =========================  ==========  ==========  ==================================
-Distribute pass            376.8 mW    33.8 mW     own static IR check, run r23
-Memory BIST                516.0 mW    51.3 mW     own static IR check, run r23
-Testbench workload         574.1 mW    69.2 mW     sign-off power check, run r23 and
+Distribute pass            386.5 mW    33.9 mW     own static IR check, run r31
+Memory BIST                525.7 mW    51.4 mW     own static IR check, run r31
+Testbench workload         580.5 mW    69.2 mW     sign-off power check, run r31 and
                                                    the slice's full run
 =========================  ==========  ==========  ==================================
 
@@ -270,10 +270,12 @@ SRAMs. The chip's bump and package network must be sized for the larger.
 
 The static IR drop within 3% of the supply per rail is shared between the
 levels, because their drops add: 2.5% for the top's grid from the bumps to
-the slices' supply pins, and 0.5% inside a slice. Run r23 misses both shares
-(up to 3.81% in the top at 1.25 times the BIST peak and 0.63% in the slice),
-so the block is not yet signed off for IR drop. Every miss is listed in
-signoff/pending.
+the slices' supply pins, and 0.5% inside a slice. On run r31 the slice stays
+within its share (0.33%) and the two levels' drops added stay within 3% over
+every slice (1.76% at worst), but the top's grid misses its share in the hub
+on VSS (2.65%) and in the channel east of the hub on VDD (2.66%) at 1.25
+times the peaks, so the block is not yet signed off for IR drop. Every miss
+is listed in signoff/pending.
 
 10 Hand-off views
 =================

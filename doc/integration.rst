@@ -14,14 +14,14 @@ corner for the SoC's safety-monitor island, so the outline runs through
 (744.024, 335.418) and (744.024, 0) um. Its function, floorplan and budgets
 are given in the specification, and its ports and registers in the interface
 specification. This document lists what the chip must provide and observe
-around the block. Figures from the layout are from run r23 unless a figure
+around the block. Figures from the layout are from run r31 unless a figure
 names another run.
 
 2 Pins
 ======
 
 Every signal pin sits on the edge that its data flow faces. The pins of run
-r23 are listed by edge and layer in the following table. Every lane bus has
+r31 are listed by edge and layer in the following table. Every lane bus has
 eight lanes of 64 data bits.
 
 ======  ============================================  ======  ===============
@@ -181,14 +181,14 @@ test_mode = 1 and test_se = 1, and every port is then timed against test_clk.
 
 Bits 2s and 2s+1 of test_si and test_so are the two chains of slice s, and
 bits 16 to 23 are the top's own chains. The chain lengths of the routed
-netlists of run r23 are given in the following table.
+netlists of run r31 are given in the following table.
 
 ===========  ======  ===============  ========
 Chains       Count   Flops a chain    Inverts
 ===========  ======  ===============  ========
 0 to 15      16      2,942            no
-16           1       2,898            no
-17 to 23     7       2,899            yes
+16           1       3,176            no
+17 to 23     7       3,177            yes
 ===========  ======  ===============  ========
 
 The kit's scan flop has only an inverting output, so the data inverts at
@@ -215,9 +215,7 @@ MBIST_STATUS  1001    131       BIST results
 test_tdo is launched on the rising edge of test_clk and meets the 5 ns output
 budget like the scan outputs. The SoC's chip-level TAP must retime TDO to the
 falling edge at the chip's pin, as IEEE 1149.1 requires at the chip boundary.
-Note that the layout of run r23 still launches test_tdo on the falling edge
-and misses the budget by 117 ps at SS (listed in signoff/pending); the
-rising-edge launch comes with the next layout.
+On run r31 test_tdo meets its budget at every corner.
 
 The IDCODE manufacturer field is 0x000. A chip whose boundary-scan chain needs
 a registered manufacturer code must take it from its own TAP.
@@ -237,7 +235,7 @@ and is controlled through the TAP:
 A BIST request is refused while a frame runs, and bit 2 of MBIST_STATUS
 then reads 1. The chip's test sequence must therefore start BIST with no
 frame running, for example right after a core reset. BIST passes in
-simulation on the routed netlists of run r23, and a macro fault planted in
+simulation on the routed netlists of run r31, and a macro fault planted in
 that simulation shows as its fail bit.
 
 9 Power

@@ -116,4 +116,5 @@ written were::
 
 and every other group but drc, levels, goals and record had passed. The
 slack and clocks failures are the pending rows' misses, which a release
-counts as failures. RELEASE_END
+counts as failures. The run was still in its drc group when this record
+was committed, so the top's release verdict is not on record.

@@ -84,7 +84,10 @@ figures in runs/signoff.csv. It was ended by the host's memory limit after
 18 minutes, while the release run of section 4 and the static IR check ran
 beside it, and before its record group. runs/signoff.csv therefore still
 holds the top's figures of run r23, and the top's record check fails until a
-run with ``--record`` is made on its own and the file is committed.
+run with ``--record`` is made on its own and the file is committed. A second
+such run was started beside the release run and stopped after its slack
+group (55 of 63 items, the pending misses open), because memory ran short
+again and it could not have ended before this record was committed.
 
 4 signoff run --release
 =======================

@@ -107,17 +107,18 @@ five survivors are listed in the run's notes: the configuration reset in
 the send gate's and the rotation gate's enables, the BIST engine's read
 data, bank 6's write enable and the merge's end_taken.
 
-On the top (670658f, -j 6) the groups that had ended when this record was
-written were::
+On the top (670658f, -j 6, 1 h 49 min)::
 
    PASS  crossings    13 of 13 items passed, 203 s
    FAIL  slack        55 of 63 items passed, 1014 s
-   PASS  ir           2 of 2 items passed, 1820 s
-   PASS  routing      6 of 6 items passed, 2905 s
    FAIL  clocks       25 of 27 items passed, 3564 s
    PASS  mutants      2 of 2 items passed, 4176 s
+   PASS  drc          3 of 3 items passed
+   FAIL  levels       0 of 1 items passed (the slice's release verdict)
+   FAIL  goals        1 of 2 items passed (die area 369,841 um^2)
+   FAIL  record       14 of 19 items passed (figures of run r23, section 3)
+   SIGNOFF FAIL tau_top (not signed off): 24 passed; failed: slack, clocks,
+   levels, goals, record
 
-and every other group but drc, levels, goals and record had passed. The
-slack and clocks failures are the pending rows' misses, which a release
-counts as failures. The run was still in its drc group when this record
-was committed, so the top's release verdict is not on record.
+The slack, clocks and goals failures are the pending rows' misses, which a
+release counts as failures; every other group passed.

@@ -144,7 +144,8 @@ not signed off at the top.
   crossbar flag, hold by up to 4.5 ps at FF, recovery by 2.5 ps, and port
   skew by 1.1 ps at FF. `signoff run --release`, which allows nothing open,
   fails on the slice on its mutants at the release's bar and its die-area
-  goal, and on the top on the listed misses (runs/signoff_release.rst).
+  goal, and on the top on the listed misses, the slice's verdict and the
+  stale record of figures (runs/signoff_release.rst).
 - The top's figures in runs/signoff.csv are still those of run r23, so its
   record check fails: the run with `--record` on run r31 was ended by the
   host's memory limit and has to be made again on its own.

@@ -29,8 +29,9 @@ Edge    Pins                                          Count   Layers
 ======  ============================================  ======  ===============
 west    cur_valid, cur_last, cur_data, cur_ready      536     M4, M6
 south   map_valid, map_last, map_data, map_ready      536     M5, M7
+south   rst_core_n, at the south-west corner          1       M5, M7
 north   s_axi_*, irq                                  113     M5, M7
-north   clk_core, clk_bus, rst_core_n, rst_bus_n      4       M5, M7
+north   clk_core, clk_bus, rst_bus_n                  3       M5, M7
 north   test_* (9 ports, test_si and test_so 24 bits  55      M5, M7
         each)
 ======  ============================================  ======  ===============

@@ -797,7 +797,9 @@ horizontally and reach only the west and east edges, so the pins on the south
 and north edges use M5 and M7. The current-frame lanes enter on the west edge
 on M4 and M6. The map lanes leave on the south edge, and the AXI4-Lite and
 test pins sit on the north edge of tile (0,2), west of the notch. These and
-the clock and reset pins take M5 and M7. This corrects the plan, which had put
+the clock and bus reset pins take M5 and M7. rst_core_n enters at the west
+end of the south edge, where the lanes of both edges begin, because each
+lane direction's reset synchronizer must see it within one core period. This corrects the plan, which had put
 the map lanes on M4 and M6 as well. The lane pipeline registers sit in the hub
 or in the channels.
 

@@ -131,7 +131,7 @@ abstract-slice: $(SLICE_VIEWS)/tau_slice.lef
 # ============================================================================
 TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC_ALL) $(SLICE_STAMPS)/abstract.sha256 \
   $(FLOW_ROOT)/flow/tau_top/config.mk $(FLOW_ROOT)/flow/tau_top/floorplan.tcl \
-  $(FLOW_ROOT)/flow/tau_top/pins.tcl \
+  $(FLOW_ROOT)/flow/tau_top/pins.tcl $(FLOW_ROOT)/flow/tau_top/regions.tcl \
   $(FLOW_ROOT)/flow/tau_top/grid.tcl $(FLOW_ROOT)/flow/common/scan_swap.tcl \
   $(FLOW_ROOT)/flow/common/taps.tcl $(FLOW_ROOT)/flow/common/floorplan_report.tcl
 TOP_PLACE_INPUTS := $(TOP_STAMPS)/floorplan.sha256 \

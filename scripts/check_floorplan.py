@@ -382,6 +382,9 @@ def check_top(report, design, sizes, settings):
             ok = abs(x - die_x1) < 0.5
         elif name.startswith("map_"):
             ok = abs(y - die_y1) < 0.5
+        elif name == "rst_core_n":
+            # South-west corner, where the lanes of both edges begin
+            ok = abs(y - die_y1) < 0.5 and x < 10.0
         else:
             ok = abs(y - die_y2) < 0.5 and x < notch_x
         if not ok:

@@ -33,6 +33,16 @@ export DIE_AREA        = 0 0  744.024 0  744.024 335.418  195.006 335.418  195.0
 export CORE_AREA       = 0.540 0.540  743.484 0.540  743.484 334.878  194.466 334.878  194.466 496.542  0.540 496.542
 export FOOTPRINT_TCL   = $(FLOW_TOP)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_COMMON)/scan_swap.tcl
+# Regions of the registers at the pins (regions.tcl): a band of rows along
+# the die edge for the ports of the lane directions in REGION_PORTS, filled
+# to the given share, and the channel beside the pins of the slices in
+# REGION_SLICES from the first distance below their lowest pin to the second
+# above their highest, in microns
+export REGION_PORTS        = map
+export REGION_SLICES       =
+export REGION_EDGE_ROWS    = 16
+export REGION_EDGE_FILL    = 0.3
+export REGION_PIN_REACH    = 40 0
 export MACRO_PLACE_HALO    = 1.08 1.08
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
@@ -106,6 +116,8 @@ export PORT_CLOCK_NOTCH       = 195.006 335.418
 export PORT_CLOCK_AIM_CUR     = 6 -6
 export PORT_CLOCK_AIM_MAP     = 0 -6
 export PORT_CLOCK_TAP_TRIALS  = 6
+# Sites kept free on either side of each hub clock buffer (cts_post.tcl)
+export CLOCK_BUFFER_PADDING   = 8
 export HOLD_SLACK_MARGIN      = 4
 export SETUP_SLACK_MARGIN     = 0
 export SKIP_LAST_GASP         = 1

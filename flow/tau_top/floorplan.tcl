@@ -132,3 +132,8 @@ utl::info FLW 946 "Soft blockages at $crossings channel crossings."
 # Pins
 # ============================================================================
 source [file join [file dirname [info script]] pins.tcl]
+
+# ============================================================================
+# Regions
+# ============================================================================
+source [file join [file dirname [info script]] regions.tcl]

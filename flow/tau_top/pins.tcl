@@ -9,7 +9,7 @@
 set north {}
 foreach port [get_ports *] {
   set name [get_name $port]
-  if {![string match cur_* $name] && ![string match map_* $name]} {
+  if {![string match cur_* $name] && ![string match map_* $name] && $name ne "rst_core_n"} {
     lappend north $port
   }
 }
@@ -52,6 +52,15 @@ for {set position 0} {$position < $lanes} {incr position} {
   set_io_pin_constraint -pin_names [lane_pins map $lane] \
     -region [format "bottom:%.3f-%.3f" $left $right]
 }
+
+# Core reset
+# rst_core_n releases one synchronizer per lane direction at the west and
+# south edges within a core period. From the north edge its tree ran down
+# the channels past the hub and back along the south edge, 1,150 um to lane
+# 4's current-lane synchronizer (recovery -2.5 ps at SS, run r31), so it
+# enters at the south-west corner, where both edges' lanes begin.
+set_io_pin_constraint -pin_names [get_ports rst_core_n] \
+  -region [format "bottom:%.3f-%.3f" $edge_margin [expr {$edge_margin + 4.0}]]
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2
 

@@ -69,12 +69,14 @@ reason = "in shift the resets are timed against test_clk like every other port a
 
 # Scan ports in the functional modes. The chains' last flops sit in the core
 # domain and the ports are timed on test_clk; with test_se held at 0 a scan
-# input is never taken and a scan output carries nothing that is used.
+# input is never taken and a scan output carries nothing that is used. The
+# chains are stitched by location, so the last flop of a chain moves with the
+# placement. The scan trace of the routed netlists (make gate) walks every
+# chain from test_si through buffers and inverters to its test_so, so each
+# test_so carries a chain's last flop; the entry takes any start point.
 [[crossing]]
 scheme = "other"
-from   = ["g_slice[*].u_slice.test_so", "u_xbar.g_ingress[*].u_ingress.bound_copy",
-          "u_xbar.g_ingress[*].u_ingress.split_entry", "u_xbar.g_ingress[*].u_ingress.link_entry",
-          "u_xbar.g_ingress[*].u_ingress.g_slot[*].entry"]
+from   = ["*"]
 to     = ["test_so"]
 modes  = ["func", "mbist"]
 reason = "scan chain ends; test_se is held at 0 in this mode, and shift mode times the chains on test_clk"

@@ -31,46 +31,25 @@
     "sync": true
   },
   "bench": {
-    "top": "tau_top_tb",
+    "top": "tau_slice_tb",
     "files": [
-      "rtl/top/tau_reset_sync.sv",
-      "rtl/top/tau_clock_mux.sv",
-      "rtl/top/tau_skid.sv",
-      "rtl/top/tau_cur_port.sv",
-      "rtl/top/tau_lane_fifo.sv",
-      "rtl/top/tau_map_port.sv",
-      "rtl/top/tau_lane_pipe.sv",
-      "rtl/top/tau_xb_ingress.sv",
-      "rtl/top/tau_xb_dest.sv",
-      "rtl/top/tau_xbar.sv",
-      "rtl/top/tau_axil_slave.sv",
-      "rtl/top/tau_regs.sv",
-      "rtl/top/tau_frame_ctrl.sv",
-      "rtl/top/tau_mbist_ctrl.sv",
-      "rtl/top/tau_tap.sv",
-      "rtl/top/tau_top.sv",
-      "tb/tau_bench_pkg.sv",
-      "tb/tau_top_tb.sv"
+      "tb/slice/tau_slice_ref_pkg.sv",
+      "tb/slice/tau_slice_tb.sv"
     ],
     "inc": [
-      "tb"
+      "tb/slice"
     ],
     "data": [],
     "timescale": "1ns/1ps",
-    "instance": "dut.g_slice[0].u_slice",
     "plusargs": [
-      "+test=workload",
+      "+test=reset",
+      "+test=frames",
+      "+test=stalls",
+      "+test=aging",
+      "+test=overflow",
       "+test=edges",
       "+test=bist",
-      "+test=bist_fault +sram_fault",
-      "+test=resets",
-      "+test=aging",
-      "+test=combine",
-      "+test=config",
-      "+test=unbalanced",
-      "+test=identity",
-      "+test=overflow",
-      "+test=arbiter"
+      "+test=bist_fault +sram_fault"
     ]
   },
   "spec": "doc/specification.rst",

@@ -97,11 +97,3 @@ what   = "unread_input"
 names  = ["cur_data[6]", "cur_data[7]", "cur_data[8]", "cur_data[9]"]
 reason = "the age of a current-frame entry is replaced by 0 in the merge"
 
-# The slice alone at its own ports, so that every output is judged in every cycle
-[[extra_bench]]
-top       = "tau_slice_tb"
-files     = ["tb/slice/tau_slice_ref_pkg.sv", "tb/slice/tau_slice_tb.sv"]
-inc       = ["tb/slice"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=reset", "+test=frames", "+test=stalls", "+test=aging", "+test=overflow", "+test=edges",
-             "+test=bist", "+test=bist_fault +sram_fault"]

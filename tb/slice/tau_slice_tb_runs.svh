@@ -299,6 +299,27 @@
       lane.sort() with (item[63:34]);
       run_frame(lane, none);
 
+      // Keys at every boundary and one below it, under each slice number in
+      // turn. A key equal to a boundary is in the range above it, so every
+      // bit of every boundary decides whether one of these keys is kept.
+      settings = identity_config(0, 7);
+      settings.age_limit = 5'd1;
+      for (int index = 0; index < 7; index++) begin
+        settings.boundary[index] = 30'(random_range(1, 30'h3fff_ffff));
+      end
+      lane = {};
+      for (int index = 0; index < 7; index++) begin
+        lane.push_back(random_entry(settings.boundary[index] - 30'd1));
+        lane.push_back(random_entry(settings.boundary[index]));
+      end
+      lane.sort() with (item[63:34]);
+      lane = lane.unique() with (item[63:34]);
+      for (int slice = 0; slice < 8; slice++) begin
+        settings.slice_number = 3'(slice);
+        write_config(settings);
+        run_frame(lane, none, slice % 2);
+      end
+
       // Five slices: four boundaries, the last range reaches the top key
       settings = identity_config(4, 4);
       for (int index = 0; index < 7; index++) begin

@@ -21,6 +21,12 @@ ec128e6     CI machine   pass      4,313 s (72 min)
 baf9363     this host    fail      83 min (crossing check: a chain
                                    end not yet listed; fixed in
                                    26acf7c)
+c116d42     CI machine   fail      4,500 s (75 min; the top's ir
+                                   check stopped on a cut line of
+                                   its solver's current file)
+2035a1e     this host    fail      6,506 s (108 min; crossing
+                                   check and pending rows; fixed
+                                   in 9181e61)
 ==========  ===========  ========  ====================================
 
 The run of f9be073 on this host shared the cores with other work, so its
@@ -38,3 +44,22 @@ pass adds under a minute, so the run of ae0e576 was expected near 112
 minutes; it took 65, so the CI machine's time varies by more than the
 flow's changes, and the 150-minute limit keeps a margin of more than 40
 minutes on both runs of record.
+
+The run of c116d42 failed in its last step, the top's sign-off checks: the
+ir check stopped with a Python traceback while it read the current file
+that its solver writes (a line with too few fields), after slack had ended
+OPEN on its listed rows. That file was written whole in the two runs of the
+same layout on this host (3,366,933 and 3,335,823 lines for VDD and VSS,
+no short line), and the solver had reported the script finished, so the
+file was cut short as it was written. A full disk is the likely cause and
+is not proven: this host had 17 GB free when the next session on it
+began, and a CI build of this tree fills about 17 GB. Space was freed to 71 GB before the
+next run.
+
+The run of 2035a1e on this host (run r33, runs/flow_top_r33.rst) used a
+clean clone and an empty home folder, and shared the cores with a short
+port-branch report in its last half hour. Every step passed up to the
+top's sign-off checks, which failed on the crossing check (a scan chain
+end not listed) and on the slack check's pending rows, still written for
+run r31. Both are fixed in 9181e61, whose full sign-off run of the top on
+the same build is in runs/signoff_tau_top.txt.

@@ -59,19 +59,24 @@ sign-off hold, FF            -4.5 ps at 63 (shift),     met in func and mbist;
                              -3.9 ps at 50 (func)       shift -1.4 ps at 1 end
 sign-off hold, shift, SS     met                        -7.2 ps at 27 ends
 sign-off recovery, SS        -2.5 ps                    met
-sign-off port skew           36.8 ps at FF (lane 5      within 35.7 ps at every
-                             map)                       corner
+sign-off port skew           36.8 ps at FF (lane 5      41.4 ps at SS (365 of
+                             map)                       1,104 over); TT, FF met
 ===========================  =========================  =========================
 
 The one setup end left is lane 3's last current stage into slice 3's
 cur_last. The shift-mode hold misses are map_ready[3] into lane 3's map
 port, which has no stage and so stays free of the regions.
 
+An earlier version of this table gave the port skew as within its limit
+at every corner; the clocks group's log of the same run shows 41.4 ps at SS
+in func and mbist, which the row now gives.
+
 4 Not done
 ==========
 
-- The trial ran at 4 threads; the flow is pinned at 10, so these figures
-  hold for this layout only. The changes stay on branch ``trial32``, and
+- The trial ran at 4 threads; the flow is pinned at 10. Run r33
+  (runs/flow_top_r33.rst) built the same tree at 10 threads and gave the
+  same DEF. The changes stay on branch ``trial32``, and
   main and release 1.0 build run r31.
 - Only the slack and clocks groups of sign-off ran on it. The static IR
   check, which the clock buffer padding aims at, was not run, nor the other

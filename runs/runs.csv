@@ -70,4 +70,6 @@ tau_top,r30e,410aeb7-dirty,detailed route,,,,,6195,,"10 threads: synchronizers f
 tau_top,r30f,410aeb7-dirty,global route,,,,128%,,,"10 threads: slice regions for slices 5 and 6 only; overflow at (187, 132) um over slice 2's channel"
 tau_top,r31,57eb422,GDS,-38,-2222,-4.5,,0,,"10 threads: r29 with LATE_READY stages, repeated tap wires, branch aims and SLVT lane hold, no regions; placed +29.3 ps; flow timer after the ECO -32.8 ps setup, +0.3 ps hold (r29: -55.3, 0.0); sign-off slack group only: setup -37.8 ps at 131 ends, hold -4.5 ps at 63, recovery -2.5 ps; other groups and own checks not run; not merged (runs/flow_top_r31.rst)"
 tau_top,r31-make,baf9363,sign-off,-38,-2222,-4.5,,0,,"make signoff from a clean checkout at 10 threads: both layouts identical to run r31 by checksum; top full sign-off FAIL on crossings (an unlisted chain end), clocks (lane 5 map branch 36.8 ps at FF) and record, drc pass on the default draw; runs/signoff_release.rst"
-tau_top,r32,17bd334,GDS,-13,-13,-7.2,12,0,,"4 threads, trial: staged map lanes' ports held at their pins, rst_core_n at the south-west corner, hub clock buffers padded; placed +24.1 ps; flow timer after the ECO -5.0 ps; sign-off setup -13.0 ps at 1 end, recovery met, func hold met, shift hold -7.2 ps at 27 ends at SS, port skew met; runs/flow_top_r32.rst"
+tau_top,r32,17bd334,GDS,-13,-13,-7.2,12,0,,"4 threads, trial: staged map lanes' ports held at their pins, rst_core_n at the south-west corner, hub clock buffers padded; placed +24.1 ps; flow timer after the ECO -5.0 ps; sign-off setup -13.0 ps at 1 end, recovery met, func hold met, shift hold -7.2 ps at 27 ends at SS, port skew 41.4 ps at SS; runs/flow_top_r32.rst"
+tau_top,r33,2035a1e,GDS,-13,-13,-7.2,12,0,,"10 threads through .ci/run in a clean clone: the tree of r32, same DEF (42c84dd2); placed +24.1 ps; sign-off setup -13.0 ps at 1 end, hold met in func and mbist, shift hold -7.2 ps at 27 ends at SS, recovery met, port skew 41.4 ps at SS; own flat timing -6.8 ps at 45; static IR VSS 3.07% at the west edge, hub 2.74%; runs/flow_top_r33.rst"
+tau_top,r33-full,9181e61,sign-off,-13,-13,-7.2,,0,,"full sign-off with --record on the build of run r33: SIGNOFF OPEN, every failing item pending; runs/signoff_tau_top.txt"

@@ -27,6 +27,8 @@ c116d42     CI machine   fail      4,500 s (75 min; the top's ir
 2035a1e     this host    fail      6,506 s (108 min; crossing
                                    check and pending rows; fixed
                                    in 9181e61)
+f15f98d     this host    pass      2,516 s (42 min, on the build
+                                   of 2035a1e's run)
 ==========  ===========  ========  ====================================
 
 The run of f9be073 on this host shared the cores with other work, so its
@@ -63,3 +65,10 @@ top's sign-off checks, which failed on the crossing check (a scan chain
 end not listed) and on the slack check's pending rows, still written for
 run r31. Both are fixed in 9181e61, whose full sign-off run of the top on
 the same build is in runs/signoff_tau_top.txt.
+
+The run of f15f98d on this host used the clone and build of 2035a1e's run,
+whose flow inputs it keeps, so the flows were not run again and the run
+shows the later steps alone: every one passed, the slice's full sign-off
+with its own testbench as the design bench (SIGNOFF OPEN on its die-area
+goal) and the top's sign-off checks (SIGNOFF PARTIAL, slack open on its
+listed rows) among them.

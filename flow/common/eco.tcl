@@ -61,12 +61,15 @@ if {$::port_buffers_added > 0} {
   }
 }
 
-# Level hook
-# A level can trim its clock on the extracted layout in one pass before the
-# repair, which then routes those changes with its own (ECO_CLOCK_TCL, run
-# in the pass that ECO_CLOCK_MODE names).
-if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_MODE) eq $::env(ECO_CLOCK_MODE)} {
-  source $::env(ECO_CLOCK_TCL)
+# Level hooks
+# A level can change its clocks on the extracted layout before the repair of
+# a pass, which then routes those changes with its own: ECO_CLOCK_TCL in the
+# pass that ECO_CLOCK_MODE names, and ECO_TEST_CLOCK_TCL in the pass that
+# ECO_TEST_CLOCK_MODE names, on that mode's timing.
+foreach hook {CLOCK TEST_CLOCK} {
+  if {[info exists ::env(ECO_${hook}_TCL)] && $::env(ECO_MODE) eq $::env(ECO_${hook}_MODE)} {
+    source $::env(ECO_${hook}_TCL)
+  }
 }
 
 # Repair
@@ -74,6 +77,14 @@ if {[info exists ::env(ECO_LANE_INPUTS)]} {
   source [file join [file dirname [info script]] eco_lane_inputs.tcl]
 } else {
   source $::env(ECO_REPAIR_TCL)
+}
+
+# Launch registers of the last setup misses
+# In the pass that ECO_SWAP_MODE names, the scan flops that launch the
+# paths still under the swap's margin take a faster threshold voltage
+# (eco_setup_swap.tcl), which the repair can't give them.
+if {[info exists ::env(ECO_SWAP_MODE)] && $::env(ECO_MODE) eq $::env(ECO_SWAP_MODE)} {
+  source [file join [file dirname [info script]] eco_setup_swap.tcl]
 }
 
 puts "ECO $::env(ECO_MODE) after repair"

@@ -159,4 +159,22 @@ export LANE_HOLD_DONT_USE    = BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L HB*_ASAP7_75t_R
 # no delay cell to take out is fed from further up the core tree.
 export ECO_CLOCK_TCL         = $(FLOW_TOP)/eco_port_clock.tcl
 export ECO_CLOCK_MODE        = scan_enable
+# In the shift pass the core clock multiplexer's test input is fed from the
+# test_clk port's net through one buffer, and every delay chain of the test
+# clock's tree loses the same step, within the tolerance, in ps, at each
+# corner (eco_test_clock.tcl).
+export ECO_TEST_CLOCK_TCL    = $(FLOW_TOP)/eco_test_clock.tcl
+export ECO_TEST_CLOCK_MODE   = shift
+export TEST_CLOCK_FEED_PIN   = u_clock_mux_core.u_mux/B1
+export TEST_CLOCK_FEED_CELL  = $(PORT_BUFFER_CELL)
+export TEST_CLOCK_STEP_TOLERANCE = 6
+# In the functional pass, after its repair, the registers that launch paths
+# under the setup margin, in ps, take the SLVT cell of their function if
+# every path from them keeps the hold margin (eco_setup_swap.tcl). The
+# margins cover the difference between the flow's extraction and sign-off's
+# (8.0 ps of setup at the worst end of run r33).
+export ECO_SWAP_MODE         = func
+export ECO_SWAP_SETUP_MARGIN = 12
+export ECO_SWAP_HOLD_MARGIN  = 8
+export ECO_SWAP_LIMIT        = 200
 export ECO_CLOCK_LATE        = 10

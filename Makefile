@@ -131,6 +131,23 @@ signoff-slice:
 signoff-top: signoff-slice
 	signoff run signoff/tau_top.toml -j 8
 
+# The slice's deck over more of its windows: one drc run a seed in
+# DRC_SEEDS, each in a folder of its own, then the map of every window drawn
+# by those runs and the full run's default draw. The map fails until every
+# window has been drawn.
+DRC_SEEDS ?= $(shell seq 4 61)
+DRC_SEED_DIR := build/drc_seeds
+.PHONY: drc-seeds-slice drc-windows-slice
+drc-seeds-slice:
+	for seed in $(DRC_SEEDS); do \
+	  test -f $(DRC_SEED_DIR)/seed$$seed/report.json || \
+	  signoff run signoff/tau_slice.toml -j 2 --only drc --seed $$seed --out $(DRC_SEED_DIR)/seed$$seed || exit 1; \
+	done
+
+drc-windows-slice:
+	$(PYTHON) scripts/drc_windows.py --die 171.018 149.850 --grid 18 15 --require-all \
+	  build/signoff/tau_slice $(wildcard $(DRC_SEED_DIR)/seed*)
+
 # Every exit criterion from the sources up, then one summary of their
 # verdicts. Each step runs whether or not the one before passed, and records
 # its exit status in STEP.result beside its log. The own checks read an empty

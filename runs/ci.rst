@@ -29,6 +29,7 @@ c116d42     CI machine   fail      4,500 s (75 min; the top's ir
                                    in 9181e61)
 f15f98d     this host    pass      2,516 s (42 min, on the build
                                    of 2035a1e's run)
+6214623     CI machine   pass      5,767 s (96 min)
 ==========  ===========  ========  ====================================
 
 The run of f9be073 on this host shared the cores with other work, so its
@@ -72,3 +73,7 @@ shows the later steps alone: every one passed, the slice's full sign-off
 with its own testbench as the design bench (SIGNOFF OPEN on its die-area
 goal) and the top's sign-off checks (SIGNOFF PARTIAL, slack open on its
 listed rows) among them.
+
+The run of 6214623 on the CI machine, the tree of run r33 with its records,
+passed in 5,767 s (96 min), 54 minutes inside the limit, after the disk of
+this host had been cleared; the c116d42 failure did not recur.

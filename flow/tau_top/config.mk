@@ -162,12 +162,14 @@ export ECO_CLOCK_MODE        = scan_enable
 # In the shift pass the core clock multiplexer's test input is fed from the
 # test_clk port's net through one buffer, and every delay chain of the test
 # clock's tree loses the same step, within the tolerance, in ps, at each
-# corner (eco_test_clock.tcl).
+# corner, by a cut whose new wire stays within the reach, in um
+# (eco_test_clock.tcl).
 export ECO_TEST_CLOCK_TCL    = $(FLOW_TOP)/eco_test_clock.tcl
 export ECO_TEST_CLOCK_MODE   = shift
 export TEST_CLOCK_FEED_PIN   = u_clock_mux_core.u_mux/B1
 export TEST_CLOCK_FEED_CELL  = $(PORT_BUFFER_CELL)
 export TEST_CLOCK_STEP_TOLERANCE = 6
+export TEST_CLOCK_CUT_REACH  = 10
 # In the functional pass, after its repair, the registers that launch paths
 # under the setup margin, in ps, take the SLVT cell of their function if
 # every path from them keeps the hold margin (eco_setup_swap.tcl). The

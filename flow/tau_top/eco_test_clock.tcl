@@ -49,6 +49,22 @@ proc test_clock_arrivals {pin} {
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+# Where the driver of a chain's first net stands: its driving cell, or the
+# pins of the port
+proc test_clock_place {first net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [list [[$driver getInst] getLocation]]
+  }
+  set places {}
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      lappend places [list [$box xMin] [$box yMin]]
+    }
+  }
+  return $places
+}
 proc is_chain_buffer {inst} {
   expr {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}
 }
@@ -157,17 +173,40 @@ while {[llength $pending]} {
     foreach buffer $chain_bufs {
       lappend arrivals [test_clock_arrivals "[$buffer getName]/Y"]
     }
+    # A cut joins the loads of n(j) to the driver of n(i), so both must lie
+    # within TEST_CLOCK_CUT_REACH um: a cut that left a BUFx2 driving 170 um
+    # to the chain's far end broke the slew limit at SS.
+    set reach [expr {$::env(TEST_CLOCK_CUT_REACH) * [$block getDbUnitsPerMicron]}]
+    set places [list [test_clock_place [[lindex $chain_bufs 0] getName] $net]]
+    foreach buffer $chain_bufs {
+      lappend places [list [$buffer getLocation]]
+    }
     set best ""
     set best_error 1e18
     set length [llength $chain_bufs]
     for {set i 0} {$i < $length} {incr i} {
       for {set j [expr {$i + 1}]} {$j <= $length} {incr j} {
+        set far 0
+        foreach from [lindex $places $i] {
+          foreach load [net_loads [lindex $chain_nets $j]] {
+            lassign $from x0 y0
+            lassign [[$load getInst] getLocation] x1 y1
+            set far [expr {max($far, abs($x1 - $x0) + abs($y1 - $y0))}]
+          }
+        }
+        if {$far > $reach} {
+          continue
+        }
         set error [tcl::mathfunc::max {*}[lmap a [lindex $arrivals $j] b [lindex $arrivals $i] s $step {expr {abs($a - $b - $s)}}]]
         if {$error < $best_error} {
           set best_error $error
           set best [list $i $j]
         }
       }
+    }
+    if {$best eq ""} {
+      lappend pending $end
+      continue
     }
     lassign $best i j
     set span [lmap a [lindex $arrivals $j] b [lindex $arrivals $i] {expr {$a - $b}}]

@@ -146,7 +146,24 @@ drc-seeds-slice:
 
 drc-windows-slice:
 	$(PYTHON) scripts/drc_windows.py --die 171.018 149.850 --grid 18 15 --require-all \
-	  build/signoff/tau_slice $(wildcard $(DRC_SEED_DIR)/seed*)
+	  --pending $(OWN_CHECK_PENDING) build/signoff/tau_slice $(wildcard $(DRC_SEED_DIR)/seed*)
+
+# The deck's draw never picks the windows over the slice's SRAM rows, so the
+# flow's KLayout deck also runs on each window that those sign-off runs left
+# out, on a clip of the slice's GDS with a 1 um margin (a run on the whole
+# die had not passed a third of the deck after 40 minutes), and each rule
+# with markers inside those windows is held against the rules that the
+# sign-off runs count as stock (scripts/drc_window_clips.py,
+# scripts/drc_full_slice.py).
+SLICE_DRC_DIR := build/drc_clips/tau_slice
+SLICE_DRC_RUNS = build/signoff/tau_slice $(wildcard $(DRC_SEED_DIR)/seed*)
+.PHONY: drc-clips-slice
+drc-clips-slice: $(SLICE_RESULTS)/6_final.def
+	rm -rf $(SLICE_DRC_DIR)
+	$(PYTHON) scripts/drc_window_clips.py --gds $(SLICE_RESULTS)/6_final.gds --die 171.018 149.850 \
+	  --grid 18 15 --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --out $(SLICE_DRC_DIR) --jobs 4 \
+	  --signoff $(SLICE_DRC_RUNS)
+	$(PYTHON) scripts/drc_full_slice.py --report $(SLICE_DRC_DIR)/markers.tsv --signoff $(SLICE_DRC_RUNS)
 
 # Every exit criterion from the sources up, then one summary of their
 # verdicts. Each step runs whether or not the one before passed, and records

@@ -9,7 +9,9 @@ its layers of each layer's bounding box, the die's boundary layer left
 out), prints the map of the windows drawn (# drawn, . not) and the count,
 and with --require-all fails unless every window has been drawn.
 
-Usage: drc_windows.py --die W H --grid COLS ROWS [--require-all] FOLDER...
+Usage: drc_windows.py --die W H --grid COLS ROWS [--require-all]
+       [--pending FILE [--row NAME]] FOLDER...
+A miss counts as listed where the pending list has a row NAME.
 where each FOLDER is a sign-off output folder (its drc/window*.gds).
 Runs with $PYTHON_EXE, which has the klayout module.
 """
@@ -52,6 +54,8 @@ def main():
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("W", "H"))
     parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLS", "ROWS"))
     parser.add_argument("--require-all", action="store_true")
+    parser.add_argument("--pending", help="pending list: a row named by --row lists the miss")
+    parser.add_argument("--row", default="drc_windows_tau_slice")
     parser.add_argument("folders", nargs="+")
     args = parser.parse_args()
     width, height = args.die
@@ -72,6 +76,14 @@ def main():
     print(f"windows drawn: {len(drawn)} of {total} over {len(args.folders)} runs")
     if args.require_all and len(drawn) < total:
         missing = sorted(set((c, r) for c in range(cols) for r in range(rows)) - set(drawn))
+        listed = False
+        if args.pending:
+            with open(args.pending) as handle:
+                listed = args.row in {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+        if listed:
+            print(f"drc_windows: MISS {len(missing)} windows never drawn, first (col, row) {missing[0]}, "
+                  f"listed as {args.row}")
+            return 0
         print(f"drc_windows: FAIL {len(missing)} windows never drawn, first (col, row) {missing[0]}")
         return 1
     return 0

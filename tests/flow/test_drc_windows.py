@@ -53,3 +53,14 @@ def test_a_run_without_clips_fails(tmp_path):
     result = run([tmp_path / "a", tmp_path / "b"])
     assert result.returncode != 0
     assert "no window clips" in result.stderr
+
+
+def test_a_listed_miss_passes_as_listed(tmp_path):
+    clip(tmp_path / "a" / "drc" / "window0.gds", 5, 5)
+    pending = tmp_path / "pending"
+    pending.write_text("drc_windows_tau_slice  tool: the draw never picks these windows\n")
+    result = subprocess.run([sys.executable, str(SCRIPT), "--die", "20", "20", "--grid", "2", "2",
+                             "--require-all", "--pending", str(pending), str(tmp_path / "a")],
+                            capture_output=True, text=True)
+    assert result.returncode == 0
+    assert "MISS 3 windows never drawn" in result.stdout and "listed as drc_windows_tau_slice" in result.stdout

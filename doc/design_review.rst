@@ -16,7 +16,7 @@ sign-off command's bench check runs on the RTL and the netlists, and the
 others are runs of the flow or of the project's own checks. Findings marked
 with a model test are also covered by the reference model's own tests
 (``tests/model``). The hub testbench is ``tb/hub``. All twelve testbench runs
-pass on the RTL in the full sign-off runs of both levels (run r33 for the
+pass on the RTL in the full sign-off runs of both levels (run r34 for the
 top). The results of the flow runs named in the last column are given in
 runs/ and in the README with the commit they come from. Where a run misses
 its target, the miss is listed in signoff/pending. Findings R23 to R26 were
@@ -66,7 +66,7 @@ about its fix. No later finding has been recorded.
        M9 groups and doubled M7 where the drop split by layer showed the
        need.
      - static IR at 1.25 x both peaks (own check, by tile;
-       runs/static_ir.txt, run r33)
+       runs/static_ir.txt, run r34)
    * - R5
      - All wiring to column 3, about 400 to 500 wires, passed one channel
        with about 330 usable tracks.
@@ -235,7 +235,7 @@ about its fix. No later finding has been recorded.
        pin, as IEEE 1149.1 requires at the chip boundary. The test ports keep
        one budget.
      - +test=bist and the gate-level BIST runs, which take TDO on the falling
-       edge; output timing of test_tdo in the top's sign-off of run r33,
+       edge; output timing of test_tdo in the top's sign-off of run r34,
        which meets the budget
 
 2 Planned size

@@ -52,32 +52,34 @@ build's unless a row says otherwise.
 2 Results against run r33
 =========================
 
-Sign-off figures are from ``signoff run signoff/tau_top.toml --only
-slack,clocks`` on this build (commit 41e2fa3's files) and from the full run
-of section 4; own checks from make targets on this build.
+Sign-off figures of the second build are from its full run (section 4),
+those of the first build from ``signoff run signoff/tau_top.toml --only
+slack,clocks`` on it; own checks from make targets on each build.
 
-============================  =======================  ==========================
-Figure                        r33                      r34
-============================  =======================  ==========================
-sign-off setup, SS            -13.0 ps at 1 end        +1.5 ps (lane 3's first
-                                                       current stage main_valid
-                                                       into slice 3)
-sign-off hold, func/mbist     met (+11.3 ps at SS)     met (+11.3 ps at SS,
-                                                       +11.1 TT, +12.3 FF)
-sign-off hold, shift          -7.2 ps at 27 (SS),      met: +13.2 ps SS,
-                              -0.8 (TT), -1.4 (FF)     +11.0 TT, +9.9 FF
-sign-off port skew, SS        41.4 ps, 365 over        41.4 ps, 312 over
-                                                       (TT 22.1, FF 16.7)
-own flat timing, SS           setup -6.8 ps at 45;     setup +0.3 ps, shift hold
-                              shift hold -10.9 at 33   +7.3 ps: every mode and
-                                                       corner meets
-own static IR, 1.25 x peak    VSS 3.07% west edge,     the same figures
-                              hub 2.74% / 2.76%
-SLVT share, top routed        14.6%                    14.8%
-scan flush, capture, reset,   pass                     pass
+============================  =======================  =========================  =========================
+Figure                        r33                      r34, first build           r34
+============================  =======================  =========================  =========================
+sign-off setup, SS            -13.0 ps at 1 end        +1.5 ps                    +1.6 ps
+sign-off hold, func/mbist     met (+11.3 ps at SS)     met                        met (+11.8 SS, +14.0 TT,
+                                                                                  +13.7 FF)
+sign-off hold, shift          -7.2 ps at 27 (SS),      met (+13.2 SS, +11.0 TT,   met (+10.5 SS, +17.6 TT,
+                              -0.8 (TT), -1.4 (FF)     +9.9 FF)                   +9.9 FF)
+sign-off port skew, SS        41.4 ps, 365 over        41.4 ps, 312 over          41.5 ps, 328 over
+                                                                                  (TT 22.2, FF 16.7)
+sign-off electrical           pass                     slew 323.7 ps at one pin   pass
+own flat timing, SS           setup -6.8 ps at 45;     met in every mode          setup -4.1 ps at 3 lane
+                              shift hold -10.9 at 33   (+0.3 setup, +7.3 shift    inputs; hold met (shift
+                                                       hold)                      +7.2)
+own static IR, 1.25 x peak    VSS 3.07% west edge,     the same                   VSS 3.07% west edge,
+                              hub 2.74% / 2.76%                                   hub 2.75% / 2.76%
+SLVT share, top routed        14.6%                    14.8%                      14.7%
+scan flush, capture, reset,   pass                     pass                       pass
 BIST through the TAP
-equivalence, routed           pass                     pass
-============================  =======================  ==========================
+equivalence, routed           pass                     pass                       pass
+============================  =======================  =========================  =========================
+
+The mean test_clk arrival in shift at SS went from 0.891 ns to 0.766 ns,
+within 3 ps of the clk_core mean in func (0.763 ns).
 
 The static drop is unchanged because the ECO's cells are few and the
 swapped flops draw about what the old ones did; the west-edge and hub peaks
@@ -142,5 +144,16 @@ u_xbar.g_dest[6].u_dest.g_queue[7].g_slot[0].entry[61]. The probe's swaps are no
 4 Full sign-off
 ===============
 
-See runs/signoff_tau_top.txt for the full run with ``--record`` on commit
-41e2fa3 on this build.
+The full run with ``--record`` on commit e66136f, on the second build, took
+5,681 s (runs/signoff_tau_top.txt) and ended SIGNOFF FAIL on one item
+outside the pending list: levels, since the clone's build folder held no run
+of the slice's own, which the command needs to accept the slice's GDS. With
+the slice's full run on the same GDS (from run r33's build, slice GDS
+checksum 2b1cdb54...) placed in build/signoff/tau_slice, ``--only levels``
+gave OPEN (the slice's verdict is OPEN, on its die-area goal). The same
+missing run left the slices' power out of the full run's power and ir
+checks (27.3 mW for the block); section 5 gives those checks run again with
+the slice's run in place. Every other item passed or was open on its
+pending row: port skew at SS and the die-area goal. Slack, electrical,
+crossings, mutants (top 27 of 30 and 20 of 20), drc on the default draw
+(750 of 3,750 windows) and lvs passed.

@@ -73,3 +73,5 @@ tau_top,r31-make,baf9363,sign-off,-38,-2222,-4.5,,0,,"make signoff from a clean 
 tau_top,r32,17bd334,GDS,-13,-13,-7.2,12,0,,"4 threads, trial: staged map lanes' ports held at their pins, rst_core_n at the south-west corner, hub clock buffers padded; placed +24.1 ps; flow timer after the ECO -5.0 ps; sign-off setup -13.0 ps at 1 end, recovery met, func hold met, shift hold -7.2 ps at 27 ends at SS, port skew 41.4 ps at SS; runs/flow_top_r32.rst"
 tau_top,r33,2035a1e,GDS,-13,-13,-7.2,12,0,,"10 threads through .ci/run in a clean clone: the tree of r32, same DEF (42c84dd2); placed +24.1 ps; sign-off setup -13.0 ps at 1 end, hold met in func and mbist, shift hold -7.2 ps at 27 ends at SS, recovery met, port skew 41.4 ps at SS; own flat timing -6.8 ps at 45; static IR VSS 3.07% at the west edge, hub 2.74%; runs/flow_top_r33.rst"
 tau_top,r33-full,9181e61,sign-off,-13,-13,-7.2,,0,,"full sign-off with --record on the build of run r33: SIGNOFF OPEN, every failing item pending; runs/signoff_tau_top.txt"
+tau_top,r34-first,0c1947f,GDS,2,0,9.9,12,0,,"10 threads, first build: run r33's route with the ECO's test clock feed and SLVT launch flops; sign-off setup +1.5 ps, hold met in every mode (shift at SS from -7.2 to +13.2 ps), port skew 41.4 ps at SS (312 over); own flat timing met in every mode; full sign-off stopped on the electrical check (323.7 ps of slew on the test clock's tree, a chain cut that left a BUFx2 on a 170 um wire); runs/flow_top_r34.rst"
+tau_top,r34,4d1c060,sign-off,2,0,9.9,12,0,,"10 threads, second build: the first build's scan-enable pass with the shift, func and mbist passes run again after the test clock's chain cuts were kept within 10 um; full sign-off on e66136f: setup +1.6 ps, hold met in every mode and corner, electrical passes, port skew 41.5 ps at SS (328 over), levels failed for want of the slice's own run in that build folder (OPEN with it in place); own flat timing -4.1 ps at 3 lane inputs; runs/flow_top_r34.rst"

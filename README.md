@@ -25,11 +25,12 @@ routing it keeps by checksum, with two more ECO steps: the core clock
 multiplexer takes test_clk from the port through one buffer, with the same
 step taken out of every delay chain of the test clock's tree, and the scan
 flops that launch the last near-critical paths take SLVT cells of the same
-footprint. Its figures come from one build on this host at commit 41e2fa3's
-files: the top's full sign-off run with `--record` (runs/signoff_tau_top.txt),
-a run of its slack and clocks groups, and the own checks (flat timing,
-static IR, gate-level runs, routed equivalence, routed-layout check, hand-off
-views). The slice's figures are from its full and release runs on 3127de3
+footprint. Its figures come from the second build of run r34 on this host,
+from the flow files of commit 4d1c060: the top's full sign-off run with
+`--record` on commit e66136f (runs/signoff_tau_top.txt) and the own checks
+on that build (flat timing, static IR, gate-level runs, routed equivalence,
+routed-layout check, hand-off views); runs/flow_top_r34.rst also gives the
+first build's figures. The slice's figures are from its full and release runs on 3127de3
 with its own testbench as its design bench (runs/signoff_tau_slice.txt,
 runs/signoff_slice_bench.rst), on the same slice layout. `make signoff` has
 not been run on this tree; its last run, on release 1.0 (run r31), is in
@@ -42,9 +43,9 @@ so are power and IR drop.
 | Target | Required | Measured (run r34) | Where |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF OPEN**: every check, mode and corner passes; the die-area goal is open. `--release` fails on that goal alone | runs/signoff_tau_slice.txt, runs/signoff_slice_bench.rst |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN**: every miss is on the pending list (port skew at SS, the die-area goal, and the slice's open verdict); every other check passes | runs/signoff_tau_top.txt |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL** in the full run, on the levels item alone: that build folder held no run of the slice's own; with the slice's run on the same GDS in place, levels is OPEN as in run r33. Every other miss is on the pending list (port skew at SS, the die-area goal); every other check passes | runs/signoff_tau_top.txt |
 | Core clock, slice | 714 ps | +21.9 ps setup, +9.2 ps hold | sign-off slack |
-| Core clock, top | 714 ps | setup +1.5 ps at SS (lane 3's first current stage into slice 3); hold met in every mode and corner (worst +9.9 ps, shift at FF); recovery met; every output budget met | sign-off slack |
+| Core clock, top | 714 ps | setup +1.6 ps at SS; hold met in every mode and corner (worst +9.9 ps, shift at FF); recovery met; every output budget met | sign-off slack |
 | test_tdo output budget | 5 ns | met: test_tdo is launched on the rising edge (embedded TAP) | sign-off slack |
 | Placed timing, top | within 5% (-36 ps) | +24.1 ps setup, +4.0 ps hold | `make place-timing` |
 | Frame time, balanced ranges | 7N + M + 400 | 7,378 cycles for N = 1,010, M = 929 (bound 8,399) | sign-off bench |
@@ -54,7 +55,7 @@ so are power and IR drop.
 | Layout rules | no class beyond a stock block's | pass at both levels on the draws run (top 750 of 3,750 windows; slice 112 of 270 over 18 runs, none over the SRAM rows, which the own stand-in covers weakly) | sign-off drc, runs/drc_windows_slice.rst |
 | Top channels | at most 12 um | 11.814 to 12.000 um | `make check-routed` |
 | SLVT share | at most 28% | slice 9.5% and top 14.7% routed, top 3.5% placed | `make place-timing`, `make check-routed` |
-| Port register skew, top | 35.7 ps | **41.4 ps** at SS in func and mbist (312 of 1,104 registers over, worst lane 0's current-lane reset synchronizer); TT 22.1 ps and FF 16.7 ps | sign-off clocks, runs/flow_top_r34.rst |
+| Port register skew, top | 35.7 ps | **41.5 ps** at SS in func and mbist (328 of 1,104 registers over, worst lane 0's current-lane reset synchronizer); TT 22.2 ps and FF 16.7 ps | sign-off clocks, runs/flow_top_r34.rst |
 | IR drop at the workload, top | 2.5% | pass (2.23% VDD, 1.95% VSS) | sign-off ir |
 | Static IR at 1.25 x peak, slice | 0.5% | 0.33% VDD, 0.31% VSS | `make static-ir`, doc/images/tau_slice_ir_*.png |
 | Static IR at 1.25 x peak, top | 2.5% | VDD passes everywhere (at most 2.33%); VSS **3.07%** at the west edge near (10, 187) um and **2.75%** in the hub (2.76% under BIST); every slice tile under 1.45% | `make static-ir`, runs/static_ir.txt, doc/images/tau_top_ir_*.png |
@@ -70,7 +71,7 @@ so are power and IR drop.
 ## What is closed and what is open
 
 Closed in this pass (run r34), by ECO steps on run r33's routed layout:
-setup at the top (from -13.0 ps at one endpoint to met) and hold in shift
+setup at the top (from -13.0 ps at one endpoint to +1.6 ps) and hold in shift
 mode (from -7.2 ps at 27 endpoints at SS to met at every corner); the own
 flat timing of the hierarchy went from -6.8 ps setup and -10.9 ps shift
 hold to -4.1 ps setup at 3 lane inputs, and meets hold. The shift misses came from the
@@ -89,7 +90,7 @@ the RTL.
 
 Open, each with its figure and the attempts made on it in `signoff/pending`:
 
-- Port skew at SS, 41.4 ps against 35.7 ps (312 of 1,104 registers over).
+- Port skew at SS, 41.5 ps against 35.7 ps (328 of 1,104 registers over).
   The router's extraction reads the port branches 8 to 10 ps earlier at SS
   than sign-off's extraction of the same layout, so the ECO's trim aims the
   late branches late; the late lanes still have input setup to give

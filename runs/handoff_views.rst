@@ -105,3 +105,14 @@ reads as follows (``build/handoff/port_timing/summary.txt``):
    fast    hold     353     -0.3 (test_so[1]) /    +0.0 (cur_data[25])
 
 The top's SDC files were not read back, as before.
+
+5 Run r34
+=========
+
+``make handoff`` and ``make handoff-manifest`` were run again on the second
+build of run r34 (the top's ECO steps; the slice unchanged), and the
+manifest lists those views. The slice's view against its routed layout, with
+the top's margins, is unchanged from section 4
+(``build/handoff/port_timing/summary.txt``): from -0.8 to +2.0 ps in setup
+and from -0.5 to 0.0 ps in hold at every corner. The top's SDC files were not
+read back, as before.

@@ -157,3 +157,12 @@ the slice's run in place. Every other item passed or was open on its
 pending row: port skew at SS and the die-area goal. Slack, electrical,
 crossings, mutants (top 27 of 30 and 20 of 20), drc on the default draw
 (750 of 3,750 windows) and lvs passed.
+
+5 Power and ir with the slice's run in place
+============================================
+
+``--only power,ir,levels --record`` on the same build, with the slice's run
+in build/signoff/tau_slice, took 1,333 s: power passes with 584.8 mW for the
+block (each slice at the 69.68 mW of its own run), ir passes with 2.24% on
+VDD and 1.96% on VSS against 2.5%, and levels is OPEN. Its power figure
+replaces the full run's in runs/signoff.csv.

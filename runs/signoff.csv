@@ -23,7 +23,7 @@ tau_top,frame_overrun_cycles,-1021
 tau_top,hold_slack_ns,0.009908
 tau_top,max_delays_ns,15.714
 tau_top,period_ns,0.714
-tau_top,power_mw,27.3409
+tau_top,power_mw,584.76
 tau_top,setup_slack_ns,0.001583
 tau_top,synth_cells,55960
 tau_top,timed_endpoints,160639

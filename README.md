@@ -56,7 +56,7 @@ so are power and IR drop.
 | Top channels | at most 12 um | 11.814 to 12.000 um | `make check-routed` |
 | SLVT share | at most 28% | slice 9.5% and top 14.7% routed, top 3.5% placed | `make place-timing`, `make check-routed` |
 | Port register skew, top | 35.7 ps | **41.5 ps** at SS in func and mbist (328 of 1,104 registers over, worst lane 0's current-lane reset synchronizer); TT 22.2 ps and FF 16.7 ps | sign-off clocks, runs/flow_top_r34.rst |
-| IR drop at the workload, top | 2.5% | pass (2.23% VDD, 1.95% VSS) | sign-off ir |
+| IR drop at the workload, top | 2.5% | pass (2.24% VDD, 1.96% VSS), block power 584.8 mW with each slice at its own run's 69.68 mW | sign-off ir and power, run with the slice's run in place (runs/signoff_tau_top.txt) |
 | Static IR at 1.25 x peak, slice | 0.5% | 0.33% VDD, 0.31% VSS | `make static-ir`, doc/images/tau_slice_ir_*.png |
 | Static IR at 1.25 x peak, top | 2.5% | VDD passes everywhere (at most 2.33%); VSS **3.07%** at the west edge near (10, 187) um and **2.75%** in the hub (2.76% under BIST); every slice tile under 1.45% | `make static-ir`, runs/static_ir.txt, doc/images/tau_top_ir_*.png |
 | Static IR, both levels added | 3% | at most 1.64% VDD and 1.75% VSS at the slices' supply pins | `make static-ir` |
@@ -129,6 +129,11 @@ Open, each with its figure and the attempts made on it in `signoff/pending`:
 - `make signoff` and the top's `signoff run --release` have not been run on
   this tree; both ran on release 1.0 (runs/signoff_release.rst). The
   slice's release run on this tree fails on its die-area goal alone.
+- The top's full run in this pass found no run of the slice's own in its
+  build folder, which failed its levels item and left the slices out of its
+  power and ir checks; those three were run again with the slice's run in
+  place (levels OPEN, ir 2.24% / 1.96%, power 584.8 mW). A full run with
+  both levels' runs in one build folder has not been made on this tree.
 - The flow's own timer picks another reference register for the port
   budgets than sign-off does (it takes the register nearest the mean
   arrival, and the two timers disagree on which that is), so its I/O slacks

@@ -264,7 +264,7 @@ Workload                   Block       One slice   Source
 =========================  ==========  ==========  ==================================
 Distribute pass            388.0 mW    33.9 mW     own static IR check, run r34
 Memory BIST                527.2 mW    51.4 mW     own static IR check, run r34
-Testbench workload         581.3 mW    69.2 mW     sign-off power check, run r33 and
+Testbench workload         584.8 mW    69.7 mW     sign-off power check, run r34 and
                                                    the slice's full run
 =========================  ==========  ==========  ==================================
 

@@ -114,7 +114,7 @@ reason = "BIST done and refused flags into two-stage synchronizers on test_clk"
 scheme   = "qualified"
 from     = ["u_mbist_ctrl.pass*", "u_mbist_ctrl.fail_map*"]
 gated_by = ["u_tap.u_sync_done.*"]
-reason   = "pass and the fail map are held stable once done is set, and the TAP captures them only after done has been synchronized"
+reason   = "pass and the fail map are written only at the end of a run, while done is low, and are never cleared, so they are stable while the synchronized done is high, which is when the TAP captures them"
 
 # ============================================================================
 # Scan

@@ -161,8 +161,11 @@ module tau_mbist_ctrl #(
   // --------------------------------------------------------------------------
   // Each slice's link register ORs its own fail bits, and the eight results
   // are ORed into a register here, because the links are spread over the
-  // die. pass follows done by one cycle, which the TAP never sees, since it
-  // reads pass only after done has crossed its synchronizer.
+  // die. The TAP reads pass and the fail map only while its synchronized done
+  // is high. Both are therefore written only at the end of a run, while done
+  // is low, and never cleared, because a clear by reset or request would
+  // reach them before the TAP sees done fall. pass follows done by one cycle,
+  // which the TAP never sees.
   logic fail_any_q;
   logic capture_q;
 
@@ -173,22 +176,15 @@ module tau_mbist_ctrl #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_q    <= 1'b0;
-      pass_q    <= 1'b0;
       refused_q <= 1'b0;
       capture_q <= 1'b0;
     end else begin
       capture_q <= capture && !grant;
       if (grant) begin
         done_q    <= 1'b0;
-        pass_q    <= 1'b0;
         refused_q <= 1'b0;
-      end else begin
-        if (capture) begin
-          done_q <= 1'b1;
-        end
-        if (capture_q) begin
-          pass_q <= ~fail_any_q;
-        end
+      end else if (capture) begin
+        done_q <= 1'b1;
       end
       if (refused) begin
         refused_q <= 1'b1;
@@ -196,19 +192,21 @@ module tau_mbist_ctrl #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (capture_q) begin
+      pass_q <= ~fail_any_q;
+    end
+  end
+
   tau_clock_gate u_map_gate (
     .clk       (clk),
-    .enable    (grant || capture || !rst_n),
+    .enable    (capture),
     .test_en   (test_se),
     .gated_clk (map_clk)
   );
 
   always_ff @(posedge map_clk) begin
-    if (!rst_n || grant) begin
-      fail_map_q <= '0;
-    end else begin
-      fail_map_q <= slice_fail;
-    end
+    fail_map_q <= slice_fail;
   end
 
   assign done           = done_q;

@@ -163,12 +163,15 @@ export ECO_CLOCK_MODE        = scan_enable
 # test_clk port's net through one buffer, and every delay chain of the test
 # clock's tree loses the same step, within the tolerance, in ps, at each
 # corner, by a cut whose new wire stays within the reach, in um
-# (eco_test_clock.tcl).
+# (eco_test_clock.tcl). The step and the chains' buffers scale differently
+# from FF to SS (1.44 and 1.7 to 1.9 times in run r35), so the closest run of
+# buffers can miss the step by most of one buffer's delay at FF (10 to 12
+# ps) at one corner. The pass's hold repair takes up the rest.
 export ECO_TEST_CLOCK_TCL    = $(FLOW_TOP)/eco_test_clock.tcl
 export ECO_TEST_CLOCK_MODE   = shift
 export TEST_CLOCK_FEED_PIN   = u_clock_mux_core.u_mux/B1
 export TEST_CLOCK_FEED_CELL  = $(PORT_BUFFER_CELL)
-export TEST_CLOCK_STEP_TOLERANCE = 6
+export TEST_CLOCK_STEP_TOLERANCE = 8
 export TEST_CLOCK_CUT_REACH  = 10
 # In the functional pass, after its repair, the registers that launch paths
 # under the setup margin, in ps, take the SLVT cell of their function if

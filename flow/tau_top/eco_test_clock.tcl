@@ -133,9 +133,9 @@ utl::info FLW 975 [format "Test clock feed on %s: %s ps before, %s ps after, %d 
 # Every other sink moved by the same step
 # ============================================================================
 # Walk down from the port. A load buffer that heads a chain of non-inverting
-# buffers longer than the step at every corner gets its cut; otherwise the
-# walk goes on below the chain. A sink met on the way cannot be moved and
-# stops the flow.
+# buffers with a run that matches the step at every corner gets its cut;
+# otherwise the walk goes on below the chain. A sink met on the way cannot
+# be moved and stops the flow.
 set cuts 0
 set pending [list $port_net]
 while {[llength $pending]} {
@@ -147,7 +147,7 @@ while {[llength $pending]} {
       continue
     }
     if {[$inst findITerm Y] eq "NULL" || ![string match clkbuf_* [$inst getName]]} {
-      utl::error FLW 969 "Test clock sink [pin_name $load] lies above every delay chain."
+      utl::error FLW 969 "Test clock sink [pin_name $load] has no delay chain above it that can take the step."
     }
     # The chain: nets n0 (this one) to nm, buffers b1 to bm
     set chain_nets [list $net]

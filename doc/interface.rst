@@ -457,7 +457,7 @@ specification, section 9.2.
      - no effect
    * - irq
      - low (FLAGS and CONTROL cleared)
-     - no effect
+     - low while the bus is in reset, then irq_enable AND frame_done again
      - no effect
    * - test_tdo
      - no effect
@@ -616,7 +616,7 @@ or other resource is given in the following table.
    * - Bus reset during an accepted write
      - Applied or not, free; the response is lost
    * - test_trst_n and an MBIST_CMD on its way to the core
-     - Either refused or accepted and then aborted; the order is free
+     - Refused, accepted and then aborted, or dropped; which one is free
 
 10 Slice ports
 ==============

@@ -692,9 +692,12 @@ clk_bus cycles, so an access that is on its way to the core register file is
 answered and its handshake closed within 4 more.
 
 test_trst_n resets the TAP asynchronously, so any length clears it. Two
-test_clk cycles last 28 clk_core cycles, more than the 4 cycles that the core
-domain needs to see the request through its synchronizer and pipeline, abort
-the BIST session and clear the stored counts.
+test_clk cycles last 28 clk_core cycles. The core domain needs
+about 11 to end a BIST session and clear the stored counts. The BIST
+controller's clear pulse leaves about 9 cycles after test_trst_n falls, once
+the reset has passed its synchronizer and the session has been aborted and
+given 4 cycles to settle. The register stage beside each slice and the
+slice's own register add one cycle each.
 
 A core reset aborts a frame at both ends of every lane. The lane source must
 restart each lane at the first beat of a frame, and the map sink must discard

@@ -49,13 +49,15 @@ the notch from it until the abstract carries the outline itself.
 
 The block takes three clocks, listed in the following table.
 
-========  ========  ==========================================================
-Clock     Period    Source
-========  ========  ==========================================================
-clk_core  714 ps    chip core clock
-clk_bus   1,428 ps  clk_core divided by 2 outside the block
-test_clk  10 ns     chip test clock, also the TAP clock
-========  ========  ==========================================================
+========  ==================  ================================================
+Clock     Period              Source
+========  ==================  ================================================
+clk_core  714 ps              chip core clock
+clk_bus   1,428 ps            clk_core divided by 2 outside the block
+test_clk  10 ns or longer;    chip test clock, also the TAP clock
+          it may be stopped
+          at 0
+========  ==================  ================================================
 
 clk_bus must be divided from clk_core, with its rising edges aligned with
 every second rising edge of clk_core at the block's pins. The block times the

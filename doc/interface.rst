@@ -169,7 +169,7 @@ TOP_CHAINS is 8, so the scan ports are 24 bits wide for eight slices.
      - 1
      - in
      - 
-     - test clock, 10 ns, asynchronous
+     - test clock, asynchronous, 10 ns or longer; it may be stopped at 0
    * - test_trst_n
      - 1
      - in
@@ -215,7 +215,7 @@ TOP_CHAINS is 8, so the scan ports are 24 bits wide for eight slices.
 The registers are 32 bits wide, at byte addresses, in the core clock domain.
 Reserved bits read 0 and ignore writes, and signed fields read back without
 sign extension. Address bits 1:0 are ignored. The registers are listed in the
-following table, with reset values for SLICES = 8.
+following table. The reset value of ID is given for SLICES = 8.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +260,7 @@ following table, with reset values for SLICES = 8.
    * - 0x020 + 4k
      - BOUNDARY k
      - RW
-     - (k+1) << 27
+     - (k+1) << 27 for every SLICES
      - [29:0] boundary b_k, k = 0 to 6
    * - 0x040 + 4(3i+j)
      - ROT_ij
@@ -315,7 +315,7 @@ A write of 1 to CONTROL.start requests a frame. The request is accepted when
 no frame and no BIST session is running. STATUS.frame_busy is then 1 from the
 accepted start until FLAGS.frame_done is set. A request made while a frame or
 a BIST session runs is refused, which sets FLAGS.start_refused and changes
-nothing else.
+nothing else. A refused start still writes irq_enable.
 
 The flags are set by the events in the following table and cleared by writing
 1 to their bit, or by a core reset. A flag that is set by the hardware in the
@@ -324,8 +324,8 @@ cycle in which it is cleared stays set.
 ================  ==========================================================
 Flag              Set when
 ================  ==========================================================
-frame_done        every slice has finished its merge and its map end beat
-                  has been accepted
+frame_done        every map end beat has entered the top's lane pipeline
+                  (section 5.3)
 start_refused     a start is refused
 receive_overflow  a slice receives more than 2,048 entries in the frame
 order_error       a current entry is dropped for order or range
@@ -350,10 +350,10 @@ while the next frame runs. A frame with balanced ranges finishes within
 =================
 
 The slave follows AXI4-Lite with a 12-bit address and 32-bit data, on
-clk_bus. It holds one transaction at a time. After it accepts an address it
-accepts no further address, read or write, until the response of that
-transaction has been accepted. A write's address and data are accepted in the
-same cycle, once both AWVALID and WVALID are high.
+clk_bus. It holds one transaction at a time. After it accepts an address, it
+accepts a further address, read or write, only from the cycle after the
+response handshake of that transaction. A write's address and data are
+accepted in the same cycle, once both AWVALID and WVALID are high.
 
 Every transaction to a mapped address is answered with OKAY. A transaction to
 an unmapped address is answered with SLVERR, a read then returns 0 and a write
@@ -413,9 +413,10 @@ current_count. The age field of a current entry is ignored and replaced by 0.
 
 The map lane k carries the new map of key range k, in strictly ascending key
 order, followed by the end beat. At most 2,048 entries are sent in a frame,
-and with a merge overflow the highest keys are the ones left out. The frame
-is not done until every map end beat has been accepted, so a sink that holds
-map_ready low delays frame_done.
+and with a merge overflow the highest keys are the ones left out.
+frame_done is set once every map end beat has entered the top's lane
+pipeline, so up to four beats of a lane, its end beat included, can still
+wait for the sink.
 
 6 Resets at the ports
 =====================
@@ -588,7 +589,8 @@ or other resource is given in the following table.
    * - FLAGS clear and a hardware set of the same bit in one cycle
      - The flag stays set
    * - CONTROL write with start and irq_enable
-     - Both apply
+     - irq_enable is written, and the start is accepted or refused
+       (section 3.3)
    * - STAT read during a frame
      - Returns the live count; the cycle sampled is free
    * - FRAME_CYCLES read during a frame

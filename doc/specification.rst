@@ -345,8 +345,8 @@ entries that any slice reads or sorts in the frame and M is the largest
 number of current entries (end beat excluded) that any lane carries. The
 bound holds for balanced ranges, which means that every slice holds and
 receives the same count within 1%, the motion between frames is small
-(rotation up to 2 degrees, translation up to 8 voxels), and the lane source
-and sink never stall.
+(rotation up to 2 degrees about any point of the volume, plus a translation
+up to 8 voxels), and the lane source and sink never stall.
 
 Every phase moves one entry a cycle, which gives N for distribute, 5N for
 the sort and N + M for the merge. The fixed overhead comes to 200 cycles,
@@ -547,13 +547,15 @@ input registers, not by adding delay buffers on each of their 1,184 inputs.
 The clocks are listed in the following table. The names are the constraint
 names.
 
-========  ========  =========================================================
-Clock     Period    Use
-========  ========  =========================================================
-clk_core  714 ps    all functional logic and memory BIST
-clk_bus   1,428 ps  AXI4-Lite slave
-test_clk  10 ns     TAP in every mode, every scan flop in shift mode
-========  ========  =========================================================
+========  ==================  ================================================
+Clock     Period              Use
+========  ==================  ================================================
+clk_core  714 ps              all functional logic and memory BIST
+clk_bus   1,428 ps            AXI4-Lite slave
+test_clk  10 ns or longer;    TAP in every mode, every scan flop in shift mode
+          it may be stopped
+          at 0
+========  ==================  ================================================
 
 clk_bus is divided by 2 from clk_core outside the block, with its rising edges
 aligned with every second rising edge of clk_core, and paths between the two
@@ -692,7 +694,7 @@ clk_bus cycles, so an access that is on its way to the core register file is
 answered and its handshake closed within 4 more.
 
 test_trst_n resets the TAP asynchronously, so any length clears it. Two
-test_clk cycles last 28 clk_core cycles. The core domain needs
+test_clk cycles last at least 28 clk_core cycles. The core domain needs
 about 11 to end a BIST session and clear the stored counts. The BIST
 controller's clear pulse leaves about 9 cycles after test_trst_n falls, once
 the reset has passed its synchronizer and the session has been aborted and

@@ -173,12 +173,13 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256 $(TOP_RESULTS)/4_cts.odb
 # Each pass in TOP_ECO_PASSES gets a session that repairs the routed layout
 # against one set of constraints: flow/tau_top/eco_PASS.sdc where it exists,
 # else the mode's own constraints/tau_top/PASS.sdc. The scan_enable pass
-# sizes the scan-enable tree for slew, and the shift pass leaves the scan
-# flops' D pins out of its hold repair (see those files). The last pass's
+# sizes the scan-enable tree for slew, the shift pass leaves the scan flops'
+# D pins out of its hold repair, and the last pass mends the paths that
+# sign-off reads worse than the flow (see those files). The last pass's
 # layout stands for the fill stage, which the flow would otherwise copy from
 # the router's result. The flow's run target does not pass on the router's
 # exit status, so each pass is judged by the layout that it writes.
-TOP_ECO_PASSES ?= scan_enable shift func mbist
+TOP_ECO_PASSES ?= scan_enable shift func mbist last
 top_eco_sdc = $(firstword $(wildcard $(FLOW_ROOT)/flow/tau_top/eco_$(1).sdc) $(FLOW_ROOT)/constraints/tau_top/$(1).sdc)
 
 $(TOP_STAMPS)/eco.sha256: $(TOP_STAMPS)/route.sha256 flow-always

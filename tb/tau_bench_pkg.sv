@@ -6,7 +6,11 @@ package tau_bench_pkg;
   // --------------------------------------------------------------------------
   // Sizes
   // --------------------------------------------------------------------------
+`ifdef BENCH_SLICES
+  localparam int SLICES     = `BENCH_SLICES;
+`else
   localparam int SLICES     = 8;
+`endif
   localparam int RUN_DEPTH  = 2048;
   localparam int COUNTS     = 10;
   localparam int COUNT_MAX  = 65535;

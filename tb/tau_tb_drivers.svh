@@ -333,6 +333,7 @@
   // the rising edge and taken on the falling edge, as the SoC's TAP retimes
   // it, so the bit taken is the one shifted out at the next rising edge.
   realtime tap_update_time = 0.0;
+  realtime tap_capture_time = 0.0;
 
   task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
     @(negedge test_clk);
@@ -405,6 +406,7 @@
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
     tap_step(length == 0 || pause_after == 0, 1'b0, tdo);
+    tap_capture_time = $realtime;
     if (pause_after == 0) begin
       tap_pause(length == 0);
     end

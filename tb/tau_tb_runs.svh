@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tau_tb_runs.svh  The twelve runs of the testbench
+// tau_tb_runs.svh  The runs of the testbench
 // ----------------------------------------------------------------------------
 
   bit used_keys [logic [29:0]];
@@ -624,7 +624,7 @@
   // --------------------------------------------------------------------------
   task automatic run_unbalanced();
     tau_config next;
-    int        sizes [SLICES] = '{900, 650, 500, 380, 280, 200, 140, 90};
+    int        sizes [8] = '{900, 650, 500, 380, 280, 200, 140, 90};
     int        x;
     int        y;
     int        z;
@@ -784,6 +784,16 @@
     reg_check(ADDR_FLAGS, 32'h0, "FLAGS after an empty MBIST_CMD scan");
   endtask
 
+  // Fail bits of every macro, as a planted fault sets them
+  function automatic logic [127:0] every_macro();
+    logic [127:0] map;
+    map = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      map[16*s +: 16] = 16'hFFFF;
+    end
+    return map;
+  endfunction
+
   task automatic check_bist_result(input logic [MBIST_STATUS_W-1:0] status, input bit fault, input string when);
     logic [127:0] fails;
     fails = status[130:3];
@@ -796,13 +806,24 @@
     if (status[2] !== 1'b0) begin
       report($sformatf("MBIST_STATUS.refused %s", when), "0", $sformatf("%b", status[2]));
     end
-    if (fails !== (fault ? {128{1'b1}} : 128'h0)) begin
+    if (fails !== (fault ? every_macro() : 128'h0)) begin
       report($sformatf("MBIST_STATUS fail map %s", when), fault ? "every macro failing" : "no macro failing",
              $sformatf("%032h", fails));
     end
   endtask
 
   realtime bist_request_time = 0.0;
+
+  // STATUS polled until mbist_done, for at most 20,000 cycles
+  task automatic wait_bist_done(output logic [31:0] value);
+    int polls;
+    polls = 0;
+    do begin
+      core_cycles(100);
+      reg_read(ADDR_STATUS, value);
+      polls++;
+    end while (value[STATUS_MBIST_DONE] !== 1'b1 && polls < 200);
+  endtask
 
   // A session as test equipment runs it: MBIST_CMD and MBIST_STATUS through
   // the TAP. STATUS is polled in between because a TAP poll takes 1.4 us.
@@ -811,7 +832,6 @@
     logic [MBIST_STATUS_W-1:0] status;
     logic [31:0]               value;
     realtime                   began;
-    int                        polls;
     tap_instruction(IR_MBIST_CMD);
     while ($realtime < request_at - 4.5 * test_period_ns) begin
       core_cycles(1);
@@ -828,12 +848,7 @@
     if (status[0] !== 1'b0) begin
       report("MBIST_STATUS.done during a session", "0", $sformatf("%b", status[0]));
     end
-    polls = 0;
-    do begin
-      core_cycles(100);
-      reg_read(ADDR_STATUS, value);
-      polls++;
-    end while (value[STATUS_MBIST_DONE] !== 1'b1 && polls < 200);
+    wait_bist_done(value);
     bist_cycles = int'(($realtime - began) / core_period_ns);
     note($sformatf("BIST done after about %0d cycles", bist_cycles));
     if (value[STATUS_MBIST_BUSY] !== 1'b0 || value[STATUS_MBIST_DONE] !== 1'b1) begin
@@ -851,6 +866,7 @@
 
   task automatic run_bist_fault();
     logic [MBIST_STATUS_W-1:0] status;
+    bit                        finished;
     if (!$test$plusargs("sram_fault")) begin
       report("+sram_fault", "the run's plusargs to plant a fault in every macro", "missing");
     end
@@ -871,9 +887,7 @@
     end
 
     // A core reset clears done, pass and the fail bits that were held
-    pulse_core_reset();
-    core_cycles(12);
-    forget_core_state();
+    status_across_core_reset(10.0, 1'b1, finished);
     tap_shift_dr(MBIST_STATUS_W, '0, status);
     if (status[1:0] !== 2'b00 || status[130:3] !== 128'h0) begin
       report("MBIST_STATUS after a core reset", "done 0, pass 0 and no fail bit",
@@ -885,6 +899,78 @@
   task automatic forget_core_state();
     config_mirror.set_reset();
     reference.clear_maps();
+  endtask
+
+  // A BIST run requested through the TAP and left to finish
+  task automatic bist_to_done(input string when);
+    logic [31:0] value;
+    tap_mbist_command();
+    wait_bist_done(value);
+    if (value[STATUS_MBIST_DONE] !== 1'b1) begin
+      report($sformatf("STATUS.mbist_done %s", when), "1", $sformatf("%08h", value));
+    end
+    reference.clear_stored();
+  endtask
+
+  function automatic string status_text(logic [MBIST_STATUS_W-1:0] status);
+    return $sformatf("done %b pass %b refused %b fail map %032h", status[0], status[1], status[2], status[130:3]);
+  endfunction
+
+  // MBIST_STATUS captured while a core reset goes through, with the falling
+  // edge of rst_core_n placed lead_ns before the rising edge of test_clk that
+  // leaves Capture-DR. done reaches the TAP through a synchronizer, so the
+  // capture may hold the finished result or the cleared one, but never a mix.
+  task automatic status_across_core_reset(input real lead_ns, input bit fault, output bit finished);
+    logic [MBIST_STATUS_W-1:0] status;
+    logic [127:0]              fails;
+    logic [127:0]              held_fails;
+    realtime                   capture_time;
+    realtime                   fall_time;
+    string                     point;
+    bit                        consistent;
+    point = $sformatf("rst_core_n %0.1f ns before the capture", lead_ns);
+
+    // The scan enters Select-DR and Capture-DR on the next two rising edges
+    // and captures on the third
+    tap_instruction(IR_MBIST_STATUS);
+    capture_time = test_rise_time + 3.0 * test_period_ns;
+    fall_time    = 0.0;
+    fork
+      begin
+        #(capture_time - lead_ns - $realtime);
+        fall_time = $realtime;
+        pulse_core_reset();
+      end
+      tap_shift_dr(MBIST_STATUS_W, '0, status);
+    join
+    forget_core_state();
+    if (tap_capture_time - fall_time < lead_ns - 0.002 || tap_capture_time - fall_time > lead_ns + 0.002) begin
+      report($sformatf("reset placement, %s", point), $sformatf("%0.3f ns", lead_ns),
+             $sformatf("%0.3f ns", tap_capture_time - fall_time));
+    end
+
+    // Finished or cleared
+    fails      = status[130:3];
+    held_fails = fault ? every_macro() : 128'h0;
+    finished   = status[0] === 1'b1;
+    if (finished) begin
+      consistent = status[1] === !fault && fails === held_fails;
+    end else begin
+      consistent = status[1] === 1'b0 && fails === 128'h0;
+    end
+    if (!consistent || status[2] !== 1'b0) begin
+      report($sformatf("MBIST_STATUS, %s", point),
+             $sformatf("done 1, pass %b and fail map %032h, or done 0, pass 0 and no fail bit, with refused 0",
+                       !fault, held_fails), status_text(status));
+    end
+    note($sformatf("%s: %s", point, status_text(status)));
+
+    // Cleared once the reset has gone through
+    tap_shift_dr(3, '0, status);
+    if (status[2:0] !== 3'b000) begin
+      report($sformatf("MBIST_STATUS after the core reset, %s", point), "done 0, pass 0, refused 0",
+             $sformatf("%b", status[2:0]));
+    end
   endtask
 
   task automatic expect_bist_idle(input string when);
@@ -905,6 +991,7 @@
     logic [MBIST_STATUS_W-1:0] status;
     logic [31:0]               value;
     realtime                   session_request;
+    bit                        finished;
 
     source_gap_percent = 10;
     sink_ready_percent = 90;
@@ -968,6 +1055,12 @@
     mark_stored_keys();
     fresh_lanes(config_mirror, 40, 0, 1023);
     run_frame_or_stop("bist after session");
+
+    // MBIST_STATUS captured across a core reset, first with the result of
+    // the run above, then with that of a new run
+    status_across_core_reset(6.0, 1'b0, finished);
+    bist_to_done("before a capture across a core reset");
+    status_across_core_reset(15.0, 1'b0, finished);
 
     // MBIST_CMD during a frame is refused and flagged; the frame goes on
     tap_instruction(IR_MBIST_CMD);
@@ -1530,4 +1623,26 @@
       run_frame_or_stop($sformatf("boundary parts from %0d", source));
     end
     $display("NOTE  boundary part keys per slice%s", count_text(OUTPUT_COUNT));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // 13  status_reset: MBIST_STATUS captured across a core reset
+  // --------------------------------------------------------------------------
+  // A core reset clears done, so every point needs a BIST run of its own
+  localparam int  STATUS_RESET_POINTS  = 26;
+  localparam real STATUS_RESET_STEP_NS = 1.0;
+
+  task automatic run_status_reset();
+    bit finished;
+    int finished_points;
+    finished_points = 0;
+    tap_check_idcode("after reset");
+    reg_check(ADDR_ID, ID_VALUE, "ID, which gives the slice count");
+    for (int point = 0; point < STATUS_RESET_POINTS; point++) begin
+      bist_to_done($sformatf("before point %0d", point));
+      status_across_core_reset(point * STATUS_RESET_STEP_NS, 1'b0, finished);
+      finished_points += int'(finished);
+    end
+    note($sformatf("%0d slices: %0d of %0d captures held the finished result, the others the cleared one", SLICES,
+                   finished_points, STATUS_RESET_POINTS));
   endtask

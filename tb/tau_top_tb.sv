@@ -17,7 +17,13 @@ module tau_top_tb;
 
   logic [SLICES-1:0] map_ready = '0;
 
+  // A smaller slice count is built only on request; the default build keeps
+  // the design's own parameter value.
+`ifdef BENCH_SLICES
+  tau_top #(.SLICES(SLICES)) dut (.*);
+`else
   tau_top dut (.*);
+`endif
 
   // --------------------------------------------------------------------------
   // Run state
@@ -84,10 +90,12 @@ module tau_top_tb;
   // next rising edge at a given time, which only ever lengthens a low phase.
   realtime test_align_time = 0.0;
   bit      test_align_pending = 1'b0;
+  realtime test_rise_time = 0.0;
 
   initial begin : test_clock
     #(3.217);
     forever begin
+      test_rise_time = $realtime;
       test_clk = 1'b1;
       #(test_period_ns / 2.0);
       test_clk = 1'b0;
@@ -363,7 +371,7 @@ module tau_top_tb;
     wait (run_started);
     case (run_name)
       "workload", "edges", "bist", "bist_fault", "resets", "aging", "combine", "config", "unbalanced",
-      "identity", "overflow", "arbiter": ;
+      "identity", "overflow", "arbiter", "status_reset": ;
       default: begin
         report("+test", "a known run name", run_name);
         finish_run();
@@ -463,6 +471,14 @@ module tau_top_tb;
     wait (run_started);
     if (run_name == "arbiter") begin
       run_arbiter();
+      finish_run();
+    end
+  end
+
+  initial begin : status_reset_run
+    wait (run_started);
+    if (run_name == "status_reset") begin
+      run_status_reset();
       finish_run();
     end
   end

@@ -5,6 +5,7 @@
 #   make bench                   every run in Verilator
 #   make bench-four-state             every run in Poppy, four-state
 #   make bench-run TEST=resets   one run in Verilator (SEED=N for another seed)
+#   make bench-status-reset      status_reset in Verilator at 8 and at 5 slices
 #   make bench-slice             every run of the slice bench in Verilator
 #   make bench-slice-four-state  every run of the slice bench in Poppy
 
@@ -40,13 +41,16 @@ bench_plusargs = $(shell python3 -c "import json; d = json.load(open('$(BENCH_DE
 # ----------------------------------------------------------------------------
 VERILATOR_BIN := $(BENCH_DIR)/verilator/Vtau_top_tb
 
+# $(1) build folder, $(2) further options
+verilate_bench = mkdir -p $(1); \
+  verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-INITIALDLY $(2) \
+    $(addprefix -I,$(BENCH_INC)) --top-module tau_top_tb -Mdir $(1) \
+    $(RTL_FILES) $(SIM_MODELS) $(addprefix -v ,$(KIT_MODELS)) $(BENCH_FILES) \
+    > $(1)/build.log 2>&1 || (tail -40 $(1)/build.log; exit 1)
+
 $(VERILATOR_BIN): $(BENCH_SOURCES)
-	mkdir -p $(BENCH_DIR)/verilator
-	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps \
-	  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-INITIALDLY \
-	  $(addprefix -I,$(BENCH_INC)) --top-module tau_top_tb -Mdir $(BENCH_DIR)/verilator \
-	  $(RTL_FILES) $(SIM_MODELS) $(addprefix -v ,$(KIT_MODELS)) $(BENCH_FILES) \
-	  > $(BENCH_DIR)/verilator/build.log 2>&1 || (tail -40 $(BENCH_DIR)/verilator/build.log; exit 1)
+	$(call verilate_bench,$(BENCH_DIR)/verilator)
 
 # A run passes when its last line is BENCH PASS; any other ending is a miss
 define bench_verdict
@@ -72,6 +76,29 @@ bench: $(VERILATOR_BIN)
 	  $(MAKE) --no-print-directory -s bench-run TEST=$$test SEED=$(SEED) || failed=$$((failed + 1)); \
 	done; \
 	echo "$$failed of $(words $(BENCH_TESTS)) runs missed, $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# MBIST_STATUS across a core reset, at two slice counts
+# ----------------------------------------------------------------------------
+# Each slice count has its own build. BENCH_SLICES sets the bench's slice
+# count and the design's parameter, which the default build leaves alone.
+STATUS_RESET_SLICES := 8 5
+
+$(BENCH_DIR)/slices_%/Vtau_top_tb: $(BENCH_SOURCES)
+	$(call verilate_bench,$(@D),-DBENCH_SLICES=$*)
+
+.PHONY: bench-status-reset
+
+bench-status-reset: $(foreach count,$(STATUS_RESET_SLICES),$(BENCH_DIR)/slices_$(count)/Vtau_top_tb)
+	@failed=0; \
+	for count in $(STATUS_RESET_SLICES); do \
+	  log=$(BENCH_DIR)/slices_$$count/status_reset.log; \
+	  $(BENCH_DIR)/slices_$$count/Vtau_top_tb +test=status_reset +seed=$(SEED) +period_ns=$(PERIOD_NS) \
+	    2>&1 | grep -v "^- " > $$log; \
+	  ($(call bench_verdict,status_reset at $$count slices,$$log)) || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed of $(words $(STATUS_RESET_SLICES)) slice counts missed"; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------

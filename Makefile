@@ -324,10 +324,10 @@ grid-tables:
 # Continuous integration
 # ============================================================================
 # Steps run in this order, each one only after the one before has passed.
-# The top's full sign-off run takes longer than CI allows beside the rest; CI
-# runs the top's checks whose results on the committed layout are known (the
-# README lists the others), and the slice's full run.
-CI_TOP_CHECKS ?= lock,design,logic,layout,slack,electrical,parasitics,corners
+# Each level's early run judges its placed DEF. The top's run leaves out the
+# gate-level runs (gatesim) and the decks (drc, lvs), which only its full run
+# makes, because with them CI would come close to its time limit.
+CI_TOP_CHECKS ?= lock,design,bench,coverage,mutants,logic,layout,timing,goals,levels
 
 .PHONY: ci
 ci:
@@ -337,11 +337,13 @@ ci:
 	$(MAKE) synth-slice synth-top
 	$(MAKE) equiv-slice equiv-top
 	$(MAKE) final-slice abstract-slice
+	$(MAKE) early-slice
 	$(MAKE) final-top abstract-top
+	$(MAKE) early-top
 	$(MAKE) place-timing check-floorplan check-routed
 	$(MAKE) equiv-final-slice equiv-final-top
 	$(MAKE) gate flat-timing handoff
-	$(MAKE) -j 2 static-ir ci-signoff-slice
+	$(MAKE) -j 3 static-ir ci-signoff-slice bench-status-reset
 	signoff run signoff/tau_top.toml -j 8 --only $(CI_TOP_CHECKS) --out build/signoff_ci/tau_top
 
 # The slice's full run, beside the IR check in CI

@@ -22,7 +22,7 @@ bist_fault came more than 40 ns after its falling edge, outside the window.
 2 Testbench
 ===========
 
-Commit ``6f3a569`` adds the run status_reset. It makes 26 BIST runs, and after
+Commit ``f8b1037`` adds the run status_reset. It makes 26 BIST runs, and after
 each one loads MBIST_STATUS and captures it while rst_core_n is held low for
 16 clk_core cycles. The falling edge is placed 0 to 25 ns before the rising
 test_clk edge that leaves Capture-DR, in 1 ns steps, and is computed from the
@@ -34,7 +34,7 @@ reset must read done, pass and refused 0. No frame runs during the sweep.
 The same check was added to two sign-off runs. bist captures at 6 ns (on the
 result of its earlier BIST run) and at 15 ns (after one more BIST run).
 bist_fault captures at 10 ns on its failing result, so the fail map is
-covered as well as pass. Commit ``3a4c452`` adds ``make
+covered as well as pass. Commit ``e47193a`` adds ``make
 bench-status-reset``, which builds the testbench at 8 and at 5 slices
 (``BENCH_SLICES``) and runs status_reset in both builds. The build that
 sign-off uses instantiates the design with no parameter override.

@@ -181,17 +181,24 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs lint, the model and script tests, the unit and hub benches,
-synthesis and equivalence of both levels, the flow of both levels to GDS with
-their views, the placed-timing, floorplan and routed-layout checks, the
-equivalence of the routed netlists, the gate-level simulations, flat timing,
-the hand-off views, the static IR check, the slice's full sign-off run, and
-the top's sign-off checks outside the function and deck groups. The top's
-full run, with the function and deck groups, is made and recorded outside CI
-(runs/signoff_tau_top.txt), because with the rest it would take CI close to
-its time limit. A miss that an own check finds counts as listed only where
-`signoff/pending` names it. Other targets: `make bench`, `make final-top`,
-`make handoff`, `make signoff`.
+It runs, in this order: lint; the model and script tests; the unit and hub
+benches; synthesis and equivalence of both levels; the flow of the slice to
+GDS with its views and `signoff run --early` on its placed DEF; the same for
+the top; the placed-timing, floorplan and routed-layout checks; the
+equivalence of the routed netlists; the gate-level simulations, flat timing
+and the hand-off views; then the static IR check, the top-level
+testbench's status-reset run at 8 and at 5 slices (`make
+bench-status-reset`) and the slice's full sign-off run side by side; and
+last the top's sign-off run with the checks lock, design, bench, coverage,
+mutants, the logic, layout and timing groups (sdc, constrained, exceptions,
+clocks and slack among them), goals and levels. Each step runs only once
+the one before has passed. The top's gatesim, drc and lvs checks run only in
+its full run, which is made and recorded outside CI
+(runs/signoff_tau_top.txt), because with them CI would come close to its
+time limit; the top's gate-level simulations of `make gate` run in CI. A
+miss that an own check finds counts as listed only where `signoff/pending`
+names it. Other targets: `make bench`, `make final-top`, `make handoff`,
+`make signoff`.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS at both levels signs the design off. It also needs the

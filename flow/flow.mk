@@ -186,6 +186,7 @@ $(TOP_STAMPS)/eco.sha256: $(TOP_STAMPS)/route.sha256 flow-always
 	$(call write_stamp,$@,$(TOP_STAMPS)/route.sha256 $(FLOW_ROOT)/flow/common/eco.tcl \
 	  $(FLOW_ROOT)/flow/common/port_buffers.tcl $(FLOW_ROOT)/flow/common/eco_lane_inputs.tcl $(ECO_REPAIR_TCL) $(TOP_SDC_ALL) \
 	  $(FLOW_ROOT)/flow/tau_top/eco_port_clock.tcl $(FLOW_ROOT)/flow/tau_top/eco_test_clock.tcl \
+	  $(FLOW_ROOT)/flow/tau_top/eco_hold_cells.tcl \
 	  $(FLOW_ROOT)/flow/common/eco_setup_swap.tcl \
 	  $(foreach pass,$(TOP_ECO_PASSES),$(call top_eco_sdc,$(pass))))
 

@@ -62,11 +62,12 @@ if {$::port_buffers_added > 0} {
 }
 
 # Level hooks
-# A level can change its clocks on the extracted layout before the repair of
-# a pass, which then routes those changes with its own: ECO_CLOCK_TCL in the
-# pass that ECO_CLOCK_MODE names, and ECO_TEST_CLOCK_TCL in the pass that
-# ECO_TEST_CLOCK_MODE names, on that mode's timing.
-foreach hook {CLOCK TEST_CLOCK} {
+# A level can change its layout on the extracted database before the repair
+# of a pass, which then routes those changes with its own: ECO_CLOCK_TCL in
+# the pass that ECO_CLOCK_MODE names, ECO_TEST_CLOCK_TCL in the pass that
+# ECO_TEST_CLOCK_MODE names and ECO_HOLD_CELLS_TCL in the pass that
+# ECO_HOLD_CELLS_MODE names, on that mode's timing.
+foreach hook {CLOCK TEST_CLOCK HOLD_CELLS} {
   if {[info exists ::env(ECO_${hook}_TCL)] && $::env(ECO_MODE) eq $::env(ECO_${hook}_MODE)} {
     source $::env(ECO_${hook}_TCL)
   }

@@ -173,6 +173,17 @@ export TEST_CLOCK_FEED_PIN   = u_clock_mux_core.u_mux/B1
 export TEST_CLOCK_FEED_CELL  = $(PORT_BUFFER_CELL)
 export TEST_CLOCK_STEP_TOLERANCE = 8
 export TEST_CLOCK_CUT_REACH  = 10
+# In the last pass, the register inputs in HOLD_CELL_PINS get delay cells of
+# their own (eco_hold_cells.tcl). Lane 6's capture_data[47] missed hold at
+# sign-off by 3.0 ps at FF in func and 5.4 ps in shift, and the repair could
+# not mend it, since its input's buffer also feeds a load with little setup
+# (run r35). Two SLVT buffers give about 14 ps at FF; the register's setup
+# at SS has 41.6 ps to give.
+export ECO_HOLD_CELLS_TCL    = $(FLOW_TOP)/eco_hold_cells.tcl
+export ECO_HOLD_CELLS_MODE   = last
+export HOLD_CELL_MASTER      = BUFx2_ASAP7_75t_SL
+export HOLD_CELL_COUNT       = 2
+export HOLD_CELL_PINS        = u_lane_pipe.g_lane[6].u_cur_port.capture_data[47]$$_DFFE_PP_/D
 # In the functional pass, after its repair, the registers that launch paths
 # under the setup margin, in ps, take the SLVT cell of their function if
 # every path from them keeps the hold margin (eco_setup_swap.tcl). The

@@ -6,7 +6,9 @@
 # register. After the mbist pass of run r35, sign-off found the misses
 # below, each on a path that the flow read as met. This pass times func
 # mode with extra uncertainty at those registers' clock pins, so that its
-# repair takes the difference up. It is not a sign-off mode.
+# repair takes the difference up. Lane 6's capture_data[47], whose hold the
+# repair could not mend, gets delay cells of its own (HOLD_CELL_PINS). It
+# is not a sign-off mode.
 source [file join [file dirname [info script]] ../../constraints/tau_top/func.sdc]
 
 # Clock pins of registers, each pattern matching at least one
@@ -28,13 +30,6 @@ proc eco_last_clock_pins {patterns} {
 set_clock_uncertainty -setup [expr {21 + 15}] [eco_last_clock_pins {
   {g_slice[6].u_link.ctl_stat_data[13]$_SDFF_PP0_}
   {u_regs.rdata_q[14]$_SDFFE_PP0P_}
-}]
-
-# Lane 6 current input
-# Hold at FF: -3.0 ps in func and mbist and -5.4 ps in shift from
-# cur_data[431]. Its setup at SS has 41.6 ps to give.
-set_clock_uncertainty -hold [expr {8 + 15}] [eco_last_clock_pins {
-  {u_lane_pipe.g_lane[6].u_cur_port.capture_data[47]$_DFFE_PP_}
 }]
 
 # Lane 4 map ready

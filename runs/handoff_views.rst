@@ -116,3 +116,13 @@ the top's margins, is unchanged from section 4
 (``build/handoff/port_timing/summary.txt``): from -0.8 to +2.0 ps in setup
 and from -0.5 to 0.0 ps in hold at every corner. The top's SDC files were not
 read back, as before.
+
+6 Run r35
+=========
+
+``make handoff`` and ``make handoff-manifest`` were run again on run r35's
+build (the top laid out again; the slice unchanged), and the manifest lists
+those views. The slice's view against its routed layout, with the top's
+margins, is unchanged from section 4: from -0.8 to +2.0 ps in setup and from
+-0.5 to 0.0 ps in hold at every corner. The top's SDC files were not read
+back, as before.

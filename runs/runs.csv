@@ -75,3 +75,7 @@ tau_top,r33,2035a1e,GDS,-13,-13,-7.2,12,0,,"10 threads through .ci/run in a clea
 tau_top,r33-full,9181e61,sign-off,-13,-13,-7.2,,0,,"full sign-off with --record on the build of run r33: SIGNOFF OPEN, every failing item pending; runs/signoff_tau_top.txt"
 tau_top,r34-first,0c1947f,GDS,2,0,9.9,12,0,,"10 threads, first build: run r33's route with the ECO's test clock feed and SLVT launch flops; sign-off setup +1.5 ps, hold met in every mode (shift at SS from -7.2 to +13.2 ps), port skew 41.4 ps at SS (312 over); own flat timing met in every mode; full sign-off stopped on the electrical check (323.7 ps of slew on the test clock's tree, a chain cut that left a BUFx2 on a 170 um wire); runs/flow_top_r34.rst"
 tau_top,r34,4d1c060,sign-off,2,0,9.9,12,0,,"10 threads, second build: the first build's scan-enable pass with the shift, func and mbist passes run again after the test clock's chain cuts were kept within 10 um; full sign-off on e66136f: setup +1.6 ps, hold met in every mode and corner, electrical passes, port skew 41.5 ps at SS (328 over), levels failed for want of the slice's own run in that build folder (OPEN with it in place); own flat timing -4.1 ps at 3 lane inputs; runs/flow_top_r34.rst"
+tau_top,r35-first,1506848,ECO (shift pass),,,,413,,,"10 threads: the top laid out again from synthesis for the BIST result registers (55,812 cells); stopped in the shift pass's test clock step (FLW-0969): no run of the bus multiplexer's delay chain matched the step of 78.3/54.3 ps within 6 ps (best 6.6 ps off at FF); runs/flow_top_r35.rst"
+tau_top,r35-second,7f2cc2b,sign-off,-8.4,-11.1,-5.4,413,0,,"10 threads, step tolerance 8 ps: to GDS; sign-off without the function group: setup -8.4 ps at SS (2 endpoints on slice 6's status read), hold -3.0 ps at FF in func and -5.4 ps in shift (lane 6 capture_data[47]), -1.6 ps at TT in shift (9 registers of lane 4's map port stage); port skew 41.8 ps at SS (69 over); drc, lvs, ir, routing pass; runs/flow_top_r35.rst"
+tau_top,r35-third,2ad91ac,GDS,,,,413,0,,"10 threads, last ECO pass with extra uncertainty at those registers: the flow's timer mended the setup misses (+0.3 ps against the extra 15 ps) but read lane 6 capture_data[47] at -14.5 ps against its extra 15 ps before and after the repair; not signed off; runs/flow_top_r35.rst"
+tau_top,r35,3865ca9,sign-off,0.1,0,1.0,413,0,,"10 threads, fourth build: the last ECO pass with two SLVT buffers in front of lane 6's capture_data[47]; full sign-off with --record: SIGNOFF OPEN (port skew 41.8 ps at SS with 69 over, the die-area goal and the slice's goal through levels), setup +0.13 ps at SS, hold +1.0 ps (shift at FF), power 584.0 mW, ir 2.24% / 1.96%, mutants 28 of 30 and 20 of 20; own flat timing -0.1 ps at 1 lane input; runs/flow_top_r35.rst"

@@ -16,12 +16,13 @@ sign-off command's bench check runs on the RTL and the netlists, and the
 others are runs of the flow or of the project's own checks. Findings marked
 with a model test are also covered by the reference model's own tests
 (``tests/model``). The hub testbench is ``tb/hub``. All twelve testbench runs
-pass on the RTL in the full sign-off runs of both levels (run r34 for the
+pass on the RTL in the full sign-off runs of both levels (run r35 for the
 top). The results of the flow runs named in the last column are given in
 runs/ and in the README with the commit they come from. Where a run misses
 its target, the miss is listed in signoff/pending. Findings R23 to R26 were
 found after the review, at the first placement of the top and by reasoning
-about its fix. No later finding has been recorded.
+about its fix, and R27 by a sweep of a core reset against the capture of
+MBIST_STATUS. No later finding has been recorded.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +67,7 @@ about its fix. No later finding has been recorded.
        M9 groups and doubled M7 where the drop split by layer showed the
        need.
      - static IR at 1.25 x both peaks (own check, by tile;
-       runs/static_ir.txt, run r34)
+       runs/static_ir.txt, run r35)
    * - R5
      - All wiring to column 3, about 400 to 500 wires, passed one channel
        with about 330 usable tracks.
@@ -235,8 +236,19 @@ about its fix. No later finding has been recorded.
        pin, as IEEE 1149.1 requires at the chip boundary. The test ports keep
        one budget.
      - +test=bist and the gate-level BIST runs, which take TDO on the falling
-       edge; output timing of test_tdo in the top's sign-off of run r34,
+       edge; output timing of test_tdo in the top's sign-off of run r35,
        which meets the budget
+   * - R27
+     - A core reset cleared done, pass and the fail map at one edge while the
+       TAP's synchronized done stayed high for up to two test_clk periods, so
+       a capture of MBIST_STATUS in that window read done 1, pass 0 and no
+       failing macro.
+     - serious
+     - pass and the fail map are written only at the end of a run, while
+       done is low, and never cleared; the TAP reads them only while its
+       synchronized done is high.
+     - status_reset at 8 and 5 slices (``make bench-status-reset``),
+       +test=bist, +test=bist_fault
 
 2 Planned size
 ==============

@@ -14,14 +14,14 @@ corner for the SoC's safety-monitor island, so the outline runs through
 (744.024, 335.418) and (744.024, 0) um. Its function, floorplan and budgets
 are given in the specification, and its ports and registers in the interface
 specification. This document lists what the chip must provide and observe
-around the block. Figures from the layout are from run r34 unless a figure
+around the block. Figures from the layout are from run r35 unless a figure
 names another run.
 
 2 Pins
 ======
 
 Every signal pin sits on the edge that its data flow faces. The pins of run
-r34 are listed by edge and layer in the following table. Every lane bus has
+r35 are listed by edge and layer in the following table. Every lane bus has
 eight lanes of 64 data bits.
 
 ======  ============================================  ======  ===============
@@ -82,8 +82,8 @@ outside the block. It is counted from the mean arrival of the port's clock at
 the block's registers, not from the clock pin, so the chip must balance its
 launch and capture clocks against that arrival. Every port register must be
 clocked within 5% of the period (35.7 ps for clk_core) of that mean at each
-corner; on run r34 that holds at TT and FF, and at SS 312 of the 1,104
-clk_core port registers are up to 41.4 ps after the mean (listed in
+corner; on run r35 that holds at TT and FF, and at SS 69 of the 1,104
+clk_core port registers are up to 41.8 ps after the mean (listed in
 signoff/pending). The budgets are listed in the following table.
 
 =====================================  =========  ========  ========
@@ -190,7 +190,7 @@ test_mode = 1 and test_se = 1, and every port is then timed against test_clk.
 
 Bits 2s and 2s+1 of test_si and test_so are the two chains of slice s, and
 bits 16 to 23 are the top's own chains. The chain lengths of the routed
-netlists of run r34 are given in the following table.
+netlists of run r35 are given in the following table.
 
 ===========  ======  ===============  ========
 Chains       Count   Flops a chain    Inverts
@@ -224,7 +224,7 @@ MBIST_STATUS  1001    131       BIST results
 test_tdo is launched on the rising edge of test_clk and meets the 5 ns output
 budget like the scan outputs. The SoC's chip-level TAP must retime TDO to the
 falling edge at the chip's pin, as IEEE 1149.1 requires at the chip boundary.
-On run r34 test_tdo meets its budget at every corner.
+On run r35 test_tdo meets its budget at every corner.
 
 The IDCODE manufacturer field is 0x000. A chip whose boundary-scan chain needs
 a registered manufacturer code must take it from its own TAP.
@@ -244,7 +244,7 @@ and is controlled through the TAP:
 A BIST request is refused while a frame runs, and bit 2 of MBIST_STATUS
 then reads 1. The chip's test sequence must therefore start BIST with no
 frame running, for example right after a core reset. BIST passes in
-simulation on the routed netlists of run r34, and a macro fault planted in
+simulation on the routed netlists of run r35, and a macro fault planted in
 that simulation shows as its fail bit.
 
 9 Power
@@ -264,9 +264,9 @@ SRAMs' typical-only model and assumed activity, so they are estimates.
 =========================  ==========  ==========  ==================================
 Workload                   Block       One slice   Source
 =========================  ==========  ==========  ==================================
-Distribute pass            388.0 mW    33.9 mW     own static IR check, run r34
-Memory BIST                527.2 mW    51.4 mW     own static IR check, run r34
-Testbench workload         584.8 mW    69.7 mW     sign-off power check, run r34 and
+Distribute pass            385.0 mW    33.9 mW     own static IR check, run r35
+Memory BIST                524.2 mW    51.4 mW     own static IR check, run r35
+Testbench workload         584.0 mW    69.7 mW     sign-off power check, run r35 and
                                                    the slice's full run
 =========================  ==========  ==========  ==================================
 
@@ -277,10 +277,10 @@ SRAMs. The chip's bump and package network must be sized for the larger.
 
 The static IR drop within 3% of the supply per rail is shared between the
 levels, because their drops add: 2.5% for the top's grid from the bumps to
-the slices' supply pins, and 0.5% inside a slice. On run r34 the slice stays
+the slices' supply pins, and 0.5% inside a slice. On run r35 the slice stays
 within its share (0.33%) and the two levels' drops added stay within 3% over
-every slice (1.75% at worst), but the top's grid misses its share on VSS at
-the die's west edge near (10, 187) um (3.07%) and in the hub (2.75%) at 1.25
+every slice (1.69% at worst), but the top's grid misses its share on VSS at
+the die's west edge near (10, 189) um (3.07%) and in the hub (2.60%) at 1.25
 times the peaks, so the block is not yet signed off for IR drop. Every miss
 is listed in signoff/pending.
 

@@ -19,106 +19,109 @@ in `tools/README.rst`.
 
 ## Status against the targets
 
-This tree builds the layouts of run r34 (runs/flow_top_r34.rst): the slice
-of run r31, unchanged by checksum, and run r33's top, whose placement and
-routing it keeps by checksum, with two more ECO steps: the core clock
-multiplexer takes test_clk from the port through one buffer, with the same
-step taken out of every delay chain of the test clock's tree, and the scan
-flops that launch the last near-critical paths take SLVT cells of the same
-footprint. Its figures come from the second build of run r34 on this host,
-from the flow files of commit 4d1c060: the top's full sign-off run with
-`--record` on commit e66136f (runs/signoff_tau_top.txt) and the own checks
-on that build (flat timing, static IR, gate-level runs, routed equivalence,
-routed-layout check, hand-off views); runs/flow_top_r34.rst also gives the
-first build's figures. The slice's figures are from its full and release runs on 3127de3
-with its own testbench as its design bench (runs/signoff_tau_slice.txt,
-runs/signoff_slice_bench.rst), on the same slice layout. `make signoff` has
-not been run on this tree; its last run, on release 1.0 (run r31), is in
-runs/signoff_release.rst. Timing is at the slow corner (SS, 0.63 V, 100 C)
-and the fast corner with extracted parasitics, propagated clocks, 5%
-derates and 21 ps setup and 8 ps hold uncertainty. Figures that pass
-through an SRAM rest on its typical-only timing view and are estimates, and
-so are power and IR drop.
+This tree builds the layouts of run r35 (runs/flow_top_r35.rst): the slice
+of run r31, unchanged by checksum, and a top laid out again from synthesis
+after the BIST controller's result registers changed (section RTL freeze),
+with the flow of run r34 and a last ECO pass that mends the paths that
+sign-off reads worse than the flow's timer, two delay cells in front of one
+lane input register among them. Every ECO step in the tree runs in this
+build. Its figures come from the top's full sign-off run with `--record` on
+commit 3865ca9, with the slice's own full run in the same build folder
+(runs/signoff_tau_top.txt), and from the own checks on that build (flat
+timing, gate-level runs, routed equivalence, routed-layout check, hand-off
+views) and on a CI run of the same commit, whose layout is equal by
+checksum (static IR). The slice's figures are from its full and release
+runs on 3127de3 with its own testbench as its design bench
+(runs/signoff_tau_slice.txt, runs/signoff_slice_bench.rst), on the same
+slice layout; its full run on this tree gave the same verdict. `make
+signoff` has not been run on this tree; its last run, on release 1.0 (run
+r31), is in runs/signoff_release.rst. Timing is at the slow corner (SS,
+0.63 V, 100 C) and the fast corner with extracted parasitics, propagated
+clocks, 5% derates and 21 ps setup and 8 ps hold uncertainty. Figures that
+pass through an SRAM rest on its typical-only timing view and are
+estimates, and so are power and IR drop.
 
-| Target | Required | Measured (run r34) | Where |
+| Target | Required | Measured (run r35) | Where |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF OPEN**: every check, mode and corner passes; the die-area goal is open. `--release` fails on that goal alone | runs/signoff_tau_slice.txt, runs/signoff_slice_bench.rst |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL** in the full run, on the levels item alone: that build folder held no run of the slice's own; with the slice's run on the same GDS in place, levels is OPEN as in run r33. Every other miss is on the pending list (port skew at SS, the die-area goal); every other check passes | runs/signoff_tau_top.txt |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN**: every miss is on the pending list (port skew at SS, the die-area goal, and through levels the slice's own open goal); every other check passes | runs/signoff_tau_top.txt |
 | Core clock, slice | 714 ps | +21.9 ps setup, +9.2 ps hold | sign-off slack |
-| Core clock, top | 714 ps | setup +1.6 ps at SS; hold met in every mode and corner (worst +9.9 ps, shift at FF); recovery met; every output budget met | sign-off slack |
+| Core clock, top | 714 ps | setup +0.13 ps at SS (a lane 6 input); hold met in every mode and corner (worst +1.0 ps, shift at FF); recovery met; every output budget met | sign-off slack |
 | test_tdo output budget | 5 ns | met: test_tdo is launched on the rising edge (embedded TAP) | sign-off slack |
-| Placed timing, top | within 5% (-36 ps) | +24.1 ps setup, +4.0 ps hold | `make place-timing` |
+| Placed timing, top | within 5% (-36 ps) | +43.4 ps setup, +4.0 ps hold | `make place-timing` |
 | Frame time, balanced ranges | 7N + M + 400 | 7,378 cycles for N = 1,010, M = 929 (bound 8,399) | sign-off bench |
 | Crossbar latency, no contention | at most 8 cycles | 8 cycles | hub bench |
 | Slice utilization | 63% routed | **61.7%**; a tile 12 rows lower routed at 63.2%, and the top on it routed clean only with setup 141 ps worse (runs r24, grid) | `make check-routed`, runs/flow_top_outline.rst |
 | Die area goals | slice 25,150, top 363,500 um^2 | **25,627** and **369,841** um^2 (open) | sign-off goals |
 | Layout rules | no class beyond a stock block's | pass at both levels on the draws run (top 750 of 3,750 windows; slice 112 of 270 over 18 runs, none over the SRAM rows, which the own stand-in covers weakly) | sign-off drc, runs/drc_windows_slice.rst |
 | Top channels | at most 12 um | 11.814 to 12.000 um | `make check-routed` |
-| SLVT share | at most 28% | slice 9.5% and top 14.7% routed, top 3.5% placed | `make place-timing`, `make check-routed` |
-| Port register skew, top | 35.7 ps | **41.5 ps** at SS in func and mbist (328 of 1,104 registers over, worst lane 0's current-lane reset synchronizer); TT 22.2 ps and FF 16.7 ps | sign-off clocks, runs/flow_top_r34.rst |
-| IR drop at the workload, top | 2.5% | pass (2.24% VDD, 1.96% VSS), block power 584.8 mW with each slice at its own run's 69.68 mW | sign-off ir and power, run with the slice's run in place (runs/signoff_tau_top.txt) |
+| SLVT share | at most 28% | slice 9.5% and top 17.3% routed, top 4.3% placed | `make place-timing`, `make check-routed` |
+| Port register skew, top | 35.7 ps | **41.8 ps** at SS in func and mbist (69 of 1,104 registers over, worst lane 2's current-lane reset synchronizer); TT 25.2 ps and FF 29.7 ps | sign-off clocks, runs/flow_top_r35.rst |
+| IR drop at the workload, top | 2.5% | pass (2.24% VDD, 1.96% VSS), block power 584.0 mW with each slice at its own run's 69.68 mW | sign-off ir and power |
 | Static IR at 1.25 x peak, slice | 0.5% | 0.33% VDD, 0.31% VSS | `make static-ir`, doc/images/tau_slice_ir_*.png |
-| Static IR at 1.25 x peak, top | 2.5% | VDD passes everywhere (at most 2.33%); VSS **3.07%** at the west edge near (10, 187) um and **2.75%** in the hub (2.76% under BIST); every slice tile under 1.45% | `make static-ir`, runs/static_ir.txt, doc/images/tau_top_ir_*.png |
-| Static IR, both levels added | 3% | at most 1.64% VDD and 1.75% VSS at the slices' supply pins | `make static-ir` |
+| Static IR at 1.25 x peak, top | 2.5% | VDD passes everywhere (at most 2.32%); VSS **3.07%** at the west edge near (10, 189) um and **2.60%** in the hub (2.65% and 2.60% under BIST); every slice tile under 1.40% | `make static-ir`, runs/static_ir.txt, doc/images/tau_top_ir_*.png |
+| Static IR, both levels added | 3% | at most 1.69% VDD and 1.68% VSS at the slices' supply pins | `make static-ir` |
 | Scan | chains flushed, capture shown | per-chain patterns and shift-capture-shift pass on both routed netlists | `make gate` |
-| Reset, four-state | no control output unknown | pass on the routed netlists and the RTL; the whole top bench passes in four states | `make gate`, runs/bench_four_state.rst |
+| Reset, four-state | no control output unknown | pass on the routed netlists and the RTL; the whole top bench passed in four states on the RTL before the BIST change, and bist, bist_fault and status_reset again after it | `make gate`, runs/bench_four_state.rst, runs/bist_status_reset.rst |
 | BIST through the TAP, routed | pass, faulty macro reported | pass; the planted fault shows as its status bit | `make gate` |
 | Equivalence | netlists equal the RTL | synthesized and routed netlists of both levels proved | `make equiv-final-top` |
-| Flat timing of the hierarchy | every mode at SS and FF | setup at SS **-4.1 ps** at 3 endpoints in func and mbist (lane inputs into lanes 6 and 7's current ports, which sign-off passes); hold met in every mode (shift at SS +7.2 ps); FF meets | `make flat-timing`, runs/flat_timing.txt |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 20 of 20; slice 28 and 18 | sign-off mutants |
-| Size | about 225,000 cells with 8 slices (planned size corrected to the first synthesis; first estimate 305,000) | 8 x 21,910 slice cells and 55,960 at the top at synthesis, against ceilings of 43,000 and 100,000 | sign-off size |
+| Flat timing of the hierarchy | every mode at SS and FF | setup at SS **-0.1 ps** at 1 endpoint in func and mbist (a lane 7 input into its current port, which sign-off passes); hold met in every mode (shift at FF +0.9 ps); FF meets | `make flat-timing`, runs/flat_timing.txt |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 20 of 20; slice 28 and 18 | sign-off mutants |
+| Size | about 225,000 cells with 8 slices (planned size corrected to the first synthesis; first estimate 305,000) | 8 x 21,910 slice cells and 55,804 at the top at synthesis, against ceilings of 43,000 and 100,000 | sign-off size |
 
 ## What is closed and what is open
 
-Closed in this pass (run r34), by ECO steps on run r33's routed layout:
-setup at the top (from -13.0 ps at one endpoint to +1.6 ps) and hold in shift
-mode (from -7.2 ps at 27 endpoints at SS to met at every corner); the own
-flat timing of the hierarchy went from -6.8 ps setup and -10.9 ps shift
-hold to -4.1 ps setup at 3 lane inputs, and meets hold. The shift misses came from the
-test clock's path to the core clock multiplexer, five buffers of its own
-tree whose derate the mission inputs carried; the setup miss from an RVT
-scan flop that the repair may not resize. Closed earlier (run r33 and
-before): the staged map lanes hold their port stages at their pins,
-rst_core_n enters at the south-west corner, the lane port stages take no
-input into a clock-gate enable, the last current stage keeps the slice's
-ready off its clock gates, the crossbar's boundary compares are split over
-two registers (8 cycles slice to slice), test_tdo is launched on the rising
-edge, the slice's M5 straps keep clear of the SRAM pin edges and its macro
-clock buffers are spread, the top grid has wider M9 groups and doubled M7
-and M5, and the benches take their port lists from includes generated from
-the RTL.
+Closed in this pass (run r35): a capture of MBIST_STATUS across a core
+reset read a failed run with no failing macro. The BIST controller now
+writes pass and the fail map only at the end of a run and never clears
+them, so the TAP, which reads them only while its synchronized done is
+high, sees either the finished result or the cleared one; the top-level
+testbench sweeps the core reset across the capture edge at 8 and 5 slices
+and failed before the change (runs/bist_status_reset.rst). The top was laid
+out again for it, and its full sign-off ends SIGNOFF OPEN with both levels'
+runs in one build folder; sign-off's setup and hold misses on the new
+layout, on paths that the flow's timer read as met, are mended by a last
+ECO pass. CI again runs the top's bench, mutants, coverage and constraint
+checks and both levels' early runs (section Use). Closed earlier (run r34
+and before): the test clock's short path to the core clock multiplexer, the
+SLVT swap of near-critical launch flops, the staged map lanes' port stages
+at their pins, rst_core_n at the south-west corner, no lane input into a
+clock-gate enable, the crossbar's boundary compares over two registers
+(8 cycles slice to slice), test_tdo on the rising edge, the slice's M5
+straps clear of the SRAM pin edges, the top grid's wider M9 groups and
+doubled M7 and M5, and bench port lists generated from the RTL.
 
 Open, each with its figure and the attempts made on it in `signoff/pending`:
 
-- Port skew at SS, 41.5 ps against 35.7 ps (328 of 1,104 registers over).
+- Port skew at SS, 41.8 ps against 35.7 ps (69 of 1,104 registers over).
   The router's extraction reads the port branches 8 to 10 ps earlier at SS
   than sign-off's extraction of the same layout, so the ECO's trim aims the
-  late branches late; the late lanes still have input setup to give
-  (runs/flow_top_r34.rst, section 3). A probe that swapped the threshold
-  voltage of branch buffers on sign-off's parasitics brought 13 of 16
-  branches within 35.0 ps, and three stayed over (35.8 to 36.5 ps) because
-  the flow's timer reads their input budgets about 3 ps tighter than
-  sign-off; the probe is not part of the flow. Attempts: runs r29, r31, r33
-  and that probe.
+  late branches late (runs/flow_top_r34.rst, section 3). A probe on run
+  r34's layout that swapped the threshold voltage of branch buffers on
+  sign-off's parasitics brought 13 of 16 branches within 35.0 ps, and three
+  stayed over because the flow's timer reads their input budgets about 3 ps
+  tighter than sign-off; the probe is not part of the flow. Attempts: runs
+  r29, r31, r33, that probe, and run r35's new placement.
 - Static IR at 1.25 times both peaks on VSS: 3.07% at the west edge, where
-  lane 2's current-lane FIFO and its repeater and hold cells crowd, and
-  2.75% in the hub, against 2.5%, within 0.01% of run r33.
-- Flat timing at SS: -4.1 ps setup at 3 lane inputs into lanes 6 and 7's
-  current ports, which sign-off's slack check passes; the flat check counts
-  the port budgets from the mean of the top's own registers. A first build
-  of run r34 met flat timing in every mode and broke the slew limit on the
-  test clock's tree; the rebuild that keeps the test clock's cuts short
-  gave this. The padding of the
-  hub's clock buffers in run r33 did not lower the hub's drop (2.65% in run
-  r31). M8 and M9 are already filled.
+  lane 2's current-lane port stage, FIFO and repeater and hold cells crowd,
+  and 2.60% in the hub, against 2.5%. M8 and M9 are already filled, and the
+  padding of the hub's clock buffers in run r33 did not lower the hub's
+  drop.
+- Setup at SS has 0.13 ps left at lane 6's cur_data[385], and the own flat
+  timing reads -0.1 ps at one lane 7 input, which sign-off's slack check
+  passes; the flat check counts the port budgets from the mean of the top's
+  own registers. Hold at FF in shift has 1.0 ps left.
 - The lower slice tile, and with it both die-area goals and the 63%
   utilization: three attempts did not route or lost 141 ps of setup
   (runs lowered, r24, grid).
-- Mutants: three survivors at the top, and four in the slice, where the
-  slice's own testbench is now the design's bench (28 of 30 and 18 of 20 in
+- Mutants: two survivors at the top, and four in the slice, where the
+  slice's own testbench is the design's bench (28 of 30 and 18 of 20 in
   control, which a release counts too). The slice's four change no output
   under any input that the interface allows, as tb/slice/README.rst sets
-  out; the top's are listed in the sign-off mutants notes.
+  out; the top's are listed in the sign-off mutants notes. The status-reset
+  sweep is not one of the design description's runs (sign-off allows
+  twelve), so sign-off's mutants see only its three short forms in bist and
+  bist_fault.
 - The slice's deck draws 54 of its 270 windows a run, weighted by signal
   wire. The full run and 17 seeded runs drew 112 windows and never one of
   the 158 over the SRAM rows, so sign-off can't show the slice clean there
@@ -129,16 +132,11 @@ Open, each with its figure and the attempts made on it in `signoff/pending`:
 - `make signoff` and the top's `signoff run --release` have not been run on
   this tree; both ran on release 1.0 (runs/signoff_release.rst). The
   slice's release run on this tree fails on its die-area goal alone.
-- The top's full run in this pass found no run of the slice's own in its
-  build folder, which failed its levels item and left the slices out of its
-  power and ir checks; those three were run again with the slice's run in
-  place (levels OPEN, ir 2.24% / 1.96%, power 584.8 mW). A full run with
-  both levels' runs in one build folder has not been made on this tree.
 - The flow's own timer picks another reference register for the port
-  budgets than sign-off does (it takes the register nearest the mean
-  arrival, and the two timers disagree on which that is), so its I/O slacks
-  differ from sign-off's by up to 10 ps in hold and 3 ps in setup; the ECO
-  margins cover it on this layout.
+  budgets than sign-off does, and reads some paths better than sign-off
+  (up to 10 ps in hold and 9 ps in setup on run r35); the last ECO pass
+  names the registers where that left misses, so a new placement needs that
+  list made again from its sign-off report.
 
 ## RTL freeze
 
@@ -152,8 +150,11 @@ finding R26, sign-off slack of run r23); the last current stage of each lane
 built with LATE_READY, so that the slice's cur_ready selects data ahead of
 the registers instead of driving the stage's clock-gate enables (sign-off
 slack of run r29, slice 3's cur_ready into lane 3's stage clock gate,
--72.5 ps; commit e492897). After each change the RTL, the reference model,
-the top bench and the hub bench were rerun.
+-72.5 ps; commit e492897); the BIST controller's pass and fail map written
+only at the end of a run and never cleared (a capture of MBIST_STATUS
+across a core reset, runs/bist_status_reset.rst; commit 1506848). After
+each change the RTL, the reference model, the top bench and the hub bench
+were rerun.
 
 The outline that the slice and the channels give is: slice tile 171.018 x
 149.850 um; top die an L polygon of 281,084 um^2 in a bounding box
@@ -165,15 +166,15 @@ corner; channels 11.814 to 12.000 um.
 Release 1.0 (tag `v1.0`) handed the design over on run r31, not signed off
 at the top; its records are runs/signoff_release.rst, the release run of
 `make signoff` from a clean checkout (10,378 s) and `signoff run --release`
-on both levels. This tree is later than the release: it builds run r34,
+on both levels. This tree is later than the release: it builds run r35,
 whose figures are above, and has not been released.
 
 - Both levels build from this checkout with `make` to GDS, with the
   hand-off views of `make handoff` (GDS, LEF, Liberty at SS, TT and FF,
   netlist, SPEF, SDC by mode, routed databases) and their manifest
-  (doc/handoff_manifest.rst, built on run r34).
+  (doc/handoff_manifest.rst, built on run r35).
 - The top's figures in runs/signoff.csv come from its full sign-off run
-  with `--record` on run r34 (runs/signoff_tau_top.txt).
+  with `--record` on run r35 (runs/signoff_tau_top.txt).
 
 ## Use
 

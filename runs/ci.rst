@@ -30,6 +30,9 @@ c116d42     CI machine   fail      4,500 s (75 min; the top's ir
 f15f98d     this host    pass      2,516 s (42 min, on the build
                                    of 2035a1e's run)
 6214623     CI machine   pass      5,767 s (96 min)
+3865ca9     this host    pass      5,697 s (95 min; shared the
+                                   cores with a full sign-off run
+                                   for 73 minutes)
 ==========  ===========  ========  ====================================
 
 The run of f9be073 on this host shared the cores with other work, so its
@@ -77,3 +80,16 @@ listed rows) among them.
 The run of 6214623 on the CI machine, the tree of run r33 with its records,
 passed in 5,767 s (96 min), 54 minutes inside the limit, after the disk of
 this host had been cleared; the c116d42 failure did not recur.
+
+The run of 3865ca9 on this host used a clean clone and an empty home folder,
+and is the first with the checks that CI had dropped: both levels' early
+runs (2 and 7 minutes for the slice and the top in earlier runs on this
+host), the status-reset run at 8 and 5 slices, and the top's bench,
+coverage, mutants and timing group.
+The top's sign-off step took 2,020 s, with mutants done at 1,892 s and the
+constraint checks at 2,020 s, and its verdict was SIGNOFF PARTIAL (clocks,
+levels and goals open on their pending rows). Its layouts equal the full
+sign-off build of run r35 by checksum (top 6_final.def 24c47836..., slice
+2d267519...). For 73 minutes the host also carried the full sign-off run of
+the same commit, so the duration is an upper bound for that tree on this
+host.

@@ -197,8 +197,9 @@ the one before has passed. The top's gatesim, drc and lvs checks run only in
 its full run, which is made and recorded outside CI
 (runs/signoff_tau_top.txt), because with them CI would come close to its
 time limit; the top's gate-level simulations of `make gate` run in CI. A
-miss that an own check finds counts as listed only where `signoff/pending`
-names it. Other targets: `make bench`, `make final-top`, `make handoff`,
+run of commit 3865ca9 on a clean clone took 95 minutes on this host
+(runs/ci.rst). A miss that an own check finds counts as listed only where
+`signoff/pending` names it. Other targets: `make bench`, `make final-top`, `make handoff`,
 `make signoff`.
 
 The project needs the installed `signoff` command, which is its sign-off:

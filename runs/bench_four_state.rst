@@ -177,3 +177,34 @@ the kind that section 2 describes is in the aging run
 Not run: the layout flow (the routed netlists were those already built, and
 the RTL is unchanged), the sign-off command's coverage, mutant and
 gate-level groups, and the unit and hub benches in the four-state simulator.
+
+5 The BIST result registers
+===========================
+
+Every run of the top testbench was executed again in the four-state
+simulator with ``make bench-four-state`` (seed 1, clk_core at 0.714 ns) on
+commit ``447fd71``, whose RTL writes the BIST controller's pass and fail map
+only at the end of a run and whose bist and bist_fault runs capture
+MBIST_STATUS across a core reset. All twelve passed in 28 s, and no log
+holds a warning or a BENCH ERROR. The runs ended at the times in the
+following table.
+
+==========  ====  ===============  =======
+Run         Seed  End, 447fd71     Verdict
+==========  ====  ===============  =======
+workload    1     13,129.389 ns    pass
+edges       1     3,057.705 ns     pass
+bist        1     26,217.009 ns    pass
+bist_fault  1     10,456.887 ns    pass
+resets      1     11,198.733 ns    pass
+aging       1     9,726.465 ns     pass
+combine     1     4,575.669 ns     pass
+config      1     10,760.337 ns    pass
+unbalanced  1     6,083.637 ns     pass
+identity    1     2,248.029 ns     pass
+overflow    1     17,836.077 ns    pass
+arbiter     1     23,095.401 ns    pass
+==========  ====  ===============  =======
+
+The status_reset run was run in the four-state simulator at 8 slices only,
+on commit ``1506848`` (runs/bist_status_reset.rst).

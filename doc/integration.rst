@@ -120,7 +120,7 @@ rst_core_n   16 clk_core cycles      slices and their stored maps, crossbar, lan
                                      pipelines, frame control, registers, flags,
                                      BIST controller and results
 rst_bus_n    8 clk_bus cycles        AXI4-Lite slave only, configuration kept
-test_trst_n  2 test_clk cycles       TAP, and ends any BIST session
+test_trst_n  20 ns                   TAP, and ends any BIST session
 ===========  ======================  ===============================================
 
 At power-up all three should be asserted together, with clk_core and clk_bus

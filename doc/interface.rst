@@ -458,7 +458,8 @@ specification, section 9.2.
      - no effect
    * - irq
      - low (FLAGS and CONTROL cleared)
-     - low while the bus is in reset, then irq_enable AND frame_done again
+     - falls 2 to 3 clk_bus cycles after the assertion and stays low until
+       the bus has left reset, then irq_enable AND frame_done again
      - no effect
    * - test_tdo
      - no effect

@@ -671,7 +671,7 @@ Reset        Minimum length          Made up of
 ===========  ======================  =========================================
 rst_core_n   16 clk_core cycles      2 + 2 + 2 + 8 + 2
 rst_bus_n    8 clk_bus cycles        2 + 2 + 4
-test_trst_n  2 test_clk cycles       asynchronous TAP reset, 28 core cycles
+test_trst_n  20 ns                   asynchronous TAP reset, 28 core cycles
 ===========  ======================  =========================================
 
 Each length is the sum of everything that the reset must outlast, taken one
@@ -693,13 +693,12 @@ the slave's registers. A register access takes 5 core cycles, less than 3
 clk_bus cycles, so an access that is on its way to the core register file is
 answered and its handshake closed within 4 more.
 
-test_trst_n resets the TAP asynchronously, so any length clears it. Two
-test_clk cycles last at least 28 clk_core cycles. The core domain needs
-about 11 to end a BIST session and clear the stored counts. The BIST
-controller's clear pulse leaves about 9 cycles after test_trst_n falls, once
-the reset has passed its synchronizer and the session has been aborted and
-given 4 cycles to settle. The register stage beside each slice and the
-slice's own register add one cycle each.
+test_trst_n resets the TAP asynchronously, so any length clears it. 20 ns last
+28 clk_core cycles. The core domain needs about 11 to end a BIST session and
+clear the stored counts. The BIST controller's clear pulse leaves about 9
+cycles after test_trst_n falls, once the reset has passed its synchronizer and
+the session has been aborted and given 4 cycles to settle. The register stage
+beside each slice and the slice's own register add one cycle each.
 
 A core reset aborts a frame at both ends of every lane. The lane source must
 restart each lane at the first beat of a frame, and the map sink must discard

@@ -175,19 +175,28 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256 $(TOP_RESULTS)/4_cts.odb
 # else the mode's own constraints/tau_top/PASS.sdc. The scan_enable pass
 # sizes the scan-enable tree for slew, the shift pass leaves the scan flops'
 # D pins out of its hold repair, and the last pass mends the paths that
-# sign-off reads worse than the flow (see those files). The last pass's
-# layout stands for the fill stage, which the flow would otherwise copy from
-# the router's result. The flow's run target does not pass on the router's
+# sign-off reads worse than the flow (see those files). The layout of the
+# threshold-voltage step below stands for the fill stage, which the flow
+# would otherwise copy from the router's result. The flow's run target does not pass on the router's
 # exit status, so each pass is judged by the layout that it writes.
 TOP_ECO_PASSES ?= scan_enable shift func mbist last
 top_eco_sdc = $(firstword $(wildcard $(FLOW_ROOT)/flow/tau_top/eco_$(1).sdc) $(FLOW_ROOT)/constraints/tau_top/$(1).sdc)
+
+# The last step of the ECO takes cells of the port branches to a faster
+# threshold voltage where the open extraction, which equals sign-off's, puts
+# a branch too far from the mean clock arrival (flow/tau_top/eco_port_vt.tcl),
+# and then checks the swaps under the constraints of the other modes that
+# clock the branches.
+RC_EXTRACTOR        ?= openroad
+TOP_PORT_VT_CHECKS  ?= shift mbist
 
 $(TOP_STAMPS)/eco.sha256: $(TOP_STAMPS)/route.sha256 flow-always
 	$(call write_stamp,$@,$(TOP_STAMPS)/route.sha256 $(FLOW_ROOT)/flow/common/eco.tcl \
 	  $(FLOW_ROOT)/flow/common/port_buffers.tcl $(FLOW_ROOT)/flow/common/eco_lane_inputs.tcl $(ECO_REPAIR_TCL) $(TOP_SDC_ALL) \
 	  $(FLOW_ROOT)/flow/tau_top/eco_port_clock.tcl $(FLOW_ROOT)/flow/tau_top/eco_test_clock.tcl \
-	  $(FLOW_ROOT)/flow/tau_top/eco_hold_cells.tcl \
-	  $(FLOW_ROOT)/flow/common/eco_setup_swap.tcl \
+	  $(FLOW_ROOT)/flow/tau_top/eco_hold_cells.tcl $(FLOW_ROOT)/flow/tau_top/port_branches.tcl \
+	  $(FLOW_ROOT)/flow/common/eco_setup_swap.tcl $(FLOW_ROOT)/flow/common/write_def.tcl \
+	  $(FLOW_ROOT)/flow/tau_top/port_rc.tcl $(FLOW_ROOT)/flow/tau_top/eco_port_vt.tcl \
 	  $(foreach pass,$(TOP_ECO_PASSES),$(call top_eco_sdc,$(pass))))
 
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/eco.sha256 $(TOP_RESULTS)/5_route.odb
@@ -204,7 +213,29 @@ $(TOP_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/eco.sha256 $(TOP_RESULTS)/5_route.odb
 	  test -f $(TOP_RESULTS)/$$output || exit 1; \
 	  input=$$output; \
 	done; \
-	cp $(TOP_RESULTS)/$$input $@
+	rm -f $(TOP_RESULTS)/5_5_port_rc.def $(TOP_RESULTS)/5_5_port_rc.spef $(TOP_RESULTS)/5_5_port_vt.*; \
+	$(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_def.tcl DEF_INPUT=$$input DEF_OUTPUT=5_5_port_rc.def \
+	  RUN_LOG_NAME_STEM=5_5_port_def; \
+	test -f $(TOP_RESULTS)/5_5_port_rc.def || exit 1; \
+	$(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) OPENROAD_EXE=$(RC_EXTRACTOR) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/tau_top/port_rc.tcl RC_DEF=5_5_port_rc.def RC_SPEF=5_5_port_rc.spef \
+	  RUN_LOG_NAME_STEM=5_5_port_rc; \
+	test -f $(TOP_RESULTS)/5_5_port_rc.spef || exit 1; \
+	$(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/tau_top/eco_port_vt.tcl ECO_INPUT=$$input ECO_OUTPUT=5_5_port_vt.odb \
+	  ECO_SDC=$(FLOW_ROOT)/constraints/tau_top/func.sdc PORT_VT_SPEF=5_5_port_rc.spef \
+	  PORT_VT_SWAPS=5_5_port_vt.swaps RUN_LOG_NAME_STEM=5_5_port_vt; \
+	test -f $(TOP_RESULTS)/5_5_port_vt.odb || exit 1; \
+	for mode in $(TOP_PORT_VT_CHECKS); do \
+	  $(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) run \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/tau_top/eco_port_vt.tcl ECO_INPUT=$$input PORT_VT_VERIFY=1 \
+	    ECO_SDC=$(FLOW_ROOT)/constraints/tau_top/$$mode.sdc PORT_VT_SPEF=5_5_port_rc.spef \
+	    PORT_VT_SWAPS=5_5_port_vt.swaps PORT_VT_VERIFIED=5_5_port_vt.$$mode \
+	    RUN_LOG_NAME_STEM=5_5_port_vt_$$mode; \
+	  test -f $(TOP_RESULTS)/5_5_port_vt.$$mode || exit 1; \
+	done; \
+	cp $(TOP_RESULTS)/5_5_port_vt.odb $@
 
 $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/6_1_fill.odb $(SLICE_RESULTS)/6_final.def
 	$(call run_flow,tau_top,$(TOP_RUN)) SLICE_VIEWS=$(SLICE_VIEWS) \

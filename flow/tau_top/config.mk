@@ -194,3 +194,10 @@ export ECO_SWAP_SETUP_MARGIN = 12
 export ECO_SWAP_HOLD_MARGIN  = 8
 export ECO_SWAP_LIMIT        = 200
 export ECO_CLOCK_LATE        = 10
+# After the passes, cells of each port branch that lies more than the limit,
+# in ps, from the mean clock arrival at a corner, on the open extraction,
+# take a faster threshold voltage while the slack of the branch's paths
+# stays at or above the margin, in ps, or where it was (eco_port_vt.tcl).
+# The limit leaves 2.7 ps of the specification's 35.7 ps.
+export PORT_VT_LIMIT         = 33
+export PORT_VT_MARGIN        = 0.5

@@ -12,38 +12,7 @@ set block   [ord::get_db_block]
 set corners $::env(CORNERS)
 set master  [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
 
-proc rise_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 6 [get_pins $pin]}
-  if {![regexp {\(clk_core \^\) r ([0-9][0-9.]*):([0-9][0-9.]*)} $text -> early late]} {
-    utl::error FLW 961 "No clk_core arrival at $pin."
-  }
-  return [expr {($early + $late) / 2}]
-}
-
-# Register clock pins below a branch buffer
-proc branch_sinks {branch} {
-  set sinks {}
-  set nets [list [[$branch findITerm Y] getNet]]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set output [$inst findITerm Y]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
-        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-          lappend sinks "[$inst getName]/CLK"
-        }
-      }
-    }
-    set nets $next
-  }
-  return $sinks
-}
+source [file join [file dirname [info script]] port_branches.tcl]
 
 proc branch_offset {sinks corner core} {
   set total 0.0
@@ -59,15 +28,7 @@ proc branch_offset {sinks corner core} {
 foreach corner $corners {
   set mean($corner) [mean_clock_arrival clk_core $corner]
 }
-set branches {}
-foreach inst [$block getInsts] {
-  if {[regexp {^port_clock_(cur|map)_\d+$} [$inst getName]]} {
-    lappend branches $inst
-  }
-}
-if {[llength $branches] != 16} {
-  utl::error FLW 962 "Found [llength $branches] port branches, not 16."
-}
+set branches [port_branches $block]
 
 # One delay cell's step at each corner, read on one branch; the new cell's
 # nets have no parasitics yet, so the step is the cell's alone.

@@ -13,50 +13,19 @@ set_propagated_clock [all_clocks]
 set corner [lindex $::env(CORNERS) 0]
 set block  [ord::get_db_block]
 
-proc rise_arrival {pin} {
-  with_output_to_variable text {report_arrival -digits 6 [get_pins $pin]}
-  if {![regexp {\(clk_core \^\) r ([0-9][0-9.]*):([0-9][0-9.]*)} $text -> early late]} {
-    utl::error FLW 986 "No clk_core arrival at $pin."
-  }
-  return [expr {($early + $late) / 2}]
-}
+source [file join [file dirname [info script]] .. .. flow tau_top port_branches.tcl]
 
 # Port registers by branch, from each branch net down through its buffers
-set branches {}
-foreach inst [$block getInsts] {
-  if {[regexp {^port_clock_(cur|map)_\d+$} [$inst getName]]} {
-    lappend branches [$inst getName]
-  }
-}
-set branches [lsort -dictionary $branches]
+set branches [lsort -dictionary [lmap inst [port_branches $block] {$inst getName}]]
 foreach branch $branches {
-  set sinks($branch) {}
-  set nets [list [[[$block findInst $branch] findITerm Y] getNet]]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set output [$inst findITerm Y]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
-        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-          lappend sinks($branch) "[$inst getName]/CLK"
-        }
-      }
-    }
-    set nets $next
-  }
+  set sinks($branch) [branch_sinks [$block findInst $branch]]
   puts "$branch: [llength $sinks($branch)] registers"
 }
 
 proc mean_of {pins} {
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [rise_arrival $pin]}]
+    set total [expr {$total + [rise_arrival $pin $::corner]}]
   }
   return [expr {$total / [llength $pins]}]
 }
@@ -92,7 +61,7 @@ foreach source {estimated extracted} {
   set line [format "%s %s: core mean %.1f" $corner $source $mean]
   foreach branch $branches {
     append line [format ", %s A %+.1f, sinks %+.1f" $branch \
-      [expr {[rise_arrival $branch/A] - $mean}] [expr {[mean_of $sinks($branch)] - $mean}]]
+      [expr {[rise_arrival $branch/A $corner] - $mean}] [expr {[mean_of $sinks($branch)] - $mean}]]
   }
   puts $out $line
   puts $line

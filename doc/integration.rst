@@ -82,9 +82,9 @@ outside the block. It is counted from the mean arrival of the port's clock at
 the block's registers, not from the clock pin, so the chip must balance its
 launch and capture clocks against that arrival. Every port register must be
 clocked within 5% of the period (35.7 ps for clk_core) of that mean at each
-corner; on run r35 that holds at TT and FF, and at SS 69 of the 1,104
-clk_core port registers are up to 41.8 ps after the mean (listed in
-signoff/pending). The budgets are listed in the following table.
+corner; on run r36 the farthest of the 1,104 clk_core port registers lies
+34.8 ps after the mean at SS, 18.8 ps after it at TT and 29.6 ps before it
+at FF. The budgets are listed in the following table.
 
 =====================================  =========  ========  ========
 Ports                                  Clock      Input     Output

@@ -79,3 +79,4 @@ tau_top,r35-first,1506848,ECO (shift pass),,,,413,,,"10 threads: the top laid ou
 tau_top,r35-second,7f2cc2b,sign-off,-8.4,-11.1,-5.4,413,0,,"10 threads, step tolerance 8 ps: to GDS; sign-off without the function group: setup -8.4 ps at SS (2 endpoints on slice 6's status read), hold -3.0 ps at FF in func and -5.4 ps in shift (lane 6 capture_data[47]), -1.6 ps at TT in shift (9 registers of lane 4's map port stage); port skew 41.8 ps at SS (69 over); drc, lvs, ir, routing pass; runs/flow_top_r35.rst"
 tau_top,r35-third,2ad91ac,GDS,,,,413,0,,"10 threads, last ECO pass with extra uncertainty at those registers: the flow's timer mended the setup misses (+0.3 ps against the extra 15 ps) but read lane 6 capture_data[47] at -14.5 ps against its extra 15 ps before and after the repair; not signed off; runs/flow_top_r35.rst"
 tau_top,r35,3865ca9,sign-off,0.1,0,1.0,413,0,,"10 threads, fourth build: the last ECO pass with two SLVT buffers in front of lane 6's capture_data[47]; full sign-off with --record: SIGNOFF OPEN (port skew 41.8 ps at SS with 69 over, the die-area goal and the slice's goal through levels), setup +0.13 ps at SS, hold +1.0 ps (shift at FF), power 584.0 mW, ir 2.24% / 1.96%, mutants 28 of 30 and 20 of 20; own flat timing -0.1 ps at 1 lane input; runs/flow_top_r35.rst"
+tau_top,r36,b04e49a,sign-off,2.2,0,3.0,413,0,,"10 threads: run r35's layout, then the port branch step on the open extraction (7b001cd) swapped lane 2's current branch buffer to LVT; make signoff from a clean clone: SIGNOFF OPEN (the die-area goal and the slice's goal through levels), port skew SS 34.8 ps, TT 18.8 ps, FF 29.6 ps with none over, setup +2.2 ps at SS, hold +3.0 ps (shift at TT), power 584.0 mW, ir 2.24% / 1.96%, mutants 28 of 30 and 20 of 20; own flat timing -6.9 ps at 61 lane 2 inputs; runs/flow_top_r36.rst"
